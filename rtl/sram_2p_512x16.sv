@@ -1,0 +1,54 @@
+// Two-port 512x16 SRAM wrapper
+
+module sram_2p_512x16 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        write_enable,
+  input  logic [8:0]  write_address,
+  input  logic [15:0] write_data,
+  input  logic        read_enable,
+  input  logic [8:0]  read_address,
+  output logic [15:0] read_data
+);
+
+  logic [15:0] unused_write_port_data;
+
+  // Port A writes, port B reads; masks tied high, BIST off
+  RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (write_enable & ~test_mode),
+    .A_WEN       (1'b1),
+    .A_REN       (1'b0),
+    .A_ADDR      (write_address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (unused_write_port_data),
+    .A_BM        ({16{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (16'd0),
+    .A_BIST_BM   (16'd0),
+    .B_CLK       (clk),
+    .B_MEN       (read_enable & ~test_mode),
+    .B_WEN       (1'b0),
+    .B_REN       (1'b1),
+    .B_ADDR      (read_address),
+    .B_DIN       (16'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (read_data),
+    .B_BM        ({16{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (9'd0),
+    .B_BIST_DIN  (16'd0),
+    .B_BIST_BM   (16'd0)
+  );
+
+endmodule

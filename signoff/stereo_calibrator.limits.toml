@@ -1,0 +1,69 @@
+# Stereo vertical-offset calibrator: limits of the specification
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Ceiling on synthesized cells: twice the planned 32,000
+cells = 64000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Clocks in functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 16.666
+uncertainty_ns = [0.05, 0.25]
+
+# Clocks in scan shift
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# ISP streams
+[[timing.port]]
+name = "isp_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
+# Result port to the rectification engine
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+output_ns = [0.0, 3.8]
+
+# Disparity pass-through
+[[timing.port]]
+name = "disparity_in_*"
+modes = ["func"]
+input_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = "disparity_out_*"
+modes = ["func"]
+output_ns = [0.0, 4.2]
+
+# AXI4-Lite, against the configuration clock
+[[timing.port]]
+name = "axil_*"
+modes = ["func"]
+input_ns = [0.0, 6.7]
+output_ns = [0.0, 6.7]
+
+# Throughput: a grid row within the residency of its band
+[[goal]]
+figure = "bench_grid_row_cycles"
+max = 16000
