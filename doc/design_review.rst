@@ -82,7 +82,7 @@ First review
    * - R13
      - A minimum on the edge of the search is taken as valid, and a flat patch gives a zero denominator.
      - serious
-     - Reasons 2, 3 and 4, ties to the smallest v then h.
+     - Reason 2 at the edges, reason 4 for a second best of 0, ties to the smallest v then h, which also keeps the denominator at 1 or more. A flat patch gives reason 2.
      - bench ``flat_and_range``
    * - R14
      - A read in flight across a reset hangs the master or returns stale records with OKAY.

@@ -335,7 +335,7 @@ completed frame stays intact while its successor is written.
    * - 25:22
      - v of the best cost (0 to 8; 0 for reason 1)
    * - 28:26
-     - Reason: 0 valid, 1 search window outside the image, 2 best on v = 0, v = 8, h = 0 or h = 23, 3 parabola not convex, 4 second best zero
+     - Reason: 0 valid, 1 search window outside the image, 2 best on v = 0, v = 8, h = 0 or h = 23, 3 not used (the parabola is always convex), 4 second best zero
    * - 30:29
      - Zero
    * - 31

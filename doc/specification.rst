@@ -168,10 +168,14 @@ checks it.
 The record is then:
 
 1. Reason 2 if v_b is 0 or 8, or h_b is 0 or 23.
-2. Otherwise D = C_- - 2 C_best + C_+. Reason 3 if D <= 0.
-3. Otherwise reason 4 if C_2 = 0.
-4. Otherwise valid, with offset = (v_b - 4) x 32 + trunc(16 (C_- - C_+) / D)
+2. Otherwise reason 4 if C_2 = 0.
+3. Otherwise valid, with D = C_- - 2 C_best + C_+,
+   offset = (v_b - 4) x 32 + trunc(16 (C_- - C_+) / D)
    and confidence = min(255, floor(16 C_2 / C_best)), or 255 when C_best is 0.
+
+The tie rule makes C_- larger than C_best, so D is at least 1 and the
+parabola always opens upward. Reason 3 is therefore never produced, and the
+offset lies within (v_b - 4) x 32 +- 16.
 
 trunc rounds toward zero and floor toward minus infinity. The offset is in
 1/32 pixel, from -144 to 144. Records go to the write store at address

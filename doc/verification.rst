@@ -38,12 +38,22 @@ right pixel that lies inside an outlier box (columns ``outlier_x0`` to
 texture(x, y, seed + 1) instead. A texture kind of 1 makes both images flat
 at the value ``seed & 255``.
 
+A texture kind of 2 gives a textured box on a flat image. Each pixel has a
+source coordinate, which is (x, y) for the left image and
+(x + shift_x, y + shift_y(x, y)) for the right image. A pixel whose source
+coordinate lies inside the box (columns ``box_x0`` to ``box_x1`` and rows
+``box_y0`` to ``box_y1``, inclusive) takes the texture at its source
+coordinate, and any other pixel takes ``seed & 255``. The bounds of both boxes
+are signed and are compared with signed coordinates. The outlier box is
+applied to the right image last, whatever the texture kind.
+
 Case files
 ----------
 
 Each case is a folder ``tests/cases/NAME/``, which the model writes with
 ``model/make_cases.py``. The files are read with ``$readmemh``, one
-hexadecimal word a line.
+hexadecimal word a line. Each file starts with a ``//`` comment line, which
+``$readmemh`` skips.
 
 ``params.hex`` holds 32-bit words in this order:
 
@@ -56,7 +66,7 @@ hexadecimal word a line.
    * - 0
      - seed
    * - 1
-     - texture kind: 0 hashed texture, 1 flat
+     - texture kind: 0 hashed texture, 1 flat, 2 textured box
    * - 2
      - shift_x, signed
    * - 3 to 6
@@ -82,14 +92,18 @@ hexadecimal word a line.
    * - 31
      - outlier box present (0 or 1)
    * - 32 to 35
-     - ``outlier_x0``, ``outlier_x1``, ``outlier_y0``, ``outlier_y1``
+     - ``outlier_x0``, ``outlier_x1``, ``outlier_y0``, ``outlier_y1``, signed
+   * - 36 to 39
+     - ``box_x0``, ``box_x1``, ``box_y0``, ``box_y1``, signed (0 when the texture kind is not 2)
 
 The register values are the ones that the testbench writes before the frame;
 the model applies the same clamps as the register file.
 
 ``records.hex`` holds the 384 expected records (32 bits each, address
 order) and ``result.hex`` the expected 128-bit result, as four 32-bit words,
-bits 31:0 first.
+bits 31:0 first. The frame number field (bits 111:96) of ``result.hex`` is 0,
+because the number depends on the frames that the testbench has sent before.
+The testbench checks that field against its own count of accepted frames.
 
 Runs
 ----
