@@ -168,7 +168,8 @@ behind the four terms is given in the specification, section Fit.
 Registers
 ---------
 
-Registers are 32 bits wide at 4-byte aligned addresses. A write updates the
+Registers are 32 bits wide at 4-byte aligned addresses, and address bits 1:0
+are ignored. A write updates the
 bytes that ``axil_wstrb`` enables. Bits that the table does not list read as
 zero and ignore writes. An access to an address that the table does not list
 is answered with SLVERR, and a write to a read-only register is answered
@@ -385,7 +386,9 @@ can be applied alone.
      - The disparity pass-through has no reset and keeps its two-cycle delay.
 
 A port never accepts a transfer while the logic behind it is in reset. A
-transfer that starts in the first cycle after the release is taken.
+transfer that starts in the first cycle after the release is taken
+(``axil_arready`` can be low in that cycle, and the address is then taken one
+cycle later).
 
 Where requests meet
 -------------------
@@ -400,8 +403,8 @@ Where requests meet
      - The write goes first. The read is issued in a later cycle, and the array stalls for a cycle if a pixel window is not full at its patch-row boundary.
    * - Record write and read-back of one record store
      - Writes and reads use separate ports. A read of the address being written returns the old or the new record, so use ``READBACK_HOLD`` to read a complete frame.
-   * - Fit read and read-back read of one record store
-     - Read-back goes first and the fit waits one cycle.
+   * - Fit read and read-back read in one cycle
+     - Read-back goes first and the fit waits one cycle, whichever stores the two reads address.
    * - Register write in mid-frame
      - Takes effect at the next accepted frame.
    * - Register write and read of one register in one cycle
