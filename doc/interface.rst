@@ -308,7 +308,7 @@ Status bits
    * - 9
      - ``FRAME_ACTIVE``
      - RO
-     - A frame is being received
+     - A frame has been accepted and its records are not complete
 
 A W1C bit is cleared by writing 1 to it. An event in the same cycle as the
 clearing write sets the bit again.
