@@ -113,9 +113,9 @@ Bank read pipeline
 Each of the nine shift rows has two pixel windows. While the array matches
 one patch row from one window, the scheduler reads the words of the next
 patch row into the other one, and the windows swap at the patch-row boundary.
-A window needs 16 + ``PE_COLUMNS`` - 1 pixels, at most 4 words (5 at 12
-columns). In each 16-cycle patch row one bank serves two shift rows, at most
-8 reads (10 at 12 columns), which with 4 writes leaves slots to spare. If a
+A window needs 16 + ``PE_COLUMNS`` - 1 pixels, at most 4 words (5 at 11 and
+12 columns). In each 16-cycle patch row one bank serves two shift rows, at most
+8 reads (10 at 11 and 12 columns), which with 4 writes leaves slots to spare. If a
 window is not full at the boundary, the whole array stalls for one cycle.
 
 Every word takes exactly four cycles from its bank address to the PE operand:
