@@ -3,6 +3,7 @@
 module result_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         srst_n,
   input  logic         fit_done,
   input  logic [127:0] fit_result,
   output logic [127:0] result_data,
@@ -55,9 +56,10 @@ module result_port (
     end
   end
 
-  // Hold the event for two cycles, because the configuration clock samples every other edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Hold the event for two cycles, because the configuration clock samples every other edge.
+  // Clear it on an edge, because the configuration domain samples it.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       overrun_previous <= 1'b0;
       event_result_overrun <= 1'b0;
     end else begin

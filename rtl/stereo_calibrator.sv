@@ -404,6 +404,7 @@ module stereo_calibrator
   result_port u_result_port (
     .clk                  (clk),
     .rst_n                (core_arst_n),
+    .srst_n               (core_srst_n),
     .fit_done             (fit_done),
     .fit_result           (fit_result),
     .result_data          (result_data),

@@ -49,6 +49,7 @@ module fit_unit_tb;
   result_port u_result_port (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .srst_n               (rst_n),
     .fit_done             (fit_done),
     .fit_result           (fit_result),
     .result_data          (result_data),
