@@ -19,8 +19,11 @@
     "rtl/sad_array.sv",
     "rtl/cost_writer.sv",
     "rtl/matcher.sv",
+    "rtl/minimum_second_pass.sv",
     "rtl/minimum_search.sv",
     "rtl/record_stores.sv",
+    "rtl/fit_multiplier.sv",
+    "rtl/fit_divider.sv",
     "rtl/fit_unit.sv",
     "rtl/result_port.sv",
     "rtl/control_registers.sv",
@@ -29,18 +32,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "cfg_clk", "period_ns": 16.666, "target_ns": 16.666}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 16.666,
+      "target_ns": 16.666
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "stereo_calibrator_tb",
-    "files": ["tb/stereo_calibrator_tb.sv"],
+    "files": [
+      "tb/stereo_calibrator_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=frames",
+      "+test=readback_hold",
+      "+test=skipped_store",
+      "+test=edges",
+      "+test=flat_and_range",
+      "+test=single_row",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=framing",
+      "+test=backpressure",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/calibrator.py",
@@ -50,7 +88,18 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_grid_row_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_grid_row_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
