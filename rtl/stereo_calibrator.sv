@@ -3,7 +3,7 @@
 module stereo_calibrator
   import calibrator_pkg::*;
 #(
-  parameter int PE_COLUMNS = 8
+  parameter int PE_COLUMNS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,123 @@
+# Stereo calibrator build
+
+include flow/config.mk
+include tools/tools.mk
+
+.DEFAULT_GOAL := place
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+BUILD := build/flow
+SYNTH := $(BUILD)/synth
+FLOORPLAN := $(BUILD)/floorplan
+PLACE := $(BUILD)/place
+EQUIV := $(BUILD)/equivalence
+CHECKS := $(BUILD)/checks
+
+export DESIGN_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
+export DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export SYNTH_KEEP_MODULES := $(filter $(UNIT_MODULES),$(shell sed -n 's/^module \([a-z_0-9]*\).*/\1/p' $(DESIGN_FILES)))
+export SYNTH_DIR := $(SYNTH)
+export SYNTH_NETLIST := $(SYNTH)/synth.v
+export FLOORPLAN_DB := $(FLOORPLAN)/floorplan.odb
+
+.PHONY: synth floorplan place picture check-floorplan check-constraints equivalence early ci \
+        signoff-sources FORCE
+
+# A stage's input record changes only when the content of its inputs or settings does
+define record_inputs
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(dir $@) changed"; fi
+endef
+
+LAYOUT_SETTINGS := $(foreach name,$(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/config.mk),$(name)=$($(name)))
+
+# Synthesis
+synth: $(SYNTH)/synth.v
+	@cat $(SYNTH)/unit_counts.txt
+
+$(SYNTH)/inputs.sha: FORCE
+	$(call record_inputs,design.json $(DESIGN_FILES) tools/synth.tcl $(SDC_FILE),PE_COLUMNS=$(PE_COLUMNS) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES))
+
+$(SYNTH)/synth.v: $(SYNTH)/inputs.sha scripts/unit_counts.py
+	@echo "Synthesis: PE_COLUMNS=$(PE_COLUMNS), $(words $(DESIGN_FILES)) files"
+	@rm -rf $(SYNTH)/stages
+	$(SYNTHESIZE) > $(SYNTH)/synth.log 2>&1 || { tail -30 $(SYNTH)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack) " $(SYNTH)/synth.log
+	python3 scripts/unit_counts.py $(SYNTH)/synth.v --pe-columns $(PE_COLUMNS) > $(SYNTH)/unit_counts.txt
+
+# Floorplan, scan swap and power grid
+floorplan: $(FLOORPLAN)/floorplan.odb
+
+$(FLOORPLAN)/inputs.sha: $(SYNTH)/synth.v FORCE
+	$(call record_inputs,$(SYNTH)/synth.v flow/floorplan.tcl flow/read_libraries.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
+
+$(FLOORPLAN)/floorplan.odb: $(FLOORPLAN)/inputs.sha
+	@echo "Floorplan"
+	RESULTS_DIR=$(FLOORPLAN) $(LAYOUT) -log $(FLOORPLAN)/floorplan.log flow/floorplan.tcl > /dev/null \
+	    || { tail -30 $(FLOORPLAN)/floorplan.log; exit 1; }
+	@grep -E "^(Floorplan|Scan swap):" $(FLOORPLAN)/floorplan.log | grep -v " at (" || true
+
+# Global placement, scan stitching, timing-driven placement and detailed placement
+place: $(PLACE)/placed.def
+
+$(PLACE)/inputs.sha: $(FLOORPLAN)/floorplan.odb FORCE
+	$(call record_inputs,$(FLOORPLAN)/floorplan.odb flow/place.tcl flow/read_libraries.tcl flow/scan_stitch.tcl flow/report_placement.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
+
+$(PLACE)/placed.def: $(PLACE)/inputs.sha
+	@echo "Placement"
+	RESULTS_DIR=$(PLACE) REPORTS_DIR=$(PLACE)/reports $(LAYOUT) -log $(PLACE)/place.log flow/place.tcl > /dev/null \
+	    || { tail -40 $(PLACE)/place.log; exit 1; }
+	@grep -E "^Scan stitch:" $(PLACE)/place.log
+	@cat $(PLACE)/reports/regions.txt $(PLACE)/reports/worst_paths_by_unit.txt $(PLACE)/reports/summary.txt
+
+picture: $(PLACE)/placed.png
+
+$(PLACE)/placed.png: $(PLACE)/placed.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2 $(PICTURE) flow/picture.tcl > $(PLACE)/picture.log 2>&1
+
+# The project's own check of the floorplan and scan targets
+check-floorplan: $(PLACE)/placed.def
+	python3 scripts/check_floorplan.py --self-test --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(PLACE)/placed.def --netlist $(PLACE)/placed.v \
+	    --config flow/config.mk
+
+# Both modes' constraints on the placed design, stopping at a line that matches nothing
+check-constraints: $(CHECKS)/constraints.done
+
+$(CHECKS)/constraints.done: $(PLACE)/placed.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(CONSTRAINT_CHECK)
+	@mkdir -p $(CHECKS)
+	@for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
+	    echo "Constraints: $$sdc"; \
+	    CHECK_SDC=$$sdc PLACED_DB=$(PLACE)/placed.odb $(LAYOUT_STRICT) -log $(CHECKS)/$$(basename $$sdc .sdc).log \
+	        $(CONSTRAINT_CHECK) > /dev/null || { tail -20 $(CHECKS)/$$(basename $$sdc .sdc).log; exit 1; }; \
+	done
+	@touch $@
+
+# Equivalence of the placed, scan-stitched netlist with the RTL
+equivalence: $(EQUIV)/passed
+
+$(EQUIV)/passed: $(PLACE)/placed.def
+	$(PROVE) $(PLACE)/placed.v $(EQUIV)
+
+# signoff's early checks on the placed DEF
+early: $(PLACE)/placed.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE)/placed.def
+
+signoff-sources:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench
+
+# Continuous integration: every step runs and is timed, and any failure fails the whole
+ci:
+	@mkdir -p $(BUILD)
+	@failed=""; \
+	for step in signoff-sources synth floorplan place check-constraints check-floorplan equivalence early picture; do \
+	    start=$$(date +%s); \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; failed="$$failed $$step"; fi; \
+	    echo "CI: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI: failed:$$failed"; exit 1; fi; \
+	echo "CI: every step passed"

@@ -1,0 +1,322 @@
+Physical design
+===============
+
+The calibrator is one flat block in IHP SG13G2 with 13 SRAM macros. The ten
+512x64 band strips stand in two columns of five against the north edge, with
+the SAD array between them, and a logic band runs along the south edge. The
+disparity pass-through has a corridor of its own east of the strips. This page
+gives the floorplan, the clocks as the layout sees them, the power grid and the
+scan structure, with the sizes derived from the macros and the cells. The
+scripts that build it are in ``flow/`` and its settings in ``flow/config.mk``.
+
+Outline
+-------
+
+The core is 6,188 sites by 524 rows, 2,970.24 x 1,980.72 um (about 3:2).
+The die adds 10.08 um (21 sites) at each side and 11.34 um (3 rows) at the
+bottom and top, so that rows and routing tracks start on the die's grid:
+2,990.40 x 2,003.40 um.
+
+The outline is provisional. At ``PE_COLUMNS`` = 6 the placed cells take
+1.43 mm2 and the macros 1.89 mm2, which is 56% of the core. The outline is
+fixed at RTL freeze from 46% utilization, which with these figures asks for
+3.32 / 0.46 = 7.2 mm2, a core of about 3,290 x 2,190 um.
+
+Floorplan
+---------
+
+All coordinates below are in um from the core's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 22 36
+
+   * - Region
+     - x
+     - y
+     - Contents
+   * - West column
+     - 19.68 to 804.16
+     - 771.12 to 1,960.38
+     - left buffer 0, banks 0 and 1, banks 2 and 3
+   * - Center channel
+     - 824.48 to 1,264.48
+     - 751.12 to 1,980.72
+     - rotation, pixel windows and SAD array
+   * - East column
+     - 1,284.48 to 2,068.96
+     - 771.12 to 1,960.38
+     - left buffer 1, banks 4 and 5, banks 6 and 7
+   * - Corridor
+     - 2,088.96 to 2,158.96
+     - full height
+     - disparity stage 1 (lowest 250 um), stage 2 (highest 250 um)
+   * - East region
+     - 2,158.96 to 2,970.24
+     - 751.12 to 1,980.72
+     - control registers, result port
+   * - Input
+     - 0 to 480
+     - 0 to 751.12
+     - both stream inputs, frame control, core reset synchronizer
+   * - Writer
+     - 480 to 824.48
+     - 0 to 751.12
+     - band writer and scheduler
+   * - Cost
+     - 824.48 to 1,264.48
+     - 0 to 751.12
+     - cost store, cost writer, minimum search
+   * - Records
+     - 1,264.48 to 2,088.96
+     - 0 to 751.12
+     - record stores 0 and 1 face to face
+   * - Fit
+     - 2,158.96 to 2,970.24
+     - 0 to 751.12
+     - fit unit
+
+Strips
+~~~~~~
+
+A 512x64 strip is 784.48 x 191.34 um with all its signal pins on one long edge
+(the bottom in R0, the top in MX) and its supply pins on Metal4. Each column
+is stacked down from the north edge, 20 um inside the core:
+
+- bank 3 in R0, pins down, then a pair channel of 100 um, then bank 2 in MX,
+  pins up, so that both face the channel;
+- the back-to-back gap of 10 um under a placement blockage;
+- bank 1 (R0) and bank 0 (MX) around the second pair channel;
+- the gap again, and left buffer 0 in R0, pins down towards the south band.
+
+Every macro origin is snapped down to the site and row grid, which widens the
+channels to 103.5 um and the gaps to 12.8 um. The column then takes
+5 x 191.34 + 2 x 103.5 + 2 x 12.8 = 1,189 um and ends at 771.1 um, which
+leaves the south band 751.1 um below the 20 um halo.
+
+Macros are placed in R0 or MX only. Rows are cut 20 um around every macro,
+which is the halo, so no cell comes nearer. A pair channel therefore keeps
+103.5 - 2 x 20 = 63.5 um, or 16 rows, for the registers of its two banks.
+
+The center channel is the 480 um between the columns (440 um inside the halos,
+0.54 mm2 of rows with the south band excluded). Its placed density is given
+under `Placement`_.
+
+South band
+~~~~~~~~~~
+
+The cost store (402.61 x 219.77 um) stands at the south edge under the center
+channel in MX, pins up. The record stores (685.49 x 219.77 um each) stand face
+to face under the east column, west of the corridor: store 0 in MX at the
+edge, a 100 um channel, and store 1 in R0 above it.
+
+Register placement at the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan fixes every register that an SRAM output drives in the first
+free row outside the halo, under its pin, so that it lies 20 to 28 um from the
+pin. Address, data and enable registers wired to the banks of one pair go into
+that pair's channel, which is a fenced region. The placer closes a fenced
+region to every other cell, so only these registers and the pass-through
+stages are fenced. The other regions are not fences: the units reach them by
+their wiring, and the regions serve to measure density.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 40
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place (um along the edge, from the core origin)
+   * - ``isp_left_*``, ``isp_right_*``
+     - west
+     - Metal3
+     - 60 to 691, left stream first
+   * - ``scan_in[*]``, ``scan_en``, ``test_mode``
+     - west
+     - Metal3
+     - 791 to 851
+   * - ``clk``
+     - south
+     - Metal2
+     - 10 um west of the cost store
+   * - ``rst_n``
+     - south
+     - Metal2
+     - under the input region
+   * - ``disparity_in_*``
+     - south
+     - Metal2, Metal4
+     - 48 um in the middle of the corridor
+   * - ``disparity_out_*``
+     - north
+     - Metal2, Metal4
+     - 48 um in the middle of the corridor
+   * - ``result_*``
+     - east
+     - Metal3
+     - 771 to 1,171
+   * - ``axil_*``
+     - east
+     - Metal3
+     - 1,251 to 1,651
+   * - ``cfg_clk``, ``cfg_rst_n``
+     - east
+     - Metal3
+     - 1,671 to 1,681
+   * - ``scan_out[*]``
+     - east
+     - Metal3
+     - 1,711 to 1,771
+
+The 99 pass-through pins alternate between Metal2 and Metal4 at 0.48 um, so
+each layer has a pin every 0.96 um (two tracks) and the bus takes 48 um of the
+70 um corridor.
+
+Clocks
+------
+
+``clk`` enters on the south edge and ``cfg_clk`` on the east edge. Both are
+timed as synchronous clocks with aligned rising edges (``flow/constraints``).
+Paths between them carry 0.10 ns more uncertainty each way for the alignment
+of the two ports at the SoC. Until the clock tree is built, placement times
+with ideal clocks. The macros' clocks are to arrive 0.6 to 1.0 ns before their
+registers' once the tree is built.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 16 48
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - Metal1
+     - 0.44 um
+     - 3.78 um
+     - rails along the rows
+   * - Metal5
+     - 2.0 um
+     - 60.48 um
+     - core straps, each over a rail of its own net
+   * - Metal5
+     - 2.0 um
+     - 40.32 um
+     - macro grid over each SRAM, crossing its Metal4 pins
+   * - TopMetal1
+     - 2.2 um
+     - 75.6 um
+     - vertical straps, the block's supply pins
+
+TopMetal2 is left to the chip. VDD! and VDDARRAY! of every SRAM go to VDD and
+VSS! to VSS.
+
+A core strap pair repeats every 16 rows, with the VSS strap 7 rows above the
+VDD one, so that each lies on a rail of its own net and joins it along its
+length.
+
+Over a strip, the macro grid has one VDD and one VSS strap in every 40.32 um.
+The first VDD strap is 10 um from the macro's lower edge, so that VDD straps
+cross VDD! at both ends of the macro in either orientation. A 2.0 um strap
+with 0.24 um spacing to a 0.2 um wire closes about 7 Metal5 tracks at 0.42 um,
+so 14 of every 96 tracks are closed and 85% stay free for signals. The
+floorplan check measures at least 80% over every strip.
+
+Scan
+----
+
+After the floorplan every flip-flop is rebuilt as its scan twin under the same
+name (``sg13g2_dfrbpq_1`` becomes ``sg13g2_sdfrbpq_1``, and so on). After a
+first global placement, the chains are stitched by location:
+
+- the flip-flops of ``clk`` are split by height into 7 bands of equal count,
+  and each band is ordered in 60 um columns from west to east, up one column
+  and down the next (chains 0 to 6);
+- the flip-flops of ``cfg_clk`` form chain 7, ordered the same way;
+- the reset synchronizers' stages stand at the head of chain 0 and chain 7
+  in stage order, so that no chain ends on a first stage and each first stage
+  feeds only its second.
+
+``scan_en`` gets its own tree: loads are grouped by place, at most 8 to a
+buffer, level by level up to the port, and the tree is kept from the repairs.
+
+Placement
+---------
+
+Global placement runs once for wire length, the chains are stitched, and a
+timing-driven global placement, design repair, detailed placement and
+placement improvement follow. The placement density target is 0.47, so that
+no region passes 50%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Figure at ``PE_COLUMNS`` = 6
+     - Value
+   * - Utilization (cells and macros)
+     - 56.1%
+   * - Densest region (records)
+     - 44.0%
+   * - Center channel density
+     - 40.0%
+   * - Pair channel density
+     - 20.2 to 20.6%
+   * - Worst setup slack
+     - +0.519 ns
+   * - Total negative setup slack
+     - 0 ns
+   * - Worst hold slack before hold repair
+     - -0.447 ns
+
+Timing at placement is at the slow corner with scan flip-flops, clock gates,
+5% derates and 0.25 ns uncertainty, on wires estimated from the placement and
+ideal clocks, in the functional mode. The repairs run with ``scan_en`` free,
+so that its load and the shift paths are seen, and the report holds it at 0
+again. The runs are recorded in ``runs/``.
+
+Building the layout
+-------------------
+
+Each stage is a make target, and writes under ``build/flow/``. A stage runs
+again only when the content of its inputs or of ``flow/config.mk`` changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Does
+   * - ``make synth``
+     - synthesizes at ``PE_COLUMNS`` and prints the cells by unit
+   * - ``make floorplan``
+     - places macros and pins, fences the channels, swaps in scan flip-flops
+       and builds the power grid
+   * - ``make place``
+     - places, stitches the chains, places again for timing, repairs and
+       legalizes, and prints timing, regions and the worst paths by unit
+   * - ``make check-constraints``
+     - reads both modes' constraints on the placed design and stops at any
+       line that matches nothing or any endpoint left untimed
+   * - ``make check-floorplan``
+     - checks the placed design against the floorplan and scan rules, after
+       a self-test on a floorplan broken on purpose
+   * - ``make equivalence``
+     - proves the placed, stitched netlist equal to the RTL
+   * - ``make early``
+     - runs sign-off's early checks on the placed DEF
+   * - ``make picture``
+     - draws ``build/flow/place/placed.png``
+   * - ``make ci``
+     - runs all of the above, with the sources' sign-off checks first
+
+To try another width, give it on the command line, for example
+``make synth PE_COLUMNS=8``. The tools behind the targets are listed in
+``tools/README.rst``.

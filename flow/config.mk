@@ -1,0 +1,66 @@
+# Layout settings
+
+export DESIGN_NAME = stereo_calibrator
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export THREADS ?= 8
+
+# Synthesis
+export PE_COLUMNS ?= 6
+export SDC_FILE = flow/constraints/func.sdc
+export SHIFT_SDC_FILE = flow/constraints/shift.sdc
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                        sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+export UNIT_MODULES = stream_input frame_control matcher band_writer bank_arbiter band_scheduler \
+                      band_read sad_array cost_writer minimum_search minimum_second_pass record_stores \
+                      fit_unit result_port control_registers disparity_pipe
+
+# Floorplan
+# The core is 6,188 sites by 524 rows (2,970.24 x 1,980.72 um).
+export CORE_SITES = 6188
+export CORE_ROWS = 524
+export CORE_MARGIN = 10
+export MACRO_HALO = 20
+export MACRO_EDGE_SPACE = 20
+export PAIR_CHANNEL = 100
+export BACK_TO_BACK_GAP = 10
+export CENTER_CHANNEL = 480
+export CORRIDOR_WIDTH = 70
+export INPUT_WIDTH = 460
+export STAGE_DEPTH = 250
+export PIN_NET_FANOUT = 4
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MACRO_COUNT = 13
+
+# Power grid
+export RAIL_LAYER = Metal1
+export STRAP_LAYER = Metal5
+export SUPPLY_PIN_LAYER = TopMetal1
+export TOP_STRAP_WIDTH = 2.2
+export TOP_STRAP_PITCH = 75.6
+export CORE_STRAP_WIDTH = 2.0
+export CORE_STRAP_PITCH = 60.48
+export MACRO_STRAP_WIDTH = 2.0
+export MACRO_STRAP_PITCH = 40.32
+export MACRO_STRAP_OFFSET = 10
+export METAL5_FREE_SHARE = 0.80
+
+# Placement
+export PLACE_DENSITY = 0.47
+export REGION_DENSITY_LIMIT = 0.50
+export UTILIZATION_LIMIT = 60
+export SCAN_CHAINS = 8
+export CONFIG_SCAN_CHAIN = 7
+export SCAN_COLUMN_WIDTH = 60
+export SYNCHRONIZER_CELLS = u_core_reset.* u_cfg_reset.*
+export SCAN_ENABLE_FANOUT = 8
+export SCAN_ENABLE_GRID = 40
+export SCAN_ENABLE_LEAF_BUFFER = sg13g2_buf_2
+export SCAN_ENABLE_BUFFER = sg13g2_buf_8
+export PLACE_SEED = 1
+
+# Equivalence
+export EQUIVALENCE_WALL_SECONDS = 900

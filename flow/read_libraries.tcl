@@ -1,0 +1,12 @@
+# Layout libraries
+
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+foreach macro $::env(MACROS) {
+    read_lef $::env(SRAM_DIR)/lef/$macro.lef
+}
+
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $::env(MACROS) {
+    read_liberty $::env(SRAM_DIR)/lib/${macro}_slow_1p08V_125C.lib
+}
