@@ -12,9 +12,11 @@ Clocks
 ``clk`` and ``cfg_clk`` come from the same source. ``cfg_clk`` is ``clk``
 divided by two, and each of its rising edges must coincide with a rising
 edge of ``clk`` at the block's pins. The block times every path between the
-two clocks as a synchronous path and allows for a misalignment of the two
-clock pins in its inter-clock uncertainty (see ``flow/constraints/func.sdc``).
-A larger misalignment at the pins must be budgeted by the SoC's clock tree.
+two clocks as a synchronous path. Its constraints allow the two clock pins
+to be misaligned by at most 0.10 ns either way, which they add to the
+uncertainty of every path between the clocks, so the SoC's clock controller
+and tree must keep the rising edges of ``cfg_clk`` within 0.10 ns of the
+matching edges of ``clk`` at the block's pins.
 Both trees inside the block are built to the same insertion delay.
 
 In scan shift both clock pins are driven with the same 25 MHz test clock.
