@@ -149,10 +149,12 @@ Cost store and minimum search
 -----------------------------
 
 At the end of each pass every PE copies its sum into a holding register, and
-the cost writer stores the costs at address (p mod 2) x 256 + v x 24 + h while
-the next pass runs, one cost a cycle. The running minimum takes the same
-stream. Among equal costs it keeps the one with the smallest v, and then the
-smallest h, whatever the order in which they arrive.
+the cost writer stores the costs at address s x 256 + v x 24 + h while the
+next pass runs, one cost a cycle. The store half s alternates with every patch
+that is matched and starts at 0 after a reset or a framing error. Window
+tokens leave it unchanged. The running minimum takes the same stream. Among
+equal costs it keeps the one with the smallest v, and then the smallest h,
+whatever the order in which they arrive.
 
 When a patch's last cost is written, its best (C_best, v_b, h_b) passes to a
 second-pass engine, because the next patch's costs start before the second
@@ -161,9 +163,9 @@ pass ends. The second pass reads the patch's 216 costs back and finds
 - the second best C_2, the least cost with abs(v - v_b) > 1 or abs(h - h_b) > 1,
 - the vertical neighbours C_- = C(v_b - 1, h_b) and C_+ = C(v_b + 1, h_b).
 
-It must end before the patch after next writes the same half of the store,
-which leaves 640 cycles from a patch's start at 12 columns. An assertion
-checks it.
+It must end before the matched patch after next writes the same half of the
+store, which leaves 640 cycles from a patch's start at 12 columns. An
+assertion at the store's ports checks it.
 
 The record is then:
 

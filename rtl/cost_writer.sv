@@ -53,13 +53,16 @@ module cost_writer
   logic       emit_token;
   logic [5:0] shift;
   logic       emit_cost;
+  logic       emit_last_cost;
   logic       row_end;
+  logic       store_half;
 
   assign patches_done = patch == 5'(PATCHES_PER_ROW);
   assign patch_invalid = !grid_any_valid || patch < grid_first_patch || patch > grid_last_patch;
   assign emit_token = active && !draining && !patches_done && patch_invalid;
   assign shift = 6'(pass_offset) + 6'(column);
   assign emit_cost = draining && shift < 6'(HORIZONTAL_SHIFTS);
+  assign emit_last_cost = emit_cost && shift_row == 4'(VERTICAL_SHIFTS - 1) && shift == 6'(HORIZONTAL_SHIFTS - 1);
   assign row_end = column == 4'(PE_COLUMNS - 1);
 
   // Walk the patches
@@ -130,9 +133,22 @@ module cost_writer
       cost_store_write <= 1'b0;
     end else begin
       cost_valid <= !flush && (emit_token || emit_cost);
-      cost_last <= emit_token || (emit_cost && shift_row == 4'(VERTICAL_SHIFTS - 1) && shift == 6'(HORIZONTAL_SHIFTS - 1));
+      cost_last <= emit_token || emit_last_cost;
       cost_patch_invalid <= emit_token;
       cost_store_write <= !flush && emit_cost;
+    end
+  end
+
+  // Alternate the store half with every matched patch, so that a patch never writes the
+  // half that the second pass of the patch before it still reads. Following the patch
+  // number fails when a run of window tokens sits between two matched patches.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_half <= 1'b0;
+    end else if (flush) begin
+      store_half <= 1'b0;
+    end else if (emit_last_cost) begin
+      store_half <= ~store_half;
     end
   end
 
@@ -142,8 +158,14 @@ module cost_writer
     cost_h <= emit_token ? 5'd0 : shift[4:0];
     cost_grid <= grid_index;
     cost_patch <= patch;
-    cost_store_write_address <= {patch[0], row_base + 8'(column)};
+    cost_store_write_address <= {store_half, row_base + 8'(column)};
     cost_store_write_data <= 16'(holding_head);
   end
+
+  // Check that every write stays within the 216 costs of its half
+  store_write_in_half: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    cost_store_write |-> cost_store_write_address[7:0] < 8'(SHIFT_COSTS)
+  ) else $error("cost store write at offset %0d beyond the half", cost_store_write_address[7:0]);
 
 endmodule

@@ -38,12 +38,13 @@ module minimum_search
   // Gate the unit's clock while there is no work. The enable takes cost_valid straight
   // from the cost writer's register, so the gate opens in the cycle of the first beat.
   // Queued window records need no term of their own, since record_write stays high
-  // while they drain.
+  // while they drain. The gate also stays open during reset, because a reset held low
+  // from power-on has no falling edge and these registers then reset only on a clock edge.
   logic       gated_clk;
   logic       clock_enable;
   logic       engine_busy;
 
-  assign clock_enable = cost_valid | frame_abort | engine_busy | record_write;
+  assign clock_enable = ~rst_n | cost_valid | frame_abort | engine_busy | record_write;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -76,6 +77,19 @@ module minimum_search
     end
   end
 
+  // Alternate the store half with every matched patch, as the cost writer does
+  logic store_half;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_half <= 1'b0;
+    end else if (frame_abort) begin
+      store_half <= 1'b0;
+    end else if (patch_done) begin
+      store_half <= ~store_half;
+    end
+  end
+
   // Second pass, parabola and confidence
   logic        record_ready;
   logic [8:0]  engine_address;
@@ -90,6 +104,7 @@ module minimum_search
     .start_v            (patch_key[8:5]),
     .start_h            (patch_key[4:0]),
     .start_address      (beat_address),
+    .start_half         (store_half),
     .store_read         (cost_store_read),
     .store_read_address (cost_store_read_address),
     .store_read_data    (cost_store_read_data),
@@ -182,11 +197,6 @@ module minimum_search
     @(posedge clk) disable iff (!rst_n)
     cost_valid && !cost_patch_invalid |-> (cost_v < 4'(VERTICAL_SHIFTS)) && (cost_h < 5'(HORIZONTAL_SHIFTS))
   ) else $error("cost shift out of range");
-
-  store_half_free_during_second_pass: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    !(cost_valid && !cost_patch_invalid && cost_store_read && (cost_patch[0] == cost_store_read_address[8]))
-  ) else $error("cost of patch %0d written into the half that the second pass still reads", cost_patch);
 
   queue_empty_at_handover: assert property (
     @(posedge clk) disable iff (!rst_n)

@@ -13,6 +13,7 @@ module minimum_second_pass
   input  logic [3:0]  start_v,
   input  logic [4:0]  start_h,
   input  logic [8:0]  start_address,
+  input  logic        start_half,
 
   // Cost store read port
   output logic        store_read,
@@ -80,7 +81,7 @@ module minimum_second_pass
 
   always_ff @(posedge clk) begin
     if (start) begin
-      store_read_address <= {start_address[0], 8'd0};
+      store_read_address <= {start_half, 8'd0};
       scan_v <= '0;
       scan_h <= '0;
     end else begin
@@ -208,9 +209,8 @@ module minimum_second_pass
   // Parabola terms
   logic        minus_larger;
   logic [15:0] difference;
-  logic [17:0] denominator;
+  logic [16:0] denominator;
   logic        offset_negative;
-  logic        not_convex;
 
   assign minus_larger = (minus_cost >= plus_cost);
   assign difference = minus_larger ? (minus_cost - plus_cost) : (plus_cost - minus_cost);
@@ -225,21 +225,22 @@ module minimum_second_pass
   logic [4:0]  offset_quotient;
 
   assign partial = {remainder, quotient[7]};
-  assign trial = partial - {1'b0, denominator[16:0]};
+  assign trial = partial - {1'b0, denominator};
   assign fits = ~trial[17];
 
   // Divide 16 |C- - C+| by D for 5 bits, then 16 C2 by C_best for 8 bits. Five offset bits
   // are enough because |C- - C+| <= D while C_best is the least cost in the store. The
   // divisor register holds D until the offset is done, then C_best.
+  // D needs no sign bit. C- is above C_best, since the minimum takes the lowest v on a tie,
+  // and C+ is not below it, so D lies between 1 and 2^17 - 2.
   always_ff @(posedge clk) begin
     if (phase == SETUP) begin
-      denominator <= {2'b00, minus_cost} + {2'b00, plus_cost} - {1'b0, best_cost, 1'b0};
+      denominator <= {1'b0, minus_cost} + {1'b0, plus_cost} - {best_cost, 1'b0};
       offset_negative <= ~minus_larger;
       remainder <= {2'b00, difference[15:1]};
       quotient <= {difference[0], 7'd0};
     end else if ((phase == OFFSET) && step_last) begin
-      denominator <= {2'b00, best_cost};
-      not_convex <= denominator[17] | (denominator == 18'd0);
+      denominator <= {1'b0, best_cost};
       offset_quotient <= {quotient[3:0], fits};
       remainder <= {5'd0, second_cost[15:4]};
       quotient <= {second_cost[3:0], 4'd0};
@@ -266,8 +267,6 @@ module minimum_second_pass
     reason = 3'(REASON_VALID);
     if (edge_shift) begin
       reason = 3'(REASON_EDGE);
-    end else if (not_convex) begin
-      reason = 3'(REASON_NOT_CONVEX);
     end else if (second_zero) begin
       reason = 3'(REASON_SECOND_ZERO);
     end

@@ -325,6 +325,13 @@ module stereo_calibrator
     .read_data     (cost_store_read_data)
   );
 
+  // Check the store halves at the macro, where the cost writer's and the minimum search's
+  // own half toggles meet
+  cost_store_half_free: assert property (
+    @(posedge clk) disable iff (!core_arst_n)
+    !(cost_store_write && cost_store_read && (cost_store_write_address[8] == cost_store_read_address[8]))
+  ) else $error("cost written into the half that the second pass still reads");
+
   // Minimum search and records
   minimum_search u_minimum_search (
     .clk                     (clk),

@@ -247,6 +247,8 @@ module matcher_tb;
   int     last_beat_cycle [16];
   bit     records_done_seen;
   bit     expect_records_done;
+  bit     store_half;
+  int     half_off_parity;
 
   task automatic next_patch();
     check_patch++;
@@ -321,13 +323,17 @@ module matcher_tb;
     if (32'(cost_value) != expected_cost[cost_v][cost_h]) begin
       fail($sformatf("grid %0d patch %0d v %0d h %0d: cost %0d, expected %0d", check_grid, check_patch, cost_v, cost_h, cost_value, expected_cost[cost_v][cost_h]));
     end
-    if (!cost_store_write || cost_store_write_data != cost_value || 32'(cost_store_write_address) != (check_patch % 2) * 256 + 32'(cost_v) * 24 + 32'(cost_h)) begin
+    if (!cost_store_write || cost_store_write_data != cost_value || 32'(cost_store_write_address) != 32'(store_half) * 256 + 32'(cost_v) * 24 + 32'(cost_h)) begin
       fail($sformatf("grid %0d patch %0d v %0d h %0d: cost store write wrong", check_grid, check_patch, cost_v, cost_h));
     end
     if (cost_last != (seen_count == SHIFT_COSTS)) begin
       fail($sformatf("grid %0d patch %0d: cost_last %0d after %0d costs", check_grid, check_patch, cost_last, seen_count));
     end
     if (seen_count == SHIFT_COSTS) begin
+      if (32'(store_half) != check_patch % 2) begin
+        half_off_parity++;
+      end
+      store_half = !store_half;
       next_patch();
     end
   endtask
@@ -440,6 +446,7 @@ module matcher_tb;
     int     y0;
 
     rst_n = 1'b0;
+    store_half = 1'b0;
     frame_start = 1'b0;
     frame_abort = 1'b0;
     frame_settings = '0;
@@ -481,6 +488,7 @@ module matcher_tb;
     check_grid = 0;
     check_patch = 0;
     patch_prepared = 1'b0;
+    store_half = 1'b0;
     repeat (2) @(posedge clk);
     stop_streams = 1'b0;
     $display("  costs %0d, tokens %0d, write conflicts %0d, array stalls %0d, left hold cycles %0d, right hold cycles %0d",
@@ -527,6 +535,10 @@ module matcher_tb;
 
     $display("costs checked %0d, invalid tokens %0d, grid rows %0d, write conflicts %0d, array stalls %0d",
              costs_checked, tokens_checked, grid_rows_checked, write_conflicts, array_stalls);
+    $display("matched patches whose store half differs from the patch parity: %0d", half_off_parity);
+    if (half_off_parity == 0) begin
+      fail("no matched patch took a half other than its patch parity");
+    end
     if (busy_rows != 0) begin
       $display("PE_COLUMNS %0d: %0d cycles per grid row of 24 patches at line rate", PE_COLUMNS, busy_total / busy_rows);
     end

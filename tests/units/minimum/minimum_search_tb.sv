@@ -9,7 +9,7 @@ module minimum_search_tb;
   localparam int COLUMNS = HORIZONTAL_SHIFTS;
 
   // Matcher timing at 12 PE columns: a patch's last cost comes 363 cycles
-  // after its start, and the patch after next writes the same half at 640.
+  // after its start, and the matched patch after next writes the same half at 640.
   localparam longint HALF_REUSE_GAP = 640 - 363;
   localparam longint WATCHDOG_CYCLES = 2_000_000;
 
@@ -23,13 +23,12 @@ module minimum_search_tb;
   localparam int KIND_SECOND_ZERO = 6;
   localparam int KIND_BEST_ZERO = 7;
   localparam int KIND_CONFIDENCE = 8;
-  localparam int KIND_NOT_CONVEX = 9;
-  localparam int KIND_LARGE = 10;
-  localparam int KIND_SLOPE = 11;
-  localparam int KIND_RATIO = 12;
-  localparam int KIND_CORNER = 13;
-  localparam int KIND_STEEP = 14;
-  localparam int KINDS = 15;
+  localparam int KIND_LARGE = 9;
+  localparam int KIND_SLOPE = 10;
+  localparam int KIND_RATIO = 11;
+  localparam int KIND_CORNER = 12;
+  localparam int KIND_STEEP = 13;
+  localparam int KINDS = 14;
 
   typedef struct {
     longint cycle;
@@ -110,9 +109,7 @@ module minimum_search_tb;
       minus = store_cost[best_v - 1][best_h];
       plus = store_cost[best_v + 1][best_h];
       denominator = minus - 2 * best + plus;
-      if (denominator <= 0) begin
-        reason = REASON_NOT_CONVEX;
-      end else if (second == 0) begin
+      if (second == 0) begin
         reason = REASON_SECOND_ZERO;
       end else begin
         reason = REASON_VALID;
@@ -272,22 +269,6 @@ module minimum_search_tb;
       foreach (stream_cost[v, h]) begin
         store_cost[v][h] = stream_cost[v][h];
       end
-      // Make the store disagree with the stream so that D <= 0
-      if (kind == KIND_NOT_CONVEX) begin
-        stream_cost[v0][h0] = 100;
-        store_cost[v0][h0] = 100;
-        for (int v = 0; v < ROWS; v++) begin
-          for (int h = 0; h < COLUMNS; h++) begin
-            if (stream_cost[v][h] <= 100 && !(v == v0 && h == h0)) begin
-              stream_cost[v][h] = 101;
-              store_cost[v][h] = 101;
-            end
-          end
-        end
-        a = $urandom_range(0, 99);
-        store_cost[v0 - 1][h0] = 100 - a;
-        store_cost[v0 + 1][h0] = 100 + $urandom_range(0, a);
-      end
     endfunction
 
   endclass
@@ -297,7 +278,8 @@ module minimum_search_tb;
     beat_t  beats[$];
     longint array_time = 0;
     longint last_beat = 0;
-    longint parity_last[2];
+    longint half_last[2];
+    bit     half = 1'b0;
     int     pe_columns = 12;
     bit     shuffle = 1'b0;
     bit     stalls = 1'b0;
@@ -340,7 +322,7 @@ module minimum_search_tb;
       passes = (COLUMNS + pe_columns - 1) / pe_columns;
       start = max_time(array_time, last_beat + 1 - longint'(PASS_CYCLES));
       if (keep_half_rule) begin
-        start = max_time(start, parity_last[p.patch % 2] + HALF_REUSE_GAP - longint'(PASS_CYCLES));
+        start = max_time(start, half_last[half] + HALF_REUSE_GAP - longint'(PASS_CYCLES));
       end
       if (stalls) begin
         start = start + longint'($urandom_range(0, 3));
@@ -380,15 +362,40 @@ module minimum_search_tb;
         end
       end
       last_beat = t - 1;
-      parity_last[p.patch % 2] = last_beat;
+      half_last[half] = last_beat;
+      half = !half;
       array_time = start + longint'(PASS_CYCLES * passes);
+    endfunction
+
+    // Send a matched patch as its last beat alone, so that the patch after it comes early
+    function void schedule_short(Patch p);
+      beat_t beat;
+      beat.grid = p.grid;
+      beat.patch = p.patch;
+      beat.expected = p.golden();
+      beat.cycle = last_beat + 1;
+      beat.invalid = 1'b0;
+      beat.last = 1'b1;
+      beat.v = 4;
+      beat.h = 4;
+      beat.value = p.stream_cost[4][4];
+      beat.store_value = p.store_cost[4][4];
+      beats.push_back(beat);
+      last_beat = beat.cycle;
+      half_last[half] = last_beat;
+      half = !half;
     endfunction
 
     function void restart(longint now);
       array_time = now + 2;
       last_beat = now + 1;
-      parity_last[0] = -100000;
-      parity_last[1] = -100000;
+      half_last[0] = -100000;
+      half_last[1] = -100000;
+    endfunction
+
+    // Follow the unit, which starts again from half 0 after a reset or an abort
+    function void clear_half();
+      half = 1'b0;
     endfunction
 
   endclass
@@ -466,6 +473,8 @@ module minimum_search_tb;
   longint  last_beat_cycle[int];
   bit      abort_seen = 1'b0;
   int      gated_edges = 0;
+  bit      write_half = 1'b0;
+  int      short_patch_beats = 0;
 
   Matcher  matcher = new();
 
@@ -522,6 +531,9 @@ module minimum_search_tb;
     cost_valid <= 1'b0;
     store_write <= 1'b0;
     frame_abort <= (cycle == abort_cycle);
+    if (!rst_n || cycle == abort_cycle) begin
+      write_half = 1'b0;
+    end
     if (matcher.beats.size() > 0 && matcher.beats[0].cycle < cycle) begin
       $display("ERROR cycle %0d: beat scheduled in the past", cycle);
       errors++;
@@ -539,8 +551,11 @@ module minimum_search_tb;
       cost_patch <= 5'(beat.patch);
       if (!beat.invalid) begin
         store_write <= 1'b1;
-        store_write_address <= 9'((beat.patch % 2) * 256 + beat.v * COLUMNS + beat.h);
+        store_write_address <= {write_half, 8'(beat.v * COLUMNS + beat.h)};
         store_write_data <= 16'(beat.store_value);
+        if (beat.last) begin
+          write_half = !write_half;
+        end
       end
       if (beat.last) begin
         patch_address = beat.grid * PATCHES_PER_ROW + beat.patch;
@@ -723,6 +738,7 @@ module minimum_search_tb;
       @(posedge clk);
     end
     abort_cycle = -1;
+    matcher.clear_half();
     wait_idle(name);
     run_sequence("after abort", 0, 3, 30, KIND_BOWL);
     wait_idle($sformatf("after %s", name));
@@ -755,6 +771,7 @@ module minimum_search_tb;
       #1;
       rst_n = 1'b0;
       matcher.beats.delete();
+      matcher.clear_half();
       expected.delete();
       repeat (3) @(posedge clk);
       #1;
@@ -769,17 +786,39 @@ module minimum_search_tb;
     end
   endtask
 
-  // Patch after next in the half that is still being read
+  // Matched patches of equal parity around window tokens, back to back. The second
+  // patch writes the other half while the first one's second pass reads.
+  task automatic test_parity();
+    Patch p;
+    $display("window tokens between matched patches");
+    set_timing(12, 1'b0, 1'b0, 0, 0);
+    for (int tokens = 1; tokens <= 3; tokens += 2) begin
+      matcher.restart(cycle);
+      p = new(4, 22, 1'b0, KIND_BOWL);
+      matcher.schedule(p);
+      for (int patch = 23; patch < 23 + tokens; patch++) begin
+        p = new(4 + patch / PATCHES_PER_ROW, patch % PATCHES_PER_ROW, 1'b1, KIND_WIDE);
+        matcher.schedule(p);
+      end
+      p = new(4 + (23 + tokens) / PATCHES_PER_ROW, (23 + tokens) % PATCHES_PER_ROW, 1'b0, KIND_WIDE);
+      matcher.schedule(p);
+      p = new(4 + (24 + tokens) / PATCHES_PER_ROW, (24 + tokens) % PATCHES_PER_ROW, 1'b0, KIND_SLOPE);
+      matcher.schedule(p);
+      wait_idle($sformatf("%0d tokens between", tokens));
+    end
+  endtask
+
+  // A matched patch that ends while the second pass of the one before still reads
   task automatic test_hazard();
     Patch p;
-    $display("store hazard, the assertion must fire");
+    $display("patch ending early, the assertion must fire");
     set_timing(12, 1'b0, 1'b0, 0, 0);
     matcher.keep_half_rule = 1'b0;
     matcher.restart(cycle);
     p = new(0, 0, 1'b0, KIND_WIDE);
     matcher.schedule(p);
-    p = new(0, 1, 1'b1, KIND_WIDE);
-    matcher.schedule(p);
+    p = new(0, 1, 1'b0, KIND_WIDE);
+    matcher.schedule_short(p);
     p = new(0, 2, 1'b0, KIND_WIDE);
     matcher.schedule(p);
     wait_idle("hazard");
@@ -804,6 +843,7 @@ module minimum_search_tb;
       test_columns();
       test_tokens();
       test_handover();
+      test_parity();
       test_frame();
       test_abort();
       test_reset();
@@ -811,10 +851,14 @@ module minimum_search_tb;
                reason_count[0], reason_count[1], reason_count[2], reason_count[3], reason_count[4],
                saturated_count, negative_offset_count, positive_offset_count, latency_max);
       for (int reason = 0; reason <= 4; reason++) begin
-        if (reason_count[reason] == 0) begin
+        if (reason != REASON_NOT_CONVEX && reason_count[reason] == 0) begin
           $display("ERROR: no record with reason %0d", reason);
           errors++;
         end
+      end
+      if (reason_count[REASON_NOT_CONVEX] != 0) begin
+        $display("ERROR: %0d records with reason %0d", reason_count[REASON_NOT_CONVEX], REASON_NOT_CONVEX);
+        errors++;
       end
       if (saturated_count == 0 || negative_offset_count == 0 || positive_offset_count == 0) begin
         $display("ERROR: confidence or offset bins not reached");

@@ -39,12 +39,13 @@ for seed in ${SEEDS:-1 2 3}; do
   fi
 done
 
-# Check that the store hazard assertion fires
+# Check that a patch ending early, which would let the patch after it write the half
+# that is still read, stops the run
 echo "minimum: store hazard"
 if "$simulator" +test=hazard +verilator+seed+1 > "$build/hazard.log" 2>&1; then
   echo "minimum: hazard run passed, the assertion did not fire"
   failed=1
-elif grep -q "half that the second pass still reads" "$build/hazard.log"; then
+elif grep -q "patch ended while the second pass was still busy" "$build/hazard.log"; then
   echo "minimum: hazard assertion fired as expected"
 else
   tail -20 "$build/hazard.log"
