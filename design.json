@@ -22,7 +22,6 @@
     "rtl/minimum_second_pass.sv",
     "rtl/minimum_search.sv",
     "rtl/record_stores.sv",
-    "rtl/fit_multiplier.sv",
     "rtl/fit_divider.sv",
     "rtl/fit_unit.sv",
     "rtl/result_port.sv",

@@ -3,49 +3,54 @@
 module fit_divider (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               divisor_load,
-  input  logic [30:0]        divisor_in,
+  input  logic [30:0]        divisor,
   input  logic               start,
-  input  logic signed [59:0] numerator,
+  input  logic signed [47:0] dividend,
   output logic               busy,
   output logic signed [31:0] quotient
 );
 
-  logic [30:0] divisor;
+  // Count one more cycle after the last step, which registers the last remainder's test
+  logic        dividing;
+  logic        settling;
+
   logic [30:0] remainder;
   logic [30:0] low_bits;
   logic [4:0]  step;
   logic        negative;
   logic        overflow;
-  logic [59:0] magnitude;
+  logic [47:0] magnitude;
   logic [31:0] trial;
   logic [32:0] difference;
   logic        fits;
+  logic        last_remainder;
 
-  assign magnitude = numerator[59] ? 60'(-numerator) : 60'(numerator);
+  assign busy = dividing || settling;
+
+  // Divide the one's complement of a negative numerator, which is its magnitude less one,
+  // and add the one back at the end. The numerator is the dividend shifted left by 12.
+  assign magnitude = dividend ^ {48{dividend[47]}};
 
   // Step 0 compares the high part alone, which flags a quotient of 2^31 or more
   assign trial = (step == 5'd0) ? {1'b0, remainder} : {remainder, low_bits[30]};
   assign difference = {1'b0, trial} - {2'b00, divisor};
   assign fits = !difference[32];
 
-  always_ff @(posedge clk) begin
-    if (divisor_load) begin
-      divisor <= divisor_in;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
+      dividing <= 1'b0;
+      settling <= 1'b0;
       step <= 5'd0;
-    end else if (start) begin
-      busy <= 1'b1;
-      step <= 5'd0;
-    end else if (busy) begin
-      step <= step + 5'd1;
-      if ((step == 5'd31) || ((step == 5'd0) && fits)) begin
-        busy <= 1'b0;
+    end else begin
+      settling <= dividing && (step == 5'd31);
+      if (start) begin
+        dividing <= 1'b1;
+        step <= 5'd0;
+      end else if (dividing) begin
+        step <= step + 5'd1;
+        if ((step == 5'd31) || ((step == 5'd0) && fits)) begin
+          dividing <= 1'b0;
+        end
       end
     end
   end
@@ -53,11 +58,11 @@ module fit_divider (
   // Shift and subtract, one quotient bit a cycle
   always_ff @(posedge clk) begin
     if (start) begin
-      remainder <= {2'b00, magnitude[59:31]};
-      low_bits <= magnitude[30:0];
-      negative <= numerator[59];
+      remainder <= {2'b00, magnitude[47:19]};
+      low_bits <= {magnitude[18:0], {12{dividend[47]}}};
+      negative <= dividend[47];
       overflow <= 1'b0;
-    end else if (busy) begin
+    end else if (dividing) begin
       if (step == 5'd0) begin
         overflow <= fits;
       end else begin
@@ -67,18 +72,26 @@ module fit_divider (
     end
   end
 
+  // After the last step the step count has wrapped to 0, so the difference compares the
+  // remainder with the divisor. A remainder of divisor - 1 means that the magnitude divides
+  // one more time, and the quotient of a negative numerator is then -(q + 1) = ~q.
+  always_ff @(posedge clk) begin
+    last_remainder <= (difference == '1);
+  end
+
   // Truncate toward zero and saturate to 32 bits
   always_comb begin
     if (overflow) begin
       quotient = negative ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
     end else if (negative) begin
-      quotient = -signed'({1'b0, low_bits});
+      quotient = ~signed'({1'b0, low_bits}) + 32'(!last_remainder);
     end else begin
       quotient = signed'({1'b0, low_bits});
     end
   end
 
-  // Check the divisor
-  divisor_positive: assert property (@(posedge clk) disable iff (!rst_n) start |-> (divisor_load ? divisor_in : divisor) != '0);
+  // Check the divisor, which arrives with the start and holds until the quotient is taken
+  divisor_positive: assert property (@(posedge clk) disable iff (!rst_n) $past(start) |-> (divisor != '0));
+  divisor_held: assert property (@(posedge clk) disable iff (!rst_n) (busy && !$past(start)) |-> $stable(divisor));
 
 endmodule

@@ -20,80 +20,151 @@ module fit_unit
   output logic [127:0] fit_result
 );
 
-  localparam int PASSES = 10;
   localparam int TIMER_BITS = $clog2(MULTIPLY_CYCLES + 1);
 
-  // Index the accumulators, which the solver also uses as M and q
-  localparam logic [4:0] ENTRY_A00 = 5'd0;
-  localparam logic [4:0] ENTRY_A01 = 5'd1;
-  localparam logic [4:0] ENTRY_A02 = 5'd2;
-  localparam logic [4:0] ENTRY_A03 = 5'd3;
-  localparam logic [4:0] ENTRY_A11 = 5'd4;
-  localparam logic [4:0] ENTRY_A12 = 5'd5;
-  localparam logic [4:0] ENTRY_A13 = 5'd6;
-  localparam logic [4:0] ENTRY_A22 = 5'd7;
-  localparam logic [4:0] ENTRY_A23 = 5'd8;
-  localparam logic [4:0] ENTRY_A33 = 5'd9;
-  localparam logic [4:0] ENTRY_B0 = 5'd10;
-  localparam logic [4:0] ENTRY_M21 = 5'd14;
-  localparam logic [4:0] ENTRY_M31 = 5'd15;
-  localparam logic [4:0] ENTRY_M32 = 5'd16;
+  // The sums pass the head of a ring of 20 registers once every 20 cycles, and a record
+  // takes a frame of three turns
+  localparam int RING_SLOTS = 20;
+  localparam logic [4:0] LAST_SLOT = 5'(RING_SLOTS - 1);
+  localparam logic [5:0] LAST_STEP = 6'(3 * RING_SLOTS - 1);
+
+  // The next record's data land at the earliest in the step that loads the frame's own
+  // offset for the last time, which still takes the old value
+  localparam logic [5:0] LAST_OFFSET_STEP = 6'd51;
+  localparam logic [5:0] READ_STEP = LAST_OFFSET_STEP - 6'd4;
+
+  // Ring slots of M and q. The six sums that elimination both updates and reads unchanged
+  // are accumulated twice, as the updated entry and as the copy (the lower entry or D_k).
+  localparam logic [4:0] SLOT_M00 = 5'd6;
+  localparam logic [4:0] SLOT_M01 = 5'd18;
+  localparam logic [4:0] SLOT_M02 = 5'd9;
+  localparam logic [4:0] SLOT_M03 = 5'd10;
+  localparam logic [4:0] SLOT_M11 = 5'd2;
+  localparam logic [4:0] SLOT_M12 = 5'd7;
+  localparam logic [4:0] SLOT_M13 = 5'd4;
+  localparam logic [4:0] SLOT_M21 = 5'd5;
+  localparam logic [4:0] SLOT_M22 = 5'd19;
+  localparam logic [4:0] SLOT_M23 = 5'd12;
+  localparam logic [4:0] SLOT_M31 = 5'd3;
+  localparam logic [4:0] SLOT_M32 = 5'd11;
+  localparam logic [4:0] SLOT_M33 = 5'd15;
+  localparam logic [4:0] SLOT_D1 = 5'd1;
+  localparam logic [4:0] SLOT_D2 = 5'd17;
+  localparam logic [4:0] SLOT_D3 = 5'd14;
+  localparam logic [4:0] SLOT_Q0 = 5'd8;
+  localparam logic [4:0] SLOT_Q1 = 5'd0;
+  localparam logic [4:0] SLOT_Q2 = 5'd16;
+  localparam logic [4:0] SLOT_Q3 = 5'd13;
 
   typedef enum logic [4:0] {
     IDLE,
     SCALE_LOAD,
-    SCALE_MULTIPLY,
-    SCALE_DIVIDE_START,
+    SCALE_STORE,
     SCALE_DIVIDE,
-    PASS_START,
-    PROLOGUE,
-    PHASE_START,
-    PHASE_RUN,
-    PHASE_END,
-    PASS_END,
+    SCALE_WAIT,
+    SOLVE_START,
+    ACCUMULATE,
     NORMALIZE,
     PIVOT_LOAD,
-    PIVOT_MULTIPLY,
     PIVOT_TEST,
-    FACTOR_START,
-    FACTOR_DIVIDE,
+    FACTOR_DIVISOR,
+    FACTOR,
     UPDATE_LOAD,
-    UPDATE_MULTIPLY,
     UPDATE_WRITE,
     BACK_START,
     BACK_LOAD,
-    BACK_MULTIPLY,
     BACK_ACCUMULATE,
-    BACK_DIVIDE_START,
     BACK_DIVIDE,
+    BACK_WAIT,
     SOLVE_END,
     FINISH
   } state_t;
 
+  typedef enum logic [3:0] {
+    A_KEEP,
+    A_COLUMN,
+    A_THETA,
+    A_RESIDUAL,
+    A_PRODUCT,
+    A_TAPER,
+    A_WEIGHT,
+    A_CUTOFF,
+    A_FRACTION,
+    A_QUOTIENT
+  } operand_a_t;
+
+  typedef enum logic [3:0] {
+    B_HEAD,
+    B_COLUMN,
+    B_ROW,
+    B_CROSS,
+    B_OFFSET,
+    B_ONE,
+    B_SCALE,
+    B_RESIDUAL,
+    B_TAPER,
+    B_CUTOFF
+  } operand_b_t;
+
+  typedef enum logic [1:0] {
+    LEFT_NONE,
+    LEFT_HEAD,
+    LEFT_SUM,
+    LEFT_OFFSET
+  } left_t;
+
+  typedef enum logic [1:0] {
+    RIGHT_NONE,
+    RIGHT_PRODUCT,
+    RIGHT_BACK,
+    RIGHT_UPDATE
+  } right_t;
+
+  typedef enum logic [1:0] {
+    WRITE_HOLD,
+    WRITE_TOTAL,
+    WRITE_SATURATED,
+    WRITE_HALVED
+  } ring_write_t;
+
   // Locate entry (row, col) of M, whose row 0 and column 0 never change
-  function automatic logic [4:0] matrix_entry(logic [1:0] row, logic [1:0] col);
+  function automatic logic [4:0] matrix_slot(logic [1:0] row, logic [1:0] col);
     case ({row, col})
-      4'b0000: return ENTRY_A00;
-      4'b0001: return ENTRY_A01;
-      4'b0100: return ENTRY_A01;
-      4'b0010: return ENTRY_A02;
-      4'b1000: return ENTRY_A02;
-      4'b0011: return ENTRY_A03;
-      4'b1100: return ENTRY_A03;
-      4'b0101: return ENTRY_A11;
-      4'b0110: return ENTRY_A12;
-      4'b1001: return ENTRY_M21;
-      4'b0111: return ENTRY_A13;
-      4'b1101: return ENTRY_M31;
-      4'b1010: return ENTRY_A22;
-      4'b1011: return ENTRY_A23;
-      4'b1110: return ENTRY_M32;
-      default: return ENTRY_A33;
+      4'b0000: return SLOT_M00;
+      4'b0001: return SLOT_M01;
+      4'b0100: return SLOT_M01;
+      4'b0010: return SLOT_M02;
+      4'b1000: return SLOT_M02;
+      4'b0011: return SLOT_M03;
+      4'b1100: return SLOT_M03;
+      4'b0101: return SLOT_M11;
+      4'b0110: return SLOT_M12;
+      4'b0111: return SLOT_M13;
+      4'b1001: return SLOT_M21;
+      4'b1010: return SLOT_M22;
+      4'b1011: return SLOT_M23;
+      4'b1101: return SLOT_M31;
+      4'b1110: return SLOT_M32;
+      default: return SLOT_M33;
     endcase
   endfunction
 
-  function automatic logic [4:0] right_entry(logic [1:0] row);
-    return ENTRY_B0 + 5'(row);
+  function automatic logic [4:0] right_slot(logic [1:0] row);
+    case (row)
+      2'd0: return SLOT_Q0;
+      2'd1: return SLOT_Q1;
+      2'd2: return SLOT_Q2;
+      default: return SLOT_Q3;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] diagonal_slot(logic [1:0] row);
+    case (row)
+      2'd0: return SLOT_M00;
+      2'd1: return SLOT_D1;
+      2'd2: return SLOT_D2;
+      default: return SLOT_D3;
+    endcase
   endfunction
 
   function automatic logic signed [23:0] saturate24(logic signed [31:0] value);
@@ -106,11 +177,11 @@ module fit_unit
     return value[23:0];
   endfunction
 
-  function automatic logic signed [31:0] saturate32(logic signed [48:0] value);
-    if (value > 49'sd2147483647) begin
+  function automatic logic signed [31:0] saturate32(logic signed [52:0] value);
+    if (value > 53'sd2147483647) begin
       return 32'sh7FFF_FFFF;
     end
-    if (value < -49'sd2147483648) begin
+    if (value < -53'sd2147483648) begin
       return 32'sh8000_0000;
     end
     return value[31:0];
@@ -136,7 +207,7 @@ module fit_unit
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (fit_start | fit_busy),
+    .enable      (~rst_n | fit_start | fit_busy),
     .test_enable (scan_en),
     .gated_clk   (fit_clk)
   );
@@ -171,22 +242,16 @@ module fit_unit
   // Derive patch 0, grid row 0 and the steps between them
   logic signed [12:0] column_origin;
   logic signed [12:0] column_step;
-  logic signed [12:0] row_step_back;
   logic signed [12:0] row_origin;
   logic signed [12:0] row_step;
 
   assign column_origin = signed'({2'b00, patch_x0, 3'b000}) - 13'sd632;
   assign column_step = signed'({7'b0000000, patch_x_step, 3'b000});
-  assign row_step_back = -(13'sd23 * column_step);
   assign row_origin = signed'({3'b000, grid_y0}) - 13'sd476;
   assign row_step = signed'({7'b0000000, grid_y_step});
 
-  // Count solves, passes, rows and solver indices
+  // Count solves and the solver indices
   logic [2:0] solves_completed;
-  logic [3:0] pass;
-  logic [3:0] row;
-  logic       weights_phase;
-  logic [2:0] prologue_step;
   logic [1:0] pivot_index;
   logic [1:0] row_index;
   logic [2:0] column_index;
@@ -195,101 +260,64 @@ module fit_unit
   logic [1:0] status;
   logic [8:0] records_used;
 
-  // Hold the sums, the eliminated matrix and theta
-  logic signed [39:0] accumulator [14];
-  logic signed [31:0] lower_entry [3];
-  logic signed [31:0] diagonal [3];
+  // Hold the ring of sums, theta, the running sum and the Tukey scale
+  logic signed [39:0] ring [RING_SLOTS];
+  logic [4:0]         slot;
+  logic signed [39:0] head;
+  logic signed [31:0] head_value;
+  logic signed [39:0] head_next;
   logic signed [31:0] theta [4];
-  logic signed [52:0] back_error;
+  logic signed [52:0] sum;
   logic [22:0]        tukey_scale;
 
-  // Share one multiplier and one divider in the solver
-  logic signed [31:0]       multiply_operand_a;
-  logic signed [31:0]       multiply_operand_b;
-  logic signed [63:0]       multiply_product;
-  logic [TIMER_BITS-1:0]    multiply_timer;
-  logic                     multiply_load;
-  logic                     multiply_capture;
-  logic signed [31:0]       load_a;
-  logic signed [31:0]       load_b;
+  assign head = ring[0];
+  assign head_value = head[31:0];
 
-  logic                     divider_load;
-  logic [30:0]              divider_divisor;
-  logic                     divider_start;
-  logic signed [59:0]       divider_numerator;
-  logic                     divider_busy;
-  logic signed [31:0]       divider_quotient;
+  // Share one multiplier and one divider
+  logic signed [31:0]    multiply_operand_a;
+  logic signed [31:0]    multiply_operand_b;
+  logic signed [63:0]    multiply_product;
+  logic [TIMER_BITS-1:0] multiply_timer;
+  logic                  multiply_load;
+  logic                  multiply_capture;
+  operand_a_t            a_select;
+  operand_b_t            b_select;
+  logic [1:0]            theta_index;
+  logic signed [31:0]    load_a;
+  logic signed [31:0]    load_b;
 
-  // Track record requests
-  logic [8:0] row_address;
-  logic [4:0] request_patch;
-  logic [4:0] receive_patch;
-  logic [1:0] outstanding;
-  logic       read_granted;
+  logic                  divider_start;
+  logic signed [47:0]    divider_dividend;
+  logic                  divider_busy;
+  logic signed [31:0]    divider_quotient;
 
-  // Stage the record pipeline
-  logic               fetch_valid;
-  logic               fetch_included;
-  logic signed [8:0]  fetch_offset;
-  logic [4:0]         fetch_patch;
-  logic signed [12:0] fetch_u;
+  // Select the adder inputs and the ring write
+  left_t       left_select;
+  right_t      right_select;
+  logic        subtract;
+  logic        carry_in;
+  ring_write_t ring_write;
+
+  // Track the record being fetched and the one in its frame
+  logic               read_granted;
+  logic               record_pending;
+  logic               record_ready;
+  logic               record_included;
+  logic signed [8:0]  record_offset;
+  logic               frame_running;
+  logic               frame_begin;
+  logic [5:0]         step;
+  logic               first_record;
+  logic               last_record;
+  logic [3:0]         record_row;
+  logic [4:0]         record_patch;
+  logic signed [12:0] column_u;
   logic signed [12:0] row_w;
+  logic signed [12:0] cross_term;
+  logic [8:0]         weight;
+  logic [8:0]         weight_next;
 
-  logic               position_valid;
-  logic               position_included;
-  logic [8:0]         position_weight;
-  logic signed [8:0]  position_offset;
-  logic [4:0]         position_patch;
-  logic signed [12:0] position_u;
-  logic signed [22:0] position_uw;
-
-  logic               regressor_valid;
-  logic               regressor_included;
-  logic [8:0]         regressor_weight;
-  logic signed [8:0]  regressor_offset;
-  logic [4:0]         regressor_patch;
-  logic signed [12:0] regressor_u;
-  logic signed [12:0] regressor_v;
-
-  logic               stage3_valid;
-  logic               stage3_included;
-  logic signed [8:0]  stage3_offset;
-  logic signed [12:0] stage3_factor;
-
-  logic               stage4_valid;
-  logic               stage4_included;
-  logic signed [8:0]  stage4_offset;
-  logic signed [12:0] stage4_factor;
-  logic signed [21:0] stage4_weighted;
-  logic signed [44:0] stage4_prediction;
-
-  logic               stage5_valid;
-  logic               stage5_keep;
-  logic [7:0]         stage5_magnitude;
-
-  logic               stage6_valid;
-  logic               stage6_keep;
-  logic [15:0]        stage6_square;
-
-  logic               stage7_valid;
-  logic               stage7_keep;
-
-  logic               stage8_valid;
-  logic               stage8_keep;
-  logic [7:0]         stage8_taper;
-
-  // Keep the Tukey weights of one grid row, computed in the row's first read and used in
-  // its second
-  logic [8:0]         weight_buffer [24];
-  logic [4:0]         weight_patch;
-  logic [4:0]         linear_patch;
-
-  // Step the linear part theta0 + theta1 u + theta2 w of the prediction per record
-  logic signed [44:0] linear_term;
-  logic signed [37:0] linear_patch_step;
-  logic signed [42:0] linear_row_step;
-
-  // Count weighted records and their coverage in the first pass
+  // Count weighted records and their coverage
   logic [8:0] weighted_count;
   logic [3:0] first_row;
   logic [1:0] rows_seen;
@@ -297,19 +325,9 @@ module fit_unit
   logic [4:0] second_column;
   logic [1:0] columns_seen;
 
-  // Share the record multipliers between the two reads of a row
-  logic signed [31:0] wide_a;
-  logic signed [12:0] wide_b;
-  logic signed [43:0] wide_product;
-  logic signed [16:0] narrow_a;
-  logic signed [23:0] narrow_b;
-  logic signed [23:0] narrow_product;
-
-  logic pipeline_busy;
-
-  assign pipeline_busy = fit_read || (outstanding != 2'd0) || fetch_valid || position_valid
-                         || regressor_valid || stage3_valid || stage4_valid || stage5_valid
-                         || stage6_valid || stage7_valid || stage8_valid;
+  // Normalize the sums
+  logic shift_active;
+  logic unfit_seen;
 
   // Drive busy and done from the free clock
   always_ff @(posedge clk or negedge rst_n) begin
@@ -326,66 +344,342 @@ module fit_unit
     end
   end
 
-  // Select the solver read port
-  logic [4:0]         read_entry;
-  logic signed [31:0] read_value;
+  // Find the ring slot that the solver waits for
+  logic [4:0] target_slot;
+  logic       target_ready;
 
   always_comb begin
     case (state)
-      PIVOT_TEST: read_entry = matrix_entry(pivot_index, pivot_index);
-      FACTOR_START: read_entry = matrix_entry(row_index, pivot_index);
-      UPDATE_LOAD: read_entry = column_index[2] ? right_entry(pivot_index) : matrix_entry(pivot_index, column_index[1:0]);
-      UPDATE_WRITE: read_entry = column_index[2] ? right_entry(row_index) : matrix_entry(row_index, column_index[1:0]);
-      BACK_START: read_entry = right_entry(pivot_index);
-      BACK_LOAD: read_entry = matrix_entry(pivot_index, column_index[1:0]);
-      default: read_entry = matrix_entry(pivot_index, pivot_index);
+      PIVOT_LOAD: target_slot = diagonal_slot(pivot_index);
+      PIVOT_TEST: target_slot = matrix_slot(pivot_index, pivot_index);
+      FACTOR_DIVISOR: target_slot = matrix_slot(pivot_index, pivot_index);
+      FACTOR: target_slot = matrix_slot(row_index, pivot_index);
+      UPDATE_LOAD: target_slot = column_index[2] ? right_slot(pivot_index) : matrix_slot(pivot_index, column_index[1:0]);
+      UPDATE_WRITE: target_slot = column_index[2] ? right_slot(row_index) : matrix_slot(row_index, column_index[1:0]);
+      BACK_START: target_slot = right_slot(pivot_index);
+      BACK_LOAD: target_slot = matrix_slot(pivot_index, column_index[1:0]);
+      BACK_DIVIDE: target_slot = matrix_slot(pivot_index, pivot_index);
+      default: target_slot = '0;
     endcase
   end
 
-  always_comb begin
-    case (read_entry)
-      ENTRY_M21: read_value = lower_entry[0];
-      ENTRY_M31: read_value = lower_entry[1];
-      ENTRY_M32: read_value = lower_entry[2];
-      default: read_value = accumulator[read_entry[3:0]][31:0];
-    endcase
-  end
+  assign target_ready = (slot == target_slot) && (multiply_timer == '0) && !divider_busy;
 
-  // Select the solver multiplier operands
+  // Decode the record frame and the solver steps
   always_comb begin
+    multiply_load = 1'b0;
+    a_select = A_KEEP;
+    b_select = B_HEAD;
+    theta_index = column_index[1:0];
+    ring_write = WRITE_HOLD;
+    divider_start = 1'b0;
+    divider_dividend = 48'(signed'({head_value, 4'h0}));
     case (state)
       SCALE_LOAD: begin
-        load_a = 32'(tukey_cutoff);
-        load_b = 32'(tukey_cutoff);
+        multiply_load = 1'b1;
+        a_select = A_CUTOFF;
+        b_select = B_CUTOFF;
       end
+
+      // Park c^2 in the ring, from where operand b takes it as the divisor
+      SCALE_STORE: begin
+        if ((slot == '0) && (multiply_timer == '0)) begin
+          ring_write = WRITE_TOTAL;
+        end
+      end
+      SCALE_DIVIDE: begin
+        divider_dividend = 48'sd4096;
+        if (slot == '0) begin
+          multiply_load = 1'b1;
+          divider_start = 1'b1;
+        end
+      end
+
+      // Weight the record in steps 0 to 21, then add its 20 products to the ring. Each
+      // product is captured two cycles after its load and stays until the next capture, and
+      // each sum is added in a step whose slot (step mod 20) is that sum's ring slot.
+      ACCUMULATE: begin
+        if (frame_running) begin
+          case (step)
+            6'd0: begin
+              multiply_load = 1'b1;
+              a_select = A_COLUMN;
+              b_select = B_ROW;
+            end
+            6'd2: begin
+              multiply_load = 1'b1;
+              a_select = A_THETA;
+              b_select = B_ONE;
+              theta_index = 2'd0;
+            end
+            6'd4: begin
+              multiply_load = 1'b1;
+              a_select = A_THETA;
+              b_select = B_CROSS;
+              theta_index = 2'd3;
+            end
+            6'd6: begin
+              multiply_load = 1'b1;
+              a_select = A_THETA;
+              b_select = B_COLUMN;
+              theta_index = 2'd1;
+            end
+            6'd8: begin
+              multiply_load = 1'b1;
+              a_select = A_THETA;
+              b_select = B_ROW;
+              theta_index = 2'd2;
+            end
+            6'd12: begin
+              multiply_load = 1'b1;
+              a_select = A_RESIDUAL;
+              b_select = B_RESIDUAL;
+            end
+            6'd15: begin
+              multiply_load = 1'b1;
+              a_select = A_PRODUCT;
+              b_select = B_SCALE;
+            end
+            6'd18: begin
+              multiply_load = 1'b1;
+              a_select = A_TAPER;
+              b_select = B_TAPER;
+            end
+            6'd22: begin
+              multiply_load = 1'b1;
+              a_select = A_WEIGHT;
+              b_select = B_ONE;
+            end
+            6'd24: begin
+              multiply_load = 1'b1;
+              a_select = A_WEIGHT;
+              b_select = B_OFFSET;
+            end
+            6'd26: begin
+              multiply_load = 1'b1;
+              a_select = A_WEIGHT;
+              b_select = B_CROSS;
+            end
+            6'd29: begin
+              multiply_load = 1'b1;
+              a_select = A_PRODUCT;
+              b_select = B_OFFSET;
+            end
+            6'd31: begin
+              multiply_load = 1'b1;
+              b_select = B_CROSS;
+            end
+            6'd33: begin
+              multiply_load = 1'b1;
+              a_select = A_WEIGHT;
+              b_select = B_COLUMN;
+            end
+            6'd36: begin
+              multiply_load = 1'b1;
+              a_select = A_PRODUCT;
+              b_select = B_OFFSET;
+            end
+            6'd38: begin
+              multiply_load = 1'b1;
+              b_select = B_COLUMN;
+            end
+            6'd40: begin
+              multiply_load = 1'b1;
+              b_select = B_CROSS;
+            end
+            6'd42: begin
+              multiply_load = 1'b1;
+              b_select = B_ROW;
+            end
+            6'd45: begin
+              multiply_load = 1'b1;
+              a_select = A_WEIGHT;
+              b_select = B_ROW;
+            end
+            6'd48: begin
+              multiply_load = 1'b1;
+              a_select = A_PRODUCT;
+              b_select = B_CROSS;
+            end
+            6'd51: begin
+              multiply_load = 1'b1;
+              b_select = B_OFFSET;
+            end
+            6'd54: begin
+              multiply_load = 1'b1;
+              b_select = B_ROW;
+            end
+            default: begin
+            end
+          endcase
+
+          // Add each product to the sum at the head, which the first record overwrites
+          case (step)
+            6'd26, 6'd28, 6'd30, 6'd33, 6'd34, 6'd35, 6'd38, 6'd40, 6'd41, 6'd42, 6'd43, 6'd44, 6'd45,
+            6'd47, 6'd49, 6'd51, 6'd52, 6'd56, 6'd57, 6'd59: begin
+              ring_write = WRITE_TOTAL;
+            end
+            default: begin
+            end
+          endcase
+        end
+      end
+
+      NORMALIZE: begin
+        if (shift_active) begin
+          ring_write = WRITE_HALVED;
+        end
+      end
+
+      // Eliminate below each pivot
       PIVOT_LOAD: begin
-        case (pivot_index)
-          2'd0: load_a = accumulator[ENTRY_A00[3:0]][31:0];
-          2'd1: load_a = diagonal[0];
-          2'd2: load_a = diagonal[1];
-          default: load_a = diagonal[2];
-        endcase
-        load_b = 32'(pivot_fraction);
+        if (target_ready) begin
+          multiply_load = 1'b1;
+          a_select = A_FRACTION;
+        end
+      end
+      FACTOR_DIVISOR: begin
+        if (target_ready) begin
+          multiply_load = 1'b1;
+        end
+      end
+      FACTOR: begin
+        if (target_ready) begin
+          divider_start = 1'b1;
+        end
       end
       UPDATE_LOAD: begin
-        load_a = divider_quotient;
-        load_b = read_value;
+        if (target_ready) begin
+          multiply_load = 1'b1;
+          a_select = A_QUOTIENT;
+        end
       end
+      UPDATE_WRITE: begin
+        if (target_ready) begin
+          ring_write = WRITE_SATURATED;
+        end
+      end
+
+      // Back-substitute from theta3 down
+      BACK_LOAD: begin
+        if (target_ready) begin
+          multiply_load = 1'b1;
+          a_select = A_THETA;
+        end
+      end
+      BACK_DIVIDE: begin
+        divider_dividend = saturate48(sum);
+        if (target_ready) begin
+          multiply_load = 1'b1;
+          divider_start = 1'b1;
+        end
+      end
+
       default: begin
-        load_a = read_value;
-        load_b = theta[column_index[1:0]];
       end
     endcase
   end
 
-  assign multiply_load = (state == SCALE_LOAD) || (state == PIVOT_LOAD) || (state == UPDATE_LOAD)
-                         || (state == BACK_LOAD);
+  // Select the adder inputs by state, and in a frame by step. The running sum takes the
+  // total every cycle, so the default adds nothing to it. In a frame it sums theta . phi
+  // in the odd steps up to 11 and holds r until step 21, and the ring takes the total only
+  // in the steps decoded above.
+  logic weight_steps;
+
+  assign weight_steps = (step < 6'd22);
+
+  always_comb begin
+    left_select = LEFT_SUM;
+    right_select = RIGHT_NONE;
+    subtract = 1'b0;
+    case (state)
+      SCALE_STORE: begin
+        left_select = LEFT_NONE;
+        right_select = RIGHT_PRODUCT;
+      end
+      ACCUMULATE: begin
+        if (weight_steps) begin
+          if (step == 6'd5) begin
+            left_select = LEFT_OFFSET;
+          end
+          if ((step < 6'd12) && step[0]) begin
+            right_select = RIGHT_PRODUCT;
+          end
+        end else begin
+          left_select = first_record ? LEFT_NONE : LEFT_HEAD;
+          right_select = RIGHT_PRODUCT;
+        end
+      end
+      PIVOT_TEST, UPDATE_WRITE: begin
+        left_select = LEFT_HEAD;
+        right_select = RIGHT_UPDATE;
+        subtract = 1'b1;
+      end
+
+      // Follow the head until q_k passes, then subtract each product once it is captured
+      BACK_START: begin
+        left_select = LEFT_HEAD;
+      end
+      BACK_ACCUMULATE: begin
+        if (multiply_timer == '0) begin
+          right_select = RIGHT_BACK;
+          subtract = 1'b1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // The pivot test takes P - floor(D pf / 256) and borrows one more where D pf / 256 has a
+  // fraction, so the total is negative exactly where 256 P < D pf
+  assign carry_in = subtract && !((state == PIVOT_TEST) && (multiply_product[15:8] != '0));
+
+  // Select the multiplier operands
+  logic signed [31:0] taper_operand;
+  logic signed [31:0] residual_operand;
+
+  assign taper_operand = signed'({24'hFF_FFFF, multiply_product[23:16]});
+  assign residual_operand = 32'(signed'(sum[20:12]));
+
+  always_comb begin
+    case (a_select)
+      A_COLUMN: load_a = 32'(column_u);
+      A_THETA: load_a = theta[theta_index];
+      A_RESIDUAL: load_a = residual_operand;
+      A_PRODUCT: load_a = multiply_product[31:0];
+      A_TAPER: load_a = taper_operand;
+      A_WEIGHT: load_a = 32'(weight);
+      A_CUTOFF: load_a = 32'(tukey_cutoff);
+      A_FRACTION: load_a = 32'({pivot_fraction, 8'h00});
+      default: load_a = divider_quotient;
+    endcase
+  end
+
+  always_comb begin
+    case (b_select)
+      B_COLUMN: load_b = 32'(column_u);
+      B_ROW: load_b = 32'(row_w);
+      B_CROSS: load_b = 32'(cross_term);
+      B_OFFSET: load_b = 32'(record_offset);
+      B_ONE: load_b = 32'sd1;
+      B_SCALE: load_b = 32'(tukey_scale);
+      B_RESIDUAL: load_b = residual_operand;
+      B_TAPER: load_b = taper_operand;
+      B_CUTOFF: load_b = 32'(tukey_cutoff);
+      default: load_b = head_value;
+    endcase
+  end
+
   assign multiply_capture = (multiply_timer == TIMER_BITS'(1));
 
-  // The product path is a multicycle path: the operands hold until the capture
+  // The product path is a multicycle path: the operands hold until the capture. Operand b
+  // also holds the divisor while the divider runs.
   always_ff @(posedge fit_clk) begin
-    if (multiply_load) begin
+    if (multiply_load && (a_select != A_KEEP)) begin
       multiply_operand_a <= load_a;
+    end
+    if (multiply_load) begin
       multiply_operand_b <= load_b;
     end
     if (multiply_capture) begin
@@ -403,60 +697,85 @@ module fit_unit
     end
   end
 
-  // Drive the solver divider
+  fit_divider u_divider (
+    .clk      (fit_clk),
+    .rst_n    (rst_n),
+    .divisor  (multiply_operand_b[30:0]),
+    .start    (divider_start),
+    .dividend (divider_dividend),
+    .busy     (divider_busy),
+    .quotient (divider_quotient)
+  );
+
+  // Add or subtract a product, plain or shifted, to the head, the running sum or the offset
+  logic signed [9:0]  offset_negated;
+  logic signed [52:0] left_value;
+  logic signed [52:0] right_value;
+
+  assign offset_negated = -10'(record_offset);
+  logic [53:0]        total_carry;
+  logic signed [52:0] total;
+
   always_comb begin
-    divider_load = 1'b0;
-    divider_divisor = read_value[30:0];
-    divider_start = 1'b0;
-    divider_numerator = 60'(signed'({read_value, 16'h0000}));
-    case (state)
-      SCALE_DIVIDE_START: begin
-        divider_load = 1'b1;
-        divider_divisor = multiply_product[30:0];
-        divider_start = 1'b1;
-        divider_numerator = 60'sd16777216;
-      end
-      PIVOT_TEST: divider_load = 1'b1;
-      FACTOR_START: divider_start = 1'b1;
-      BACK_DIVIDE_START: begin
-        divider_load = 1'b1;
-        divider_start = 1'b1;
-        divider_numerator = {saturate48(back_error), 12'h000};
-      end
-      default: begin
-      end
+    case (left_select)
+      LEFT_HEAD: left_value = 53'(head);
+      LEFT_SUM: left_value = sum;
+      LEFT_OFFSET: left_value = 53'(signed'({offset_negated, 12'h000}));
+      default: left_value = '0;
+    endcase
+    case (right_select)
+      RIGHT_PRODUCT: right_value = multiply_product[52:0];
+      RIGHT_BACK: right_value = 53'(multiply_product >>> THETA_FRACTION);
+      RIGHT_UPDATE: right_value = 53'(multiply_product >>> MULTIPLIER_FRACTION);
+      default: right_value = '0;
     endcase
   end
 
-  fit_divider u_divider (
-    .clk          (fit_clk),
-    .rst_n        (rst_n),
-    .divisor_load (divider_load),
-    .divisor_in   (divider_divisor),
-    .start        (divider_start),
-    .numerator    (divider_numerator),
-    .busy         (divider_busy),
-    .quotient     (divider_quotient)
-  );
+  // Carry the subtraction's +1 in below the lowest bit
+  assign total_carry = {left_value, 1'b1} + {right_value ^ {53{subtract}}, carry_in};
+  assign total = total_carry[53:1];
+
+  always_comb begin
+    case (ring_write)
+      WRITE_SATURATED: head_next = 40'(saturate32(total));
+      WRITE_HALVED: head_next = head >>> 1;
+      WRITE_TOTAL: head_next = total[39:0];
+      default: head_next = head;
+    endcase
+  end
+
+  // Turn the ring every cycle, writing the head back at the tail
+  always_ff @(posedge fit_clk) begin
+    for (int index = 0; index < RING_SLOTS - 1; index++) begin
+      ring[index] <= ring[index + 1];
+    end
+    ring[RING_SLOTS - 1] <= head_next;
+  end
+
+  always_ff @(posedge fit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else if (slot == LAST_SLOT) begin
+      slot <= '0;
+    end else begin
+      slot <= slot + 5'd1;
+    end
+  end
+
+  always_ff @(posedge fit_clk) begin
+    sum <= total;
+  end
 
   // Sequence the fit
   logic pivot_failed;
-  logic coverage_failed;
   logic count_failed;
-  logic all_fit;
+  logic coverage_failed;
+  logic head_fits;
 
-  assign pivot_failed = (read_value <= 32'sd0) || (41'(signed'({read_value, 8'h00})) < signed'(multiply_product[40:0]));
+  assign pivot_failed = (head_value <= 32'sd0) || total[52];
   assign count_failed = weighted_count < min_records;
   assign coverage_failed = (rows_seen < 2'd2) || (columns_seen < 2'd3);
-
-  always_comb begin
-    all_fit = 1'b1;
-    for (int index = 0; index < 14; index++) begin
-      if (!fits_solver(accumulator[index])) begin
-        all_fit = 1'b0;
-      end
-    end
-  end
+  assign head_fits = fits_solver(shift_active ? (head >>> 1) : head);
 
   always_ff @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -464,14 +783,11 @@ module fit_unit
       solves_completed <= '0;
       status <= '0;
       records_used <= '0;
-      pass <= '0;
-      row <= '0;
-      weights_phase <= 1'b0;
-      prologue_step <= '0;
       pivot_index <= '0;
       row_index <= '0;
       column_index <= '0;
-      fit_read <= 1'b0;
+      shift_active <= 1'b0;
+      unfit_seen <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -479,146 +795,132 @@ module fit_unit
             solves_completed <= '0;
             status <= '0;
             records_used <= '0;
-            pass <= '0;
             state <= SCALE_LOAD;
           end
         end
 
         // Compute the Tukey scale once a fit
-        SCALE_LOAD: state <= SCALE_MULTIPLY;
-        SCALE_MULTIPLY: begin
-          if (multiply_capture) begin
-            state <= SCALE_DIVIDE_START;
+        SCALE_LOAD: state <= SCALE_STORE;
+        SCALE_STORE: begin
+          if ((slot == '0) && (multiply_timer == '0)) begin
+            state <= SCALE_DIVIDE;
           end
         end
-        SCALE_DIVIDE_START: state <= SCALE_DIVIDE;
         SCALE_DIVIDE: begin
+          if (slot == '0) begin
+            state <= SCALE_WAIT;
+          end
+        end
+        SCALE_WAIT: begin
           if (!divider_busy) begin
-            state <= PASS_START;
+            state <= SOLVE_START;
           end
         end
 
-        // Read every grid row, twice in a Tukey solve
-        PASS_START: begin
-          row <= '0;
-          weights_phase <= (solves_completed != '0);
-          prologue_step <= '0;
-          state <= (solves_completed != '0) ? PROLOGUE : PHASE_START;
-        end
-        PROLOGUE: begin
-          prologue_step <= prologue_step + 3'd1;
-          if (prologue_step == 3'd6) begin
-            state <= PHASE_START;
-          end
-        end
-        PHASE_START: begin
-          fit_read <= 1'b1;
-          state <= PHASE_RUN;
-        end
-        // Start the next read only when the pipeline is empty, because weights and sums
-        // use the same multipliers at different stages
-        PHASE_RUN: begin
-          if (read_granted && (request_patch == 5'd23)) begin
-            fit_read <= 1'b0;
-          end
-          if (!pipeline_busy) begin
-            state <= PHASE_END;
-          end
-        end
-        PHASE_END: begin
-          if (weights_phase) begin
-            weights_phase <= 1'b0;
-            state <= PHASE_START;
-          end else if (row == 4'd15) begin
-            state <= PASS_END;
-          end else begin
-            row <= row + 4'd1;
-            weights_phase <= (solves_completed != '0);
-            state <= PHASE_START;
-          end
-        end
-        PASS_END: begin
-          if ((pass == 4'd0) && (count_failed || coverage_failed)) begin
-            status <= count_failed ? 2'(FIT_FEW_RECORDS) : 2'(FIT_COVERAGE);
-            state <= FINISH;
-          end else if (pass == 4'(PASSES - 1)) begin
-            pass <= '0;
-            state <= NORMALIZE;
-          end else begin
-            pass <= pass + 4'd1;
-            state <= PASS_START;
+        // Run one frame per record, then check the count and coverage
+        SOLVE_START: state <= ACCUMULATE;
+        ACCUMULATE: begin
+          if (frame_running && (step == LAST_STEP) && last_record) begin
+            if (count_failed || coverage_failed) begin
+              status <= count_failed ? 2'(FIT_FEW_RECORDS) : 2'(FIT_COVERAGE);
+              state <= FINISH;
+            end else begin
+              shift_active <= 1'b0;
+              unfit_seen <= 1'b0;
+              state <= NORMALIZE;
+            end
           end
         end
 
-        // Find the common shift
+        // Halve every sum for one turn while any of them does not fit
         NORMALIZE: begin
-          if (all_fit) begin
-            pivot_index <= '0;
-            state <= PIVOT_LOAD;
+          if (slot == LAST_SLOT) begin
+            if (unfit_seen || !head_fits) begin
+              shift_active <= 1'b1;
+              unfit_seen <= 1'b0;
+            end else begin
+              pivot_index <= '0;
+              state <= PIVOT_LOAD;
+            end
+          end else if (!head_fits) begin
+            unfit_seen <= 1'b1;
           end
         end
 
         // Eliminate below each pivot
-        PIVOT_LOAD: state <= PIVOT_MULTIPLY;
-        PIVOT_MULTIPLY: begin
-          if (multiply_capture) begin
+        PIVOT_LOAD: begin
+          if (target_ready) begin
             state <= PIVOT_TEST;
           end
         end
         PIVOT_TEST: begin
-          if (pivot_failed) begin
-            status <= 2'(FIT_PIVOT);
-            state <= FINISH;
-          end else if (pivot_index == 2'd3) begin
-            state <= BACK_START;
-          end else begin
-            row_index <= pivot_index + 2'd1;
-            state <= FACTOR_START;
+          if (target_ready) begin
+            if (pivot_failed) begin
+              status <= 2'(FIT_PIVOT);
+              state <= FINISH;
+            end else if (pivot_index == 2'd3) begin
+              state <= BACK_START;
+            end else begin
+              row_index <= pivot_index + 2'd1;
+              state <= FACTOR_DIVISOR;
+            end
           end
         end
-        FACTOR_START: state <= FACTOR_DIVIDE;
-        FACTOR_DIVIDE: begin
-          if (!divider_busy) begin
+        FACTOR_DIVISOR: begin
+          if (target_ready) begin
+            state <= FACTOR;
+          end
+        end
+        FACTOR: begin
+          if (target_ready) begin
             column_index <= 3'(pivot_index) + 3'd1;
             state <= UPDATE_LOAD;
           end
         end
-        UPDATE_LOAD: state <= UPDATE_MULTIPLY;
-        UPDATE_MULTIPLY: begin
-          if (multiply_capture) begin
+        UPDATE_LOAD: begin
+          if (target_ready) begin
             state <= UPDATE_WRITE;
           end
         end
         UPDATE_WRITE: begin
-          if (!column_index[2]) begin
-            column_index <= column_index + 3'd1;
-            state <= UPDATE_LOAD;
-          end else if (row_index != 2'd3) begin
-            row_index <= row_index + 2'd1;
-            state <= FACTOR_START;
-          end else begin
-            pivot_index <= pivot_index + 2'd1;
-            state <= PIVOT_LOAD;
+          if (target_ready) begin
+            if (!column_index[2]) begin
+              column_index <= column_index + 3'd1;
+              state <= UPDATE_LOAD;
+            end else if (row_index != 2'd3) begin
+              row_index <= row_index + 2'd1;
+              state <= FACTOR_DIVISOR;
+            end else begin
+              pivot_index <= pivot_index + 2'd1;
+              state <= PIVOT_LOAD;
+            end
           end
         end
 
         // Back-substitute from theta3 down
         BACK_START: begin
-          column_index <= 3'(pivot_index) + 3'd1;
-          state <= (pivot_index == 2'd3) ? BACK_DIVIDE_START : BACK_LOAD;
+          if (target_ready) begin
+            column_index <= 3'(pivot_index) + 3'd1;
+            state <= (pivot_index == 2'd3) ? BACK_DIVIDE : BACK_LOAD;
+          end
         end
-        BACK_LOAD: state <= BACK_MULTIPLY;
-        BACK_MULTIPLY: begin
-          if (multiply_capture) begin
+        BACK_LOAD: begin
+          if (target_ready) begin
             state <= BACK_ACCUMULATE;
           end
         end
         BACK_ACCUMULATE: begin
-          column_index <= column_index + 3'd1;
-          state <= (column_index == 3'd3) ? BACK_DIVIDE_START : BACK_LOAD;
+          if (multiply_timer == '0) begin
+            column_index <= column_index + 3'd1;
+            state <= (column_index == 3'd3) ? BACK_DIVIDE : BACK_LOAD;
+          end
         end
-        BACK_DIVIDE_START: state <= BACK_DIVIDE;
         BACK_DIVIDE: begin
+          if (target_ready) begin
+            state <= BACK_WAIT;
+          end
+        end
+        BACK_WAIT: begin
           if (!divider_busy) begin
             if (pivot_index == 2'd0) begin
               state <= SOLVE_END;
@@ -632,7 +934,7 @@ module fit_unit
         SOLVE_END: begin
           solves_completed <= solves_completed + 3'd1;
           records_used <= weighted_count;
-          state <= (solves_completed == 3'(SOLVES - 1)) ? FINISH : PASS_START;
+          state <= (solves_completed == 3'(SOLVES - 1)) ? FINISH : SOLVE_START;
         end
 
         FINISH: state <= IDLE;
@@ -645,430 +947,172 @@ module fit_unit
   // Tukey scale K = 2^24 / c^2, which is 2^24 at c = 1 and is then kept as 0 because only
   // r = 0 passes that cut-off
   always_ff @(posedge fit_clk) begin
-    if ((state == SCALE_DIVIDE) && !divider_busy) begin
+    if ((state == SCALE_WAIT) && !divider_busy) begin
       tukey_scale <= divider_quotient[22:0];
     end
   end
 
-  // Clear theta until the first solve completes
-  always_ff @(posedge fit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < 4; index++) begin
-        theta[index] <= '0;
-      end
-    end else if (fit_start) begin
-      for (int index = 0; index < 4; index++) begin
-        theta[index] <= '0;
-      end
-    end else if ((state == BACK_DIVIDE) && !divider_busy) begin
+  // Write theta from theta3 down. Solve 0 weights every record alike, so theta needs no
+  // clearing, and the result shows zeros until a solve completes.
+  always_ff @(posedge fit_clk) begin
+    if ((state == BACK_WAIT) && !divider_busy) begin
       theta[pivot_index] <= divider_quotient;
     end
   end
 
-  // Accumulate the back-substitution error
-  always_ff @(posedge fit_clk) begin
-    if (state == BACK_START) begin
-      back_error <= 53'(read_value);
-    end else if (state == BACK_ACCUMULATE) begin
-      back_error <= back_error - 53'(multiply_product >>> 12);
-    end
-  end
-
-  // Request the records of a row
+  // Request each record once, one ahead of its frame
   assign read_granted = fit_read && fit_read_grant;
-
-  always_ff @(posedge fit_clk) begin
-    if (state == PASS_START) begin
-      row_address <= '0;
-    end else if ((state == PHASE_END) && !weights_phase) begin
-      row_address <= row_address + 9'd24;
-    end
-  end
-
-  always_ff @(posedge fit_clk) begin
-    if (state == PHASE_START) begin
-      fit_read_address <= row_address;
-      request_patch <= '0;
-    end else if (read_granted) begin
-      fit_read_address <= fit_read_address + 9'd1;
-      request_patch <= request_patch + 5'd1;
-    end
-  end
 
   always_ff @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      outstanding <= '0;
+      fit_read <= 1'b0;
+      record_pending <= 1'b0;
+      record_ready <= 1'b0;
     end else begin
-      outstanding <= outstanding + 2'(read_granted) - 2'(fit_read_valid);
+      if (read_granted) begin
+        fit_read <= 1'b0;
+      end else if ((state == ACCUMULATE) && !record_ready && !record_pending
+                   && (fit_read_address != 9'(RECORDS)) && (!frame_running || (step >= READ_STEP))) begin
+        fit_read <= 1'b1;
+      end
+      if (read_granted) begin
+        record_pending <= 1'b1;
+      end else if (fit_read_valid) begin
+        record_pending <= 1'b0;
+      end
+      if (fit_read_valid) begin
+        record_ready <= 1'b1;
+      end else if (frame_begin) begin
+        record_ready <= 1'b0;
+      end
     end
   end
 
-  // Fetch the record fields and the column u
   always_ff @(posedge fit_clk) begin
-    if (state == PHASE_START) begin
-      receive_patch <= '0;
-    end else if (fit_read_valid) begin
-      receive_patch <= receive_patch + 5'd1;
+    if (state == SOLVE_START) begin
+      fit_read_address <= '0;
+    end else if (read_granted) begin
+      fit_read_address <= fit_read_address + 9'd1;
     end
   end
 
   always_ff @(posedge fit_clk) begin
     if (fit_read_valid) begin
-      fetch_included <= fit_read_data[31] && (fit_read_data[16:9] >= conf_threshold);
-      fetch_offset <= signed'(fit_read_data[8:0]);
-      fetch_patch <= receive_patch;
-      fetch_u <= (receive_patch == 5'd0) ? column_origin : fetch_u + column_step;
+      record_included <= fit_read_data[31] && (fit_read_data[16:9] >= conf_threshold);
+      record_offset <= signed'(fit_read_data[8:0]);
     end
   end
 
+  // Start a frame at the turn of the ring once its record is in
+  assign frame_begin = (state == ACCUMULATE) && (slot == LAST_SLOT) && record_ready;
+  assign last_record = (record_row == 4'd15) && (record_patch == 5'd23);
+
+  always_ff @(posedge fit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_running <= 1'b0;
+      step <= '0;
+    end else if (frame_begin) begin
+      frame_running <= 1'b1;
+      step <= '0;
+    end else if (frame_running) begin
+      frame_running <= (step != LAST_STEP);
+      step <= step + 6'd1;
+    end
+  end
+
+  // Step the record position at the end of each frame
   always_ff @(posedge fit_clk) begin
-    if (state == PASS_START) begin
+    if (state == SOLVE_START) begin
+      first_record <= 1'b1;
+      record_row <= '0;
+      record_patch <= '0;
+      column_u <= column_origin;
       row_w <= row_origin;
-    end else if ((state == PHASE_END) && !weights_phase) begin
-      row_w <= row_w + row_step;
-    end
-  end
-
-  // Look up the weight and start u w
-  fit_multiplier #(
-    .A_WIDTH       (13),
-    .B_WIDTH       (13),
-    .SPLIT         (6),
-    .PRODUCT_WIDTH (23)
-  ) u_regressor_multiplier (
-    .clk     (fit_clk),
-    .a       (fetch_u),
-    .b       (row_w),
-    .product (position_uw)
-  );
-
-  always_ff @(posedge fit_clk) begin
-    position_included <= fetch_included;
-    position_offset <= fetch_offset;
-    position_patch <= fetch_patch;
-    position_u <= fetch_u;
-    if (solves_completed == '0) begin
-      position_weight <= fetch_included ? 9'(UNIT_WEIGHT) : 9'd0;
-    end else begin
-      position_weight <= weight_buffer[fetch_patch];
+    end else if (frame_running && (step == LAST_STEP)) begin
+      first_record <= 1'b0;
+      if (record_patch == 5'd23) begin
+        record_row <= record_row + 4'd1;
+        record_patch <= '0;
+        column_u <= column_origin;
+        row_w <= row_w + row_step;
+      end else begin
+        record_patch <= record_patch + 5'd1;
+        column_u <= column_u + column_step;
+      end
     end
   end
 
   // Take v = floor(u w / 1024)
   always_ff @(posedge fit_clk) begin
-    regressor_included <= position_included;
-    regressor_weight <= position_weight;
-    regressor_offset <= position_offset;
-    regressor_patch <= position_patch;
-    regressor_u <= position_u;
-    regressor_v <= position_uw[22:10];
+    if (frame_running && (step == 6'd3)) begin
+      cross_term <= multiply_product[22:10];
+    end
   end
 
-  // Select the regressors of this pass
-  logic signed [12:0] first_factor;
-  logic signed [12:0] second_factor;
+  // Weight the record: 256 in solve 0, else ((256 - t)^2) >> 8 for a residual inside the
+  // cut-off. The running sum ends as theta . phi - 4096 d, whose top bits give -r.
+  logic signed [8:0] residual;
+  logic [8:0]        residual_magnitude;
+  logic              residual_inside;
+
+  assign residual = sum[20:12];
+  assign residual_magnitude = residual[8] ? 9'(-residual) : 9'(residual);
+  assign residual_inside = ((sum[52:20] == '0) || (sum[52:20] == '1)) && (residual_magnitude < 9'(tukey_cutoff));
 
   always_comb begin
-    case (pass)
-      4'd0: first_factor = 13'sd1;
-      4'd1, 4'd4, 4'd5, 4'd7: first_factor = regressor_u;
-      4'd2, 4'd6, 4'd8: first_factor = row_w;
-      default: first_factor = regressor_v;
-    endcase
-    case (pass)
-      4'd1: second_factor = regressor_u;
-      4'd2, 4'd4: second_factor = row_w;
-      4'd3, 4'd5, 4'd6: second_factor = regressor_v;
-      default: second_factor = 13'(regressor_offset);
-    endcase
-  end
-
-  // Feed theta3 v and r^2 K for weights, or w phi_j and w phi_j phi_k for sums
-  always_comb begin
-    if (state == PROLOGUE) begin
-      case (prologue_step)
-        3'd0: begin
-          wide_a = theta[2];
-          wide_b = row_step;
-        end
-        3'd1: begin
-          wide_a = theta[1];
-          wide_b = row_step_back;
-        end
-        3'd2: begin
-          wide_a = theta[1];
-          wide_b = column_step;
-        end
-        3'd3: begin
-          wide_a = theta[0];
-          wide_b = 13'sd1;
-        end
-        3'd4: begin
-          wide_a = theta[1];
-          wide_b = column_origin;
-        end
-        default: begin
-          wide_a = theta[2];
-          wide_b = row_origin;
-        end
-      endcase
-    end else if (weights_phase) begin
-      wide_a = theta[3];
-      wide_b = regressor_v;
+    if (!record_included) begin
+      weight_next = '0;
+    end else if (solves_completed == '0) begin
+      weight_next = 9'(UNIT_WEIGHT);
+    end else if (residual_inside) begin
+      weight_next = multiply_product[16:8];
     end else begin
-      wide_a = 32'(stage4_weighted);
-      wide_b = stage4_factor;
-    end
-  end
-
-  always_comb begin
-    if (weights_phase) begin
-      narrow_a = signed'({1'b0, stage6_square});
-      narrow_b = signed'({1'b0, tukey_scale});
-    end else begin
-      narrow_a = signed'({8'h00, regressor_weight});
-      narrow_b = 24'(first_factor);
-    end
-  end
-
-  fit_multiplier #(
-    .A_WIDTH       (32),
-    .B_WIDTH       (13),
-    .SPLIT         (6),
-    .PRODUCT_WIDTH (44)
-  ) u_wide_multiplier (
-    .clk     (fit_clk),
-    .a       (wide_a),
-    .b       (wide_b),
-    .product (wide_product)
-  );
-
-  fit_multiplier #(
-    .A_WIDTH       (17),
-    .B_WIDTH       (24),
-    .SPLIT         (12),
-    .PRODUCT_WIDTH (24)
-  ) u_narrow_multiplier (
-    .clk     (fit_clk),
-    .a       (narrow_a),
-    .b       (narrow_b),
-    .product (narrow_product)
-  );
-
-  // Carry the second factor and step the linear part
-  logic signed [44:0] linear_sum;
-  logic               linear_clear;
-
-  assign linear_clear = (state == PROLOGUE) && ((prologue_step == 3'd1) || (prologue_step == 3'd4));
-  assign linear_sum = (linear_clear ? 45'sd0 : linear_term) + 45'(wide_product);
-
-  always_ff @(posedge fit_clk) begin
-    stage3_included <= regressor_included;
-    stage3_offset <= regressor_offset;
-    stage3_factor <= second_factor;
-  end
-
-  always_ff @(posedge fit_clk) begin
-    if (state == PROLOGUE) begin
-      case (prologue_step)
-        3'd1, 3'd4, 3'd5, 3'd6: linear_term <= linear_sum;
-        3'd2: linear_row_step <= 43'(linear_sum);
-        3'd3: linear_patch_step <= 38'(wide_product);
-        default: begin
-        end
-      endcase
-    end else if (weights_phase && stage3_valid) begin
-      if (linear_patch == 5'd23) begin
-        linear_term <= linear_term + 45'(linear_row_step);
-      end else begin
-        linear_term <= linear_term + 45'(linear_patch_step);
-      end
+      weight_next = '0;
     end
   end
 
   always_ff @(posedge fit_clk) begin
-    if (state == PHASE_START) begin
-      linear_patch <= '0;
-    end else if (stage3_valid) begin
-      linear_patch <= linear_patch + 5'd1;
+    if (frame_running && (step == 6'd21)) begin
+      weight <= weight_next;
     end
   end
 
-  // Register the weighted regressor or the prediction
+  // Count weighted records, rows and columns
   always_ff @(posedge fit_clk) begin
-    stage4_included <= stage3_included;
-    stage4_offset <= stage3_offset;
-    stage4_factor <= stage3_factor;
-    stage4_weighted <= narrow_product[21:0];
-    stage4_prediction <= linear_sum;
-  end
-
-  // Compare the residual with the cut-off
-  logic signed [33:0] residual;
-  logic signed [33:0] cutoff;
-  logic               residual_inside;
-  logic [7:0]         residual_magnitude;
-
-  assign residual = 34'(stage4_offset) - 34'(stage4_prediction >>> THETA_FRACTION);
-  assign cutoff = 34'(tukey_cutoff);
-  assign residual_inside = (residual < cutoff) && (residual > -cutoff);
-  assign residual_magnitude = residual[33] ? 8'(-residual) : residual[7:0];
-
-  always_ff @(posedge fit_clk) begin
-    stage5_keep <= stage4_included && residual_inside;
-    stage5_magnitude <= residual_magnitude;
-  end
-
-  // Square the residual
-  always_ff @(posedge fit_clk) begin
-    stage6_keep <= stage5_keep;
-    stage6_square <= 16'(stage5_magnitude) * 16'(stage5_magnitude);
-  end
-
-  // Take t = (r^2 K) >> 16 from the narrow multiplier
-  always_ff @(posedge fit_clk) begin
-    stage7_keep <= stage6_keep;
-    stage8_keep <= stage7_keep;
-    stage8_taper <= narrow_product[23:16];
-  end
-
-  // Write the Tukey weight ((256 - t)^2) >> 8 into the buffer
-  logic [8:0]  taper_complement;
-  logic [17:0] taper_square;
-
-  assign taper_complement = 9'd256 - 9'(stage8_taper);
-  assign taper_square = 18'(taper_complement) * 18'(taper_complement);
-
-  always_ff @(posedge fit_clk) begin
-    if (state == PHASE_START) begin
-      weight_patch <= '0;
-    end else if (stage8_valid) begin
-      weight_patch <= weight_patch + 5'd1;
-    end
-  end
-
-  always_ff @(posedge fit_clk) begin
-    if (weights_phase && stage8_valid) begin
-      weight_buffer[weight_patch] <= stage8_keep ? taper_square[16:8] : 9'd0;
-    end
-  end
-
-  // Advance the stage valid bits
-  always_ff @(posedge fit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fetch_valid <= 1'b0;
-      position_valid <= 1'b0;
-      regressor_valid <= 1'b0;
-      stage3_valid <= 1'b0;
-      stage4_valid <= 1'b0;
-      stage5_valid <= 1'b0;
-      stage6_valid <= 1'b0;
-      stage7_valid <= 1'b0;
-      stage8_valid <= 1'b0;
-    end else begin
-      fetch_valid <= fit_read_valid;
-      position_valid <= fetch_valid;
-      regressor_valid <= position_valid;
-      stage3_valid <= regressor_valid;
-      stage4_valid <= stage3_valid;
-      stage5_valid <= stage4_valid;
-      stage6_valid <= stage5_valid;
-      stage7_valid <= stage6_valid;
-      stage8_valid <= stage7_valid;
-    end
-  end
-
-  // Count weighted records, rows and columns in the first pass
-  always_ff @(posedge fit_clk) begin
-    if ((state == PASS_START) && (pass == 4'd0)) begin
+    if (state == SOLVE_START) begin
       weighted_count <= '0;
       rows_seen <= '0;
       columns_seen <= '0;
-    end else if (regressor_valid && !weights_phase && (pass == 4'd0) && (regressor_weight != '0)) begin
+    end else if (frame_running && (step == 6'd21) && (weight_next != '0)) begin
       weighted_count <= weighted_count + 9'd1;
       if (rows_seen == 2'd0) begin
-        first_row <= row;
+        first_row <= record_row;
         rows_seen <= 2'd1;
-      end else if ((rows_seen == 2'd1) && (row != first_row)) begin
+      end else if ((rows_seen == 2'd1) && (record_row != first_row)) begin
         rows_seen <= 2'd2;
       end
       if (columns_seen == 2'd0) begin
-        first_column <= regressor_patch;
+        first_column <= record_patch;
         columns_seen <= 2'd1;
-      end else if ((columns_seen == 2'd1) && (regressor_patch != first_column)) begin
-        second_column <= regressor_patch;
+      end else if ((columns_seen == 2'd1) && (record_patch != first_column)) begin
+        second_column <= record_patch;
         columns_seen <= 2'd2;
-      end else if ((columns_seen == 2'd2) && (regressor_patch != first_column) && (regressor_patch != second_column)) begin
+      end else if ((columns_seen == 2'd2) && (record_patch != first_column) && (record_patch != second_column)) begin
         columns_seen <= 2'd3;
       end
     end
   end
 
-  // Accumulate the sums and write the solver's updates in place
-  logic [3:0]         first_target;
-  logic [3:0]         second_target;
-  logic signed [48:0] update_difference;
-  logic signed [31:0] update_value;
+  // Pack the result
+  logic [95:0] theta_fields;
 
   always_comb begin
-    case (pass)
-      4'd0: second_target = ENTRY_B0[3:0];
-      4'd1: second_target = ENTRY_A11[3:0];
-      4'd2: second_target = ENTRY_A22[3:0];
-      4'd3: second_target = ENTRY_A33[3:0];
-      4'd4: second_target = ENTRY_A12[3:0];
-      4'd5: second_target = ENTRY_A13[3:0];
-      4'd6: second_target = ENTRY_A23[3:0];
-      4'd7: second_target = 4'd11;
-      4'd8: second_target = 4'd12;
-      default: second_target = 4'd13;
-    endcase
-  end
-
-  assign first_target = pass;
-  assign update_difference = 49'(read_value) - 49'(multiply_product >>> MULTIPLIER_FRACTION);
-  assign update_value = saturate32(update_difference);
-
-  always_ff @(posedge fit_clk) begin
-    if ((state == PASS_START) && (pass == 4'd0)) begin
-      for (int index = 0; index < 14; index++) begin
-        accumulator[index] <= '0;
-      end
-    end else if (state == NORMALIZE) begin
-      if (!all_fit) begin
-        for (int index = 0; index < 14; index++) begin
-          accumulator[index] <= accumulator[index] >>> 1;
-        end
-      end
-    end else if (state == UPDATE_WRITE) begin
-      if (read_entry < ENTRY_M21) begin
-        accumulator[read_entry[3:0]] <= 40'(update_value);
-      end
-    end else begin
-      if (stage4_valid && !weights_phase && (pass < 4'd4)) begin
-        accumulator[first_target] <= accumulator[first_target] + 40'(stage4_weighted);
-      end
-      if (stage5_valid && !weights_phase) begin
-        accumulator[second_target] <= accumulator[second_target] + 40'(wide_product);
-      end
+    theta_fields = '0;
+    if (solves_completed != '0) begin
+      theta_fields = {saturate24(theta[3]), saturate24(theta[2]), saturate24(theta[1]), saturate24(theta[0])};
     end
   end
 
-  // Copy the entries below the diagonal and the diagonal before elimination
-  always_ff @(posedge fit_clk) begin
-    if ((state == NORMALIZE) && all_fit) begin
-      lower_entry[0] <= accumulator[ENTRY_A12[3:0]][31:0];
-      lower_entry[1] <= accumulator[ENTRY_A13[3:0]][31:0];
-      lower_entry[2] <= accumulator[ENTRY_A23[3:0]][31:0];
-      diagonal[0] <= accumulator[ENTRY_A11[3:0]][31:0];
-      diagonal[1] <= accumulator[ENTRY_A22[3:0]][31:0];
-      diagonal[2] <= accumulator[ENTRY_A33[3:0]][31:0];
-    end else if ((state == UPDATE_WRITE) && (read_entry >= ENTRY_M21)) begin
-      lower_entry[2'(read_entry - ENTRY_M21)] <= update_value;
-    end
-  end
-
-  // Pack the result
   assign fit_result = {
     1'b0,
     status,
@@ -1076,10 +1120,7 @@ module fit_unit
     solves_completed,
     records_used,
     frame_number,
-    saturate24(theta[3]),
-    saturate24(theta[2]),
-    saturate24(theta[1]),
-    saturate24(theta[0])
+    theta_fields
   };
 
   // Check the multiplier timing at elaboration
@@ -1089,6 +1130,12 @@ module fit_unit
 
   if (MULTIPLY_CYCLES > MULTIPLY_CYCLE_BUDGET) begin : g_multiply_budget
     $error("MULTIPLY_CYCLES %0d exceeds its budget of %0d cycles", MULTIPLY_CYCLES, MULTIPLY_CYCLE_BUDGET);
+  end
+
+  // The record frame places every load and every sum by step for a product that is
+  // captured two cycles after its load, so another count needs another frame
+  if (MULTIPLY_CYCLES != 2) begin : g_frame_schedule
+    $error("the record frame is laid out for MULTIPLY_CYCLES = 2, not %0d", MULTIPLY_CYCLES);
   end
 
   // Multicycle contract of the solver multiplier: the product is captured exactly
@@ -1115,8 +1162,14 @@ module fit_unit
 
   fit_within_limit: assert property (@(posedge clk) disable iff (!rst_n) fit_busy |-> (fit_cycles < 18'(FIT_CYCLE_LIMIT)));
   start_when_idle: assume property (@(posedge clk) disable iff (!rst_n) fit_start |-> !fit_busy);
-  data_only_when_read: assert property (@(posedge clk) disable iff (!rst_n) fit_read_valid |-> (outstanding != 2'd0));
+  divisor_held_in_operand: assert property (@(posedge clk) disable iff (!rst_n) divider_busy |-> !multiply_load);
+  data_only_when_read: assert property (@(posedge clk) disable iff (!rst_n) fit_read_valid |-> record_pending);
   busy_after_start: assert property (@(posedge clk) disable iff (!rst_n) $past(fit_start) |-> fit_busy);
   done_ends_busy: assert property (@(posedge clk) disable iff (!rst_n) fit_done |-> !fit_busy);
+
+  // A frame starts only at the turn of the ring, and keeps its record until the last
+  // offset product is loaded
+  frame_at_turn: assert property (@(posedge clk) disable iff (!rst_n) frame_begin |-> (!frame_running || (step == LAST_STEP)));
+  offset_held_in_frame: assert property (@(posedge clk) disable iff (!rst_n) (frame_running && (step < LAST_OFFSET_STEP)) |-> !fit_read_valid);
 
 endmodule

@@ -16,7 +16,6 @@ verilator --binary --timing --assert -Wno-fatal -j 2 --timescale 1ns/1ps \
   "$root/rtl/calibrator_pkg.sv" \
   "$root/rtl/solver_timing_pkg.sv" \
   "$root/rtl/clock_gate.sv" \
-  "$root/rtl/fit_multiplier.sv" \
   "$root/rtl/fit_divider.sv" \
   "$root/rtl/fit_unit.sv" \
   "$root/rtl/result_port.sv" \
