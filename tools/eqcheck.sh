@@ -5,6 +5,7 @@ set -eo pipefail
 netlist=$1
 out=$(realpath -m "$2")
 synth_dir=$(realpath -m "$SYNTH_DIR")
+tools=$(realpath "$(dirname "$0")")
 root=$(pwd)
 mkdir -p "$out/ref" "$out/net"
 rm -f "$out/passed"
@@ -27,15 +28,24 @@ open(sys.argv[2], "w").write(text)
 PY
 }
 
+# Fill in a job template
+write_job() {
+    sed -e "s|@TOP@|$DESIGN_TOP|g" -e "s|@LIBRARIES@|$library_list|" -e "s|@THREADS@|$THREADS|" \
+        -e "s|@BUDGET@|$EQUIVALENCE_WALL_SECONDS|" -e "s|@GOLDEN_X@|$golden_x|" \
+        "$tools/eqcheck_$1.yaml" > "$out/$1.yaml"
+}
+
 # Run one job in the real folder, where the checker wants it; only exit code 0 passes
 prove() {
     local name=$1
+    local start=$SECONDS
     echo "Equivalence: $name"
     local status=0
     (cd "$out" && eqcheck --config "$name.yaml" > "$name.log" 2>&1) || status=$?
     grep "Verdict" "$out/$name.log" | tail -1 | cut -c1-300
+    echo "Equivalence: $name ended with $status in $(( SECONDS - start )) s"
     if [ $status -ne 0 ]; then
-        echo "Equivalence: $name ended with $status (only 0 passes)"
+        echo "Equivalence: only exit code 0 passes; see $out/$name.log"
         exit 1
     fi
 }
@@ -43,48 +53,32 @@ prove() {
 without_scan_outputs "$root/$netlist" "$out/net/layout.v"
 without_scan_outputs "$synth_dir/synth.v" "$out/net/synth.v"
 
-# The layout against the synthesized netlist, register by register
-{
-    echo "input_paths:"
-    echo "  - ['net/synth.v']"
-    echo "  - ['net/layout.v']"
-    echo "verilog_design1_top: '$DESIGN_TOP'"
-    echo "verilog_design2_top: '$DESIGN_TOP'"
-    echo "liberty_files: $library_list"
-    echo "registers: paired"
-    echo "clock: ['clk', 'cfg_clk']"
-    echo "control_rule: off"
-    echo "constants: {scan_en: 0}"
-    echo "threads: $THREADS"
-    echo "budget_wall_s: $EQUIVALENCE_WALL_SECONDS"
-} > "$out/layout.yaml"
+# Compare the layout with the synthesized netlist, register by register
+write_job layout
 prove layout
 
-# The synthesized netlist against the RTL, with the synthesis stages as hints
+# Write the RTL reference
 echo "Equivalence: reference from the RTL at PE_COLUMNS=$PE_COLUMNS"
 gatesyn ref --top "$DESIGN_TOP" -G PE_COLUMNS="$PE_COLUMNS" \
     $(printf -- '--lib %s ' "${libraries[@]}") --remove-port scan_out \
-    --findings "$out/ref/findings.txt" -o "$out/ref/ref.v" $DESIGN_FILES > "$out/ref.log" 2>&1
+    --findings "$out/ref/findings.txt" -o "$out/ref/ref.v" $DESIGN_FILES > "$out/ref.log" 2>&1 \
+    || { tail -20 "$out/ref.log"; exit 1; }
+
+# Let an x of the RTL stand for any value, as synthesis may, but only where the
+# reference holds one. Under golden_x: free the netlist has to match every value of
+# the x, and the fit unit's reads past the end of an array stayed open at the budget.
+golden_x=free
+if grep -qE "^(x|undriven|full_case|parallel_case) " "$out/ref/findings.txt"; then
+    golden_x=dont_care
+    echo "Equivalence: the RTL leaves these values open, and the netlist may hold any value there (golden_x: dont_care):"
+    grep -E "^(x|undriven|full_case|parallel_case) " "$out/ref/findings.txt" | sed 's/^/    /'
+    grep -E "^Warning: \[SV-(276|277|295|217)\]" "$out/ref.log" | cut -c1-160 | sed 's/^/    /' || true
+fi
+
+# Compare the synthesized netlist with the RTL, with the synthesis stages as hints
 rm -rf "$out/stages"
 cp -r "$synth_dir/stages" "$out/stages"
-{
-    echo "input_paths:"
-    echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"
-    echo "  - ['net/synth.v', 'ref/ref.v.boxes']"
-    echo "verilog_design1_top: '$DESIGN_TOP'"
-    echo "verilog_design2_top: '$DESIGN_TOP'"
-    echo "liberty_files: $library_list"
-    echo "mode: replace"
-    echo "golden_x: free"
-    echo "coarse_cells: true"
-    echo "clock: ['clk', 'cfg_clk']"
-    echo "reset: {rst_n: 0, cfg_rst_n: 0}"
-    echo "reset_cycles: 8"
-    echo "control_rule: off"
-    echo "hints: ['stages']"
-    echo "threads: $THREADS"
-    echo "budget_wall_s: $EQUIVALENCE_WALL_SECONDS"
-} > "$out/rtl.yaml"
+write_job rtl
 prove rtl
 
 touch "$out/passed"
