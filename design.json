@@ -69,13 +69,9 @@
       "+test=frames",
       "+test=readback_hold",
       "+test=skipped_store",
-      "+test=edges",
-      "+test=flat_and_range",
-      "+test=single_row",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=framing",
-      "+test=backpressure",
       "+test=registers"
     ]
   },

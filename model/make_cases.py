@@ -23,6 +23,13 @@ EDGE_BASES = (0, -1, 0, 9, 10, -48, -12, -13, -1024, 1023, 0, 2, -4, 5, -7, 3)
 # Beyond-range bases, with the true h at 22 - HBASE
 BEYOND_BASES = (0, -1, -2, -6, 22, 23, 30, 0, 4, 0, -1, -2, 22, 23, 0, 0)
 
+# Compact grid: grid row 15 reads right rows up to 135, so a frame's records are complete after 136 lines.
+# Its rows span only 128 image rows, which makes the fit's pivots small, so PIVOT_FRACTION is 1.
+COMPACT = dict(grid_y0=4, grid_y_step=8, pivot_fraction=1)
+
+# Grid rows 2 to 13 moved left by 1024 columns, which leaves four patches of each inside the image
+SPARSE_BASES = (0, 0) + (-1024,) * 12 + (0, 0)
+
 CASES = {
     "basic": BASIC,
     "outliers": replace(BASIC, conf_threshold=16, tukey_cutoff=48,
@@ -42,6 +49,36 @@ CASES = {
                            outlier_box=(208, 208, 320, 328)),
     "beyond_range": replace(BASIC, shift_x=-22, field=(2048, 10, -48, 8), grid_y0=4,
                             grid_y_step=63, hbase=BEYOND_BASES),
+
+    # Compact variants, for frames that complete within the first 136 lines
+    # A step of 10 keeps the matcher ahead of a line every 2,000 cycles
+    "basic_compact": replace(BASIC, **(COMPACT | {"grid_y_step": 10})),
+    "outliers_compact": replace(BASIC, **COMPACT, conf_threshold=16, tukey_cutoff=48,
+                                outlier_box=(395, 630, 36, 51)),
+    "mid_frame_compact": replace(BASIC, **COMPACT,
+                                 hbase=tuple((g % 4) * 4 - 6 for g in range(GRID_ROWS)),
+                                 conf_threshold=40, tukey_cutoff=48),
+    "flat_compact": replace(BASIC, **COMPACT, seed=0x5A, texture_kind=TEXTURE_FLAT),
+    "single_row_compact": replace(BASIC, **COMPACT, texture_kind=TEXTURE_BOX,
+                                  textured_box=(0, 1279, 60, 67), min_records=16),
+    "second_zero_compact": replace(BASIC, **COMPACT, texture_kind=TEXTURE_BOX, shift_x=0,
+                                   field=(0, 0, 0, 0), textured_box=(-4096, 4095, -4096, 40),
+                                   outlier_box=(208, 208, 40, 48)),
+    # A field of -6 to +6 rows over the compact grid. PIVOT_FRACTION 0 lets the fit run until the
+    # Tukey weights leave too few records, with theta0 saturated.
+    "beyond_compact": replace(BASIC, **(COMPACT | {"pivot_fraction": 0}), shift_x=-22,
+                              field=(-168920, 10, -410, 8), hbase=BEYOND_BASES),
+    # GRID_Y_STEP written as 0x48 and PATCH_X_STEP as 0xF to check that only bits 5:0 and 2:0 are kept
+    "edges_compact": replace(BASIC, **(COMPACT | {"grid_y0": 3, "grid_y_step": 0x48}), patch_x0=0,
+                             patch_x_step=0xF, hbase=EDGE_BASES),
+    # GRID_Y0 at its reset value, for the frame after a configuration reset. MIN_RECORDS is above
+    # the 130 valid records, so that the fit stops before its first solve.
+    "sparse_rows": replace(BASIC, **(COMPACT | {"grid_y0": 24}), hbase=SPARSE_BASES,
+                           conf_threshold=16, tukey_cutoff=48, min_records=200),
+    # Every register at its reset value but GRID_Y0, which puts grid row 15 on 948
+    "basic_bottom": replace(BASIC, grid_y0=48),
+    # Grid row 0 one row below the limit, so every patch is outside the image
+    "below_image": replace(BASIC, grid_y0=949, grid_y_step=8),
 }
 
 

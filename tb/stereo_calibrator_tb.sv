@@ -832,22 +832,24 @@ module stereo_calibrator_tb;
     return column + base >= 0 && column + base + 38 <= 1279 && column + 15 <= 1279 && top >= 4 && top <= 948;
   endfunction
 
-  // True when the settings of a case equal the reset values of the registers
-  function automatic bit case_uses_reset_values(int index);
+  // True when the settings of a case, but for settings word except_word, equal the reset values of the registers
+  function automatic bit case_uses_reset_values(int index, int except_word = -1);
     logic [31:0] reset_values [8] = '{32'd24, 32'd60, 32'd8, 32'd6, 32'd20, 32'd64, 32'd4, 32'd32};
     for (int i = 0; i < 8; i++)
-      if (case_params[index][7 + i] != reset_values[i])
+      if (7 + i != except_word && case_params[index][7 + i] != reset_values[i])
         return 1'b0;
     for (int g = 0; g < 16; g++)
-      if (case_params[index][15 + g][10:0] != 0)
+      if (15 + g != except_word && case_params[index][15 + g][10:0] != 0)
         return 1'b0;
     return 1'b1;
   endfunction
 
-  task automatic write_settings(input int index);
+  task automatic write_settings(input int index, input int skip_word = -1);
     for (int word = 7; word <= 30; word++)
-      write_register(setting_address(word), case_params[index][word]);
-    note($sformatf("settings of case %s written", case_names[index]));
+      if (word != skip_word)
+        write_register(setting_address(word), case_params[index][word]);
+    note($sformatf("settings of case %s written%s", case_names[index],
+                   skip_word < 0 ? "" : $sformatf(" but word %0d", skip_word)));
   endtask
 
   task automatic check_settings(input int index, input string label);
@@ -966,6 +968,7 @@ module stereo_calibrator_tb;
 
   // A static process drives both streams, because it costs far less per cycle than a task that waits on edges
   always @(posedge clk) begin
+    if (stream_running[0] || stream_running[1] || stream_valid[0] || stream_valid[1])
     for (int side = 0; side < 2; side++) begin
       logic ready;
       int   beat;
@@ -981,7 +984,7 @@ module stereo_calibrator_tb;
         stream_beat[side]++;
         if (stream_beat[side] == stream_length[side]) begin
           stream_line[side] = stream_y[side];
-          if (side == 0 && stream_y[side] > 0 && stream_y[side] % 240 == 0)
+          if (side == 0 && stream_y[side] > 0 && stream_y[side] % 120 == 0)
             note($sformatf("line %0d sent", stream_y[side]));
           stream_y[side]++;
           stream_beat[side] = 0;
@@ -1075,6 +1078,23 @@ module stereo_calibrator_tb;
       wait_cycles(16);
     stream_abort[0] = 1'b0;
     stream_abort[1] = 1'b0;
+  endtask
+
+  // End the running frame after the line in progress and start the next one. Its starts of frame arrive before
+  // line 959 of the running frame, which is a framing error: FRAMING_ERROR must be set, and it is cleared so that
+  // the run can check later errors. A frame that completed before keeps its records and its fit.
+  task automatic start_frame_early(input int index, input int skew = 3, input int last = LINES_PER_FRAME - 1,
+                                   input int error_side = -1, input int error_line = -1,
+                                   input int error_length = BEATS_PER_LINE);
+    int final_line;
+    final_line = stream_y[0] > stream_y[1] ? stream_y[0] : stream_y[1];
+    stream_final[0] = final_line;
+    stream_final[1] = final_line;
+    wait_frame_sent();
+    start_frame(index, skew, last, 0, 1'b1, error_side, error_line, error_length);
+    wait_line(0);
+    check_status_bit(FRAMING_ERROR, 1'b1, "FRAMING_ERROR after a start of frame in mid-frame");
+    clear_status_bit(FRAMING_ERROR, "FRAMING_ERROR");
   endtask
 
   // Sleep for a number of clk cycles with one timed wait, ending on a rising edge of clk
@@ -1178,19 +1198,17 @@ module stereo_calibrator_tb;
   // Runs
 
   task automatic run_workload();
-    int      basic;
+    int          basic;
     logic [31:0] status;
-    longint  completion;
-    longint  grid_row_cycles;
-    basic = load_case("basic");
-    watchdog_cycle = cycle + 2_400_000;
+    longint      completion;
+    longint      grid_row_cycles;
+    basic = load_case("basic_compact");
+    watchdog_cycle = cycle + 600_000;
     passthrough_realistic = 1'b1;
     write_settings(basic);
     line_period = 2000;
     figure_row = grid_row_top(basic, 15) + 11;
-    if (figure_row > LINES_PER_FRAME - 1)
-      figure_row = LINES_PER_FRAME - 1;
-    start_frame(basic, 5);
+    start_frame(basic, 5, figure_row + 8);
     expect_result(basic, 0);
 
     // Measure the last grid row
@@ -1206,6 +1224,8 @@ module stereo_calibrator_tb;
     if (grid_row_cycles > 16000)
       report_error($sformatf("last grid row took %0d cycles, more than 16000", grid_row_cycles));
 
+    wait_readback_frame(0);
+    check_records(basic, "frame 0 (basic_compact)");
     wait_frame_sent();
     if (start_wait[0] > 5 + 16 || start_wait[1] > 16)
       report_error($sformatf("line 0 held for %0d (left) and %0d (right) cycles with a skew of 5", start_wait[0],
@@ -1214,35 +1234,37 @@ module stereo_calibrator_tb;
       report_error($sformatf("isp tready low during active lines at full rate: left %0d, right %0d cycles",
                              stall_cycles[0], stall_cycles[1]));
     else
-      note("no back-pressure on either stream during the frame");
-    wait_readback_frame(0);
-    check_records(basic, "frame 0 (basic)");
+      note($sformatf("no back-pressure on either stream during lines 0 to %0d", figure_row + 8));
     wait_results();
     check_clean_status();
   endtask
 
   task automatic run_frames();
-    int basic;
-    int mid_frame;
-    basic = load_case("basic");
-    mid_frame = load_case("mid_frame");
-    watchdog_cycle = cycle + 1_700_000;
-    write_settings(basic);
-    start_frame(basic);
-    expect_result(basic, 0);
+    int          first;
+    int          second;
+    logic [31:0] status;
+    first = load_case("outliers_compact");
+    second = load_case("mid_frame_compact");
+    watchdog_cycle = cycle + 700_000;
+    write_settings(first);
+    start_frame(first);
+    expect_result(first, 0);
 
-    // New settings while frame 0 is received
-    wait_line(480);
-    write_settings(mid_frame);
-    check_settings(mid_frame, "mid_frame settings");
-    wait_frame_sent();
-    start_frame(mid_frame);
-    expect_result(mid_frame, 1);
+    // New settings while frame 0 is matched
+    wait_line(60);
+    write_settings(second);
+    check_settings(second, "mid_frame_compact settings");
+
+    // Frame 1 starts as soon as frame 0 is complete
     wait_readback_frame(0);
-    check_records(basic, "frame 0 (basic)");
+    start_frame_early(second);
+    expect_result(second, 1);
+    read_status(status);
+    note(status[FIT_BUSY] ? "frame 1 accepted while the fit of frame 0 runs"
+                          : "the fit of frame 0 ended before frame 1 was accepted");
+    check_records(first, "frame 0 (outliers_compact)");
     wait_readback_frame(1);
-    check_records(mid_frame, "frame 1 (mid_frame)");
-    wait_frame_sent();
+    check_records(second, "frame 1 (mid_frame_compact)");
     wait_results();
     check_clean_status();
   endtask
@@ -1271,45 +1293,44 @@ module stereo_calibrator_tb;
     int          first;
     int          second;
     int          third;
-    logic [31:0] frame;
-    logic [31:0] status;
     int          from_old;
     int          from_new;
+    logic [31:0] status;
     logic [31:0] earlier;
     logic [31:0] after;
-    first = load_case("basic");
-    second = load_case("outliers");
-    third = load_case("beyond_range");
-    watchdog_cycle = cycle + 2_600_000;
+    first = load_case("below_image");
+    second = load_case("beyond_compact");
+    third = load_case("flat_compact");
+    watchdog_cycle = cycle + 800_000;
+
+    // Random gaps, random AXI4-Lite delays, and no result taken until the end
+    gap_percent = 8;
+    axi_random = 1'b1;
+    result_ready_mode = 2;
     write_settings(first);
-    start_frame(first);
+    start_frame(first, int'($urandom_range(0, 40)) - 20);
     expect_result(first, 0);
-    wait_line(300);
-    write_settings(second);
-    wait_frame_sent();
-    start_frame(second);
-    expect_result(second, 1);
     wait_readback_frame(0);
+    write_settings(second);
+    start_frame_early(second, int'($urandom_range(0, 40)) - 20);
 
     // Hold frame 0 while frame 1 is written
     write_register(ADDR_CONTROL, 32'd1);
     check_register(ADDR_CONTROL, 32'd1, "CONTROL");
     check_register(ADDR_READBACK_FRAME, 32'd0, "READBACK_FRAME");
     check_records(first, "held frame 0 while frame 1 is written");
-    wait_line(300);
     write_settings(third);
     check_status_bit(HOLD_OVERWRITTEN, 1'b0, "HOLD_OVERWRITTEN");
-    wait_frame_sent();
-    wait_status_bit(FIT_BUSY, 1'b1, "FIT_BUSY", 100_000);
+    wait_status_bit(FRAME_ACTIVE, 1'b0, "FRAME_ACTIVE", 400_000);
     note("frame 1 complete, read-back held on frame 0");
     check_register(ADDR_READBACK_FRAME, 32'd0, "READBACK_FRAME");
     check_status_bit(HOLD_OVERWRITTEN, 1'b0, "HOLD_OVERWRITTEN");
     check_records(first, "held frame 0 after frame 1 completed");
 
     // Frame 2 writes the held store
-    start_frame(third);
-    expect_result(third, 2);
-    wait_status_bit(HOLD_OVERWRITTEN, 1'b1, "HOLD_OVERWRITTEN", 200_000);
+    start_frame_early(third, int'($urandom_range(0, 40)) - 20);
+    expect_result(third, 2, 2);
+    wait_status_bit(HOLD_OVERWRITTEN, 1'b1, "HOLD_OVERWRITTEN", 100_000);
     note("HOLD_OVERWRITTEN set by frame 2");
     check_register(ADDR_READBACK_FRAME, 32'd0, "READBACK_FRAME");
 
@@ -1319,8 +1340,15 @@ module stereo_calibrator_tb;
     check_records(second, "frame 1 after the hold was released");
     clear_status_bit(HOLD_OVERWRITTEN, "HOLD_OVERWRITTEN");
 
+    // The result of frame 1 waits behind the first while frame 2 is matched
+    wait_fit_idle();
+    read_status(status);
+    if (status[RESULT_OVERRUN] || !result_valid)
+      report_error($sformatf("STATUS %08h, result_valid %0d with one result waiting behind the first", status,
+                             result_valid));
+    check_register(ADDR_READBACK_FRAME, 32'd1, "READBACK_FRAME before the read-out across the switch");
+
     // Read across the switch to frame 2 without the hold
-    wait_line(880);
     do begin
       read_register(ADDR_READBACK_FRAME, earlier);
       read_across_switch(second, third, from_old, from_new);
@@ -1330,12 +1358,23 @@ module stereo_calibrator_tb;
                        from_old, earlier, from_new, after, earlier, after));
       if (earlier == after && (after == 1 ? from_new : from_old) != 0)
         report_error($sformatf("records of another frame returned while READBACK_FRAME stayed at %0d", after));
-    end while (after != 2 && cycle < watchdog_cycle - 200_000);
+    end while (after != 2 && cycle < watchdog_cycle - 50_000);
     check_register(ADDR_READBACK_FRAME, 32'd2, "READBACK_FRAME");
     check_records(third, "frame 2 without the hold");
     check_status_bit(HOLD_OVERWRITTEN, 1'b0, "HOLD_OVERWRITTEN");
-    wait_frame_sent();
+
+    // The third result replaced the second, and the first is still offered
+    wait_fit_idle();
+    read_status(status);
+    if (!status[RESULT_OVERRUN])
+      report_error($sformatf("STATUS %08h after a third result, expected RESULT_OVERRUN", status));
+    if (!result_valid)
+      report_error("result_valid low while the first result waits");
+    note("result_ready released after three results");
+    result_ready_mode = 1;
     wait_results();
+    clear_status_bit(RESULT_OVERRUN, "RESULT_OVERRUN");
+    axi_random = 1'b0;
     check_clean_status();
   endtask
 
@@ -1345,20 +1384,18 @@ module stereo_calibrator_tb;
     int          third;
     int          passes;
     logic [31:0] frame;
-    first = load_case("basic");
-    skipped = load_case("beyond_range");
-    third = load_case("outliers");
-    watchdog_cycle = cycle + 1_800_000;
+    first = load_case("below_image");
+    skipped = load_case("outliers_compact");
+    third = load_case("single_row_compact");
+    watchdog_cycle = cycle + 500_000;
     write_settings(first);
     start_frame(first);
     expect_result(first, 0);
-    wait_line(300);
-    write_settings(skipped);
-    wait_frame_sent();
-
-    // Frame 1 writes a few grid rows, then a short line discards it
-    start_frame(skipped, 3, 270, 0, 1'b1, 0, 260, 320);
     wait_readback_frame(0);
+    write_settings(skipped);
+
+    // Frame 1 writes at least four grid rows before its left line 52 is taken, then that short line discards it
+    start_frame_early(skipped, 3, 60, 0, 52, 320);
     check_records(first, "frame 0");
     wait_frame_sent();
     check_status_bit(FRAMING_ERROR, 1'b1, "FRAMING_ERROR");
@@ -1367,9 +1404,9 @@ module stereo_calibrator_tb;
 
     // Frame 2 goes to the skipped frame's store while frame 0 is read back
     start_frame(third);
-    expect_result(third, 2);
+    expect_result(third, 2, 3);
     passes = 0;
-    while (stream_line[1] < 900) begin
+    while (stream_line[1] < 120) begin
       read_register(ADDR_READBACK_FRAME, frame);
       if (frame != 0)
         report_error($sformatf("READBACK_FRAME %0d while frame 2 is written, expected 0", frame));
@@ -1380,117 +1417,44 @@ module stereo_calibrator_tb;
       wait_cycles(6000);
     end
     wait_readback_frame(2);
-    check_records(third, "frame 2");
-    wait_frame_sent();
+    check_records(third, "frame 2 (single_row_compact)");
     wait_results();
     check_clean_status();
-  endtask
-
-  task automatic run_single_case_frames(input string first_name, input string second_name,
-                                        input int first_status = -1);
-    int first;
-    int second;
-    first = load_case(first_name);
-    second = second_name == "" ? -1 : load_case(second_name);
-    watchdog_cycle = cycle + (second < 0 ? 900_000 : 1_700_000);
-    write_settings(first);
-    start_frame(first);
-    expect_result(first, 0, first_status);
-    if (second >= 0) begin
-      wait_line(300);
-      write_settings(second);
-      wait_frame_sent();
-      start_frame(second);
-      expect_result(second, 1);
-    end
-    wait_readback_frame(0);
-    check_records(first, $sformatf("frame 0 (%s)", first_name));
-    if (second >= 0) begin
-      wait_readback_frame(1);
-      check_records(second, $sformatf("frame 1 (%s)", second_name));
-    end
-    wait_frame_sent();
-    wait_results();
-    check_clean_status();
-  endtask
-
-  task automatic run_single_row();
-    int single_row;
-    int outliers;
-    int second_zero;
-    single_row = load_case("single_row");
-    outliers = load_case("outliers");
-    second_zero = load_case("second_zero");
-    watchdog_cycle = cycle + 2_400_000;
-    write_settings(single_row);
-    start_frame(single_row);
-    expect_result(single_row, 0, 3);
-    wait_line(300);
-    write_settings(outliers);
-    wait_readback_frame(0);
-    check_records(single_row, "frame 0 (single_row)");
-    wait_frame_sent();
-    start_frame(outliers);
-    expect_result(outliers, 1);
-    wait_line(300);
-    write_settings(second_zero);
-    wait_readback_frame(1);
-    check_records(outliers, "frame 1 (outliers)");
-    wait_frame_sent();
-    start_frame(second_zero);
-    expect_result(second_zero, 2);
-    wait_readback_frame(2);
-    check_records(second_zero, "frame 2 (second_zero)");
-    wait_frame_sent();
-    wait_results();
-    check_clean_status();
-  endtask
-
-  task automatic run_edges();
-    int edges;
-    int outside;
-    edges = load_case("edges");
-    outside = 0;
-    for (int i = 0; i < RECORD_COUNT; i++)
-      if (!patch_inside(edges, i / 24, i % 24))
-        outside++;
-    note($sformatf("%0d patches of case edges have windows outside the image", outside));
-    if (outside == 0)
-      report_error("case edges has no window outside the image");
-    run_single_case_frames("edges", "");
   endtask
 
   task automatic run_reset_core();
     int          first;
     int          second;
+    int          clean;
     logic [31:0] data;
     logic [1:0]  response;
     bit          dropped;
-    first = load_case("basic");
-    second = load_case("outliers");
-    watchdog_cycle = cycle + 2_200_000;
+    first = load_case("below_image");
+    second = load_case("outliers_compact");
+    clean = load_case("sparse_rows");
+    watchdog_cycle = cycle + 400_000;
     write_settings(first);
 
     // Frame 0 completes, its result stays offered
     result_ready_mode = 2;
     start_frame(first);
     expect_result(first, 0);
-    wait_frame_sent();
-    start_frame(first);
     wait_readback_frame(0);
+    write_settings(second);
+    start_frame_early(second);
     check_records(first, "frame 0");
     while (results_offered != 1)
       wait_cycles(16);
 
     // Core reset during a record read in mid-frame
-    wait_line(400);
+    wait_line(40);
     fork
       axi_read(ADDR_RECORD + 12'(4 * 100), data, response, dropped);
       begin
         @(read_accepted);
         #1;
         rst_n = 1'b0;
-        note("rst_n asserted during a record read, frame 1 at line 400");
+        note("rst_n asserted during a record read, frame 1 at line 40");
       end
     join
     if (dropped)
@@ -1507,16 +1471,16 @@ module stereo_calibrator_tb;
     // Access and beat in the first cycle after the release
     @(posedge clk);
     #1;
-    start_frame(first, 0, 402, 401, 1'b0);
+    start_frame(second, 0, 42, 41, 1'b0);
     @(posedge clk);
     #1;
     rst_n = 1'b1;
-    check_register(ADDR_GRID_Y0, case_params[first][7] & 32'h3FF, "GRID_Y0 after rst_n");
+    check_register(ADDR_GRID_Y0, case_params[second][7] & 32'h3FF, "GRID_Y0 after rst_n");
     wait_frame_sent();
-    note("rst_n released, lines 401 and 402 taken without a start of frame");
+    note("rst_n released, lines 41 and 42 taken without a start of frame");
 
     // Register file kept, records unavailable
-    check_settings(first, "register file after rst_n");
+    check_settings(second, "register file after rst_n");
     check_status_bit(RECORDS_VALID, 1'b0, "RECORDS_VALID");
     check_status_bit(FRAMING_ERROR, 1'b0, "FRAMING_ERROR");
     read_register(ADDR_RECORD, data, RESP_SLVERR);
@@ -1525,14 +1489,13 @@ module stereo_calibrator_tb;
     read_register(ADDR_RECORD + 12'(4 * 383), data, RESP_SLVERR);
 
     // Clean frame after the reset
-    write_settings(second);
-    start_frame(second);
-    expect_result(second, 0);
-    wait_line(600);
+    write_settings(clean);
+    start_frame(clean);
+    expect_result(clean, 0, 2);
+    wait_line(60);
     read_register(ADDR_RECORD + 12'(4 * 7), data, RESP_SLVERR);
     wait_readback_frame(0);
-    check_records(second, "frame 0 after rst_n");
-    wait_frame_sent();
+    check_records(clean, "frame 0 after rst_n");
     wait_results();
     check_clean_status();
   endtask
@@ -1558,36 +1521,36 @@ module stereo_calibrator_tb;
   endtask
 
   task automatic run_reset_cfg();
-    string       candidates [3] = '{"mid_frame", "edges", "outliers"};
+    int          first;
     int          custom;
-    int          basic;
+    int          sparse;
+    int          bottom;
+    int          after;
     logic [31:0] data;
     logic [1:0]  response;
     bit          dropped;
     int          first_record;
     int          second_record;
-
-    // Pick a case whose settings differ from the reset values
-    foreach (candidates[i]) begin
-      custom = load_case(candidates[i]);
-      if (!case_uses_reset_values(custom))
-        break;
-    end
-    if (case_uses_reset_values(custom))
-      report_error("no case with settings other than the reset values");
-    basic = load_case("basic");
-    watchdog_cycle = cycle + 2_300_000;
-    write_settings(custom);
-    start_frame(custom);
-    expect_result(custom, 0);
-    wait_frame_sent();
-    start_frame(custom);
-    expect_result(custom, 1);
+    first = load_case("below_image");
+    custom = load_case("edges_compact");
+    sparse = load_case("sparse_rows");
+    bottom = load_case("basic_bottom");
+    after = first;
+    if (case_params[custom][7] == 32'd24 || case_params[sparse][7] != 32'd24)
+      report_error("GRID_Y0 of edges_compact must differ from its reset value and that of sparse_rows equal it");
+    if (!case_uses_reset_values(bottom, 7))
+      report_error("case basic_bottom differs from the reset values in more than GRID_Y0");
+    watchdog_cycle = cycle + 1_300_000;
+    write_settings(first);
+    start_frame(first);
+    expect_result(first, 0);
     wait_readback_frame(0);
-    check_records(custom, "frame 0");
+    write_settings(custom);
+    start_frame_early(custom);
+    expect_result(custom, 1);
 
     // Configuration reset during a write
-    wait_line(200);
+    wait_line(20);
     fork
       axi_write(ADDR_CONTROL, 32'd1, 4'hF, response, dropped);
       begin
@@ -1607,12 +1570,21 @@ module stereo_calibrator_tb;
     check_status_bit(RECORDS_VALID, 1'b1, "RECORDS_VALID");
     check_register(ADDR_READBACK_FRAME, 32'd0, "READBACK_FRAME");
 
+    // The next frame keeps the reset value of GRID_Y0 and takes the other settings of sparse_rows
+    write_settings(sparse, 7);
+
+    // The core finishes frame 1 on its copy of the settings
+    wait_readback_frame(1);
+    check_records(custom, "frame 1 (edges_compact) across cfg_rst_n");
+    start_frame_early(sparse);
+    expect_result(sparse, 2, 2);
+
     // Configuration reset during a record read
     first_record = 5;
     second_record = 200;
     for (int i = 0; i < RECORD_COUNT && case_records[custom][first_record] == case_records[custom][second_record]; i++)
       second_record = (second_record + 1) % RECORD_COUNT;
-    wait_line(400);
+    wait_line(20);
     fork
       axi_read(ADDR_RECORD + 12'(4 * first_record), data, response, dropped);
       begin
@@ -1634,73 +1606,42 @@ module stereo_calibrator_tb;
                              case_records[custom][first_record]));
     else
       note("first record read after cfg_rst_n returned its own record");
+    check_reset_values();
+    check_register(ADDR_READBACK_FRAME, 32'd1, "READBACK_FRAME");
 
-    // The core finishes frame 1 on its copy of the settings
-    wait_readback_frame(1);
-    check_records(custom, "frame 1 across cfg_rst_n");
+    // Only GRID_Y0 is written for the frame after, which ends at line 959
+    write_register(ADDR_GRID_Y0, case_params[bottom][7]);
+    wait_readback_frame(2);
+    check_records(sparse, "frame 2 (sparse_rows, GRID_Y0 from reset) across cfg_rst_n");
+    start_frame_early(bottom);
+    expect_result(bottom, 3);
+    write_settings(after);
+    wait_readback_frame(3);
+    check_records(bottom, "frame 3 with the reset values but GRID_Y0");
     wait_frame_sent();
 
-    // The next frame takes the reset values
-    if (case_uses_reset_values(basic)) begin
-      start_frame(basic);
-      expect_result(basic, 2);
-      wait_readback_frame(2);
-      check_records(basic, "frame 2 with the reset values");
-      wait_frame_sent();
-    end else
-      note("case basic does not use the reset values, frame 2 skipped");
+    // A start of frame after a complete frame pairs without an error, once the fit is idle
+    wait_fit_idle();
+    start_frame(after);
+    expect_result(after, 4, 2);
+    wait_readback_frame(4);
+    check_records(after, "frame 4 (below_image) after a complete frame");
     wait_results();
     check_clean_status();
   endtask
 
   task automatic run_framing();
     int          basic;
-    int          other;
+    int          clean;
+    int          quick;
     logic [31:0] status;
-    basic = load_case("basic");
-    other = load_case("outliers");
-    watchdog_cycle = cycle + 2_600_000;
+    basic = load_case("sparse_rows");
+    clean = load_case("second_zero_compact");
+    quick = load_case("below_image");
+    watchdog_cycle = cycle + 600_000;
     write_settings(basic);
 
-    // Short line on the left, then a frame whose start of frame is 3000 cycles apart
-    start_frame(basic, 3, 5, 0, 1'b1, 0, 3, 320);
-    wait_frame_sent();
-    wait_cycles(100);
-    check_status_bit(FRAMING_ERROR, 1'b1, "FRAMING_ERROR");
-    clear_status_bit(FRAMING_ERROR, "FRAMING_ERROR");
-    start_frame(basic, 3000);
-    expect_result(basic, 1);
-    wait_line(2);
-    if (start_wait[0] < 2900)
-      report_error($sformatf("left start of frame waited %0d cycles for the right one 3000 cycles later", start_wait[0]));
-    wait_line(300);
-    write_settings(other);
-    wait_readback_frame(1);
-    check_records(basic, "frame 1 after a short line");
-    wait_frame_sent();
-    check_clean_status();
-
-    // Long line on the right, then a start of frame in mid-frame
-    start_frame(other, 3, 4, 0, 1'b1, 1, 2, 642);
-    wait_frame_sent();
-    wait_cycles(100);
-    check_status_bit(FRAMING_ERROR, 1'b1, "FRAMING_ERROR");
-    clear_status_bit(FRAMING_ERROR, "FRAMING_ERROR");
-    start_frame(other, 3, 5);
-    wait_frame_sent();
-    start_frame(other, 3);
-    expect_result(other, 4);
-    wait_line(2);
-    check_status_bit(FRAMING_ERROR, 1'b1, "FRAMING_ERROR");
-    clear_status_bit(FRAMING_ERROR, "FRAMING_ERROR");
-    wait_line(300);
-    write_settings(basic);
-    wait_readback_frame(4);
-    check_records(other, "frame 4 after a long line and an early start of frame");
-    wait_frame_sent();
-    check_clean_status();
-
-    // Starts of frame 5000 cycles apart time out
+    // Starts of frame 5000 cycles apart time out, both frames discarded
     start_frame(basic, 5000, 9);
     wait_line(0);
     if (start_wait[0] < 4090 || start_wait[0] > 4400)
@@ -1712,60 +1653,57 @@ module stereo_calibrator_tb;
     clear_status_bit(PAIRING_TIMEOUT, "PAIRING_TIMEOUT");
     wait_cycles(2000);
 
-    // Framing error on the right stream only
-    start_frame(basic, 3, 8, 0, 1'b1, 1, 4, 320);
+    // Short line on the left, then a frame whose starts of frame are 3000 cycles apart
+    start_frame(basic, 3, 5, 0, 1'b1, 0, 3, 320);
+    wait_frame_sent();
+    wait_cycles(100);
+    check_status_bit(FRAMING_ERROR, 1'b1, "FRAMING_ERROR");
+    clear_status_bit(FRAMING_ERROR, "FRAMING_ERROR");
+    write_settings(clean);
+    start_frame(clean, 3000);
+    expect_result(clean, 1, 2);
+    wait_line(2);
+    if (start_wait[0] < 2900)
+      report_error($sformatf("left start of frame waited %0d cycles for the right one 3000 cycles later", start_wait[0]));
+    wait_readback_frame(1);
+    check_records(clean, "frame 1 after a short line");
+    wait_fit_idle();
+    check_clean_status();
+    write_settings(basic);
+
+    // Long line on the right in a frame started in mid-frame, then a start of frame at line 6. Frame 4 is
+    // below_image, which completes at once, so the frames before it must not.
+    start_frame_early(basic, 3, 4, 1, 2, 642);
+    wait_frame_sent();
+    wait_cycles(100);
+    check_status_bit(FRAMING_ERROR, 1'b1, "FRAMING_ERROR");
+    clear_status_bit(FRAMING_ERROR, "FRAMING_ERROR");
+    start_frame(basic, 3, 5);
+    wait_line(0);
+    write_settings(quick);
+    wait_frame_sent();
+    start_frame(quick, 3);
+    expect_result(quick, 4, 2);
+    wait_line(2);
+    check_status_bit(FRAMING_ERROR, 1'b1, "FRAMING_ERROR");
+    clear_status_bit(FRAMING_ERROR, "FRAMING_ERROR");
+    wait_readback_frame(4);
+    check_records(quick, "frame 4 after a long line and a start of frame at line 6");
+    check_clean_status();
+    write_settings(basic);
+
+    // Short line on the right stream only
+    start_frame_early(basic, 3, 8, 1, 4, 320);
     wait_frame_sent();
     wait_cycles(100);
     check_status_bit(FRAMING_ERROR, 1'b1, "FRAMING_ERROR");
     clear_status_bit(FRAMING_ERROR, "FRAMING_ERROR");
     start_frame(basic, 3);
-    expect_result(basic, 6);
+    expect_result(basic, 6, 2);
     wait_readback_frame(6);
     check_records(basic, "frame 6 after an error on the right stream");
-    wait_frame_sent();
     wait_results();
     check_clean_status();
-  endtask
-
-  task automatic run_backpressure();
-    int          cases [3];
-    logic [31:0] status;
-    cases[0] = load_case("basic");
-    cases[1] = load_case("outliers");
-    cases[2] = load_case("edges");
-    watchdog_cycle = cycle + 3_000_000;
-    gap_percent = 8;
-    axi_random = 1'b1;
-    result_ready_mode = 2;
-    write_settings(cases[0]);
-    for (int f = 0; f < 3; f++) begin
-      start_frame(cases[f], int'($urandom_range(0, 40)) - 20);
-      if (f != 1)
-        expect_result(cases[f], f);
-      if (f < 2) begin
-        wait_line(300);
-        write_settings(cases[f + 1]);
-      end
-      wait_readback_frame(f);
-      wait_fit_idle();
-      read_status(status);
-      if (status[RESULT_OVERRUN] !== (f == 2))
-        report_error($sformatf("RESULT_OVERRUN %0d after result %0d, expected %0d", status[RESULT_OVERRUN], f, f == 2));
-      if (!result_valid)
-        report_error("result_valid low while the first result waits");
-      check_records(cases[f], $sformatf("frame %0d (%s) with random gaps", f, case_names[cases[f]]));
-      wait_frame_sent();
-    end
-
-    // Release the result port
-    note("result_ready released after three results");
-    result_ready_mode = 1;
-    wait_results();
-    clear_status_bit(RESULT_OVERRUN, "RESULT_OVERRUN");
-    axi_random = 1'b0;
-    read_status(status);
-    if (status[FIT_SKIPPED] || status[FRAMING_ERROR] || status[PAIRING_TIMEOUT])
-      report_error($sformatf("unexpected status flags: STATUS %08h", status));
   endtask
 
   // Write and read the same register in one cycle
@@ -2010,8 +1948,8 @@ module stereo_calibrator_tb;
     wait_cycles(8);
 
     -> bench_started;
-    if (!(test_name inside {"workload", "frames", "readback_hold", "skipped_store", "edges", "flat_and_range",
-                            "single_row", "reset_core", "reset_cfg", "framing", "backpressure", "registers"})) begin
+    if (!(test_name inside {"workload", "frames", "readback_hold", "skipped_store", "reset_core", "reset_cfg",
+                            "framing", "registers"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2022,19 +1960,9 @@ module stereo_calibrator_tb;
   initial begin @(bench_started); if (test_name == "frames") begin run_frames(); finish_run(); end end
   initial begin @(bench_started); if (test_name == "readback_hold") begin run_readback_hold(); finish_run(); end end
   initial begin @(bench_started); if (test_name == "skipped_store") begin run_skipped_store(); finish_run(); end end
-  initial begin @(bench_started); if (test_name == "edges") begin run_edges(); finish_run(); end end
-  initial begin
-    @(bench_started);
-    if (test_name == "flat_and_range") begin
-      run_single_case_frames("flat", "beyond_range");
-      finish_run();
-    end
-  end
-  initial begin @(bench_started); if (test_name == "single_row") begin run_single_row(); finish_run(); end end
   initial begin @(bench_started); if (test_name == "reset_core") begin run_reset_core(); finish_run(); end end
   initial begin @(bench_started); if (test_name == "reset_cfg") begin run_reset_cfg(); finish_run(); end end
   initial begin @(bench_started); if (test_name == "framing") begin run_framing(); finish_run(); end end
-  initial begin @(bench_started); if (test_name == "backpressure") begin run_backpressure(); finish_run(); end end
   initial begin @(bench_started); if (test_name == "registers") begin run_registers(); finish_run(); end end
 
 endmodule
