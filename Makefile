@@ -12,6 +12,9 @@ BUILD := build/flow
 SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan
 PLACE := $(BUILD)/place
+CTS := $(BUILD)/cts
+ROUTE := $(BUILD)/route
+FINAL := $(BUILD)/final
 EQUIV := $(BUILD)/equivalence
 CHECKS := $(BUILD)/checks
 
@@ -22,7 +25,7 @@ export SYNTH_DIR := $(SYNTH)
 export SYNTH_NETLIST := $(SYNTH)/synth.v
 export FLOORPLAN_DB := $(FLOORPLAN)/floorplan.odb
 
-.PHONY: synth floorplan place picture check-floorplan check-constraints equivalence early ci \
+.PHONY: synth floorplan place cts route finish gds views signoff picture check-floorplan check-constraints equivalence early ci \
         signoff-sources FORCE
 
 # A stage's input record changes only when the content of its inputs or settings does
@@ -64,7 +67,7 @@ $(FLOORPLAN)/floorplan.odb: $(FLOORPLAN)/inputs.sha
 place: $(PLACE)/placed.def
 
 $(PLACE)/inputs.sha: $(FLOORPLAN)/floorplan.odb FORCE
-	$(call record_inputs,$(FLOORPLAN)/floorplan.odb flow/place.tcl flow/read_libraries.tcl flow/scan_stitch.tcl flow/report_placement.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
+	$(call record_inputs,$(FLOORPLAN)/floorplan.odb flow/place.tcl flow/read_libraries.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/report_placement.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
 
 $(PLACE)/placed.def: $(PLACE)/inputs.sha
 	@echo "Placement"
@@ -72,6 +75,65 @@ $(PLACE)/placed.def: $(PLACE)/inputs.sha
 	    || { tail -40 $(PLACE)/place.log; exit 1; }
 	@grep -E "^Scan stitch:" $(PLACE)/place.log
 	@cat $(PLACE)/reports/regions.txt $(PLACE)/reports/worst_paths_by_unit.txt $(PLACE)/reports/summary.txt
+
+# Clock trees, SRAM clock taps, cfg_clk delay and timing repair at both corners
+cts: $(CTS)/cts.odb
+
+$(CTS)/inputs.sha: $(PLACE)/placed.def FORCE
+	$(call record_inputs,$(PLACE)/placed.odb flow/cts.tcl flow/read_libraries.tcl flow/clock_arrival.tcl flow/buffer_tree.tcl flow/report_timing.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
+
+$(CTS)/cts.odb: $(CTS)/inputs.sha
+	@echo "Clock tree"
+	PLACED_DB=$(PLACE)/placed.odb RESULTS_DIR=$(CTS) REPORTS_DIR=$(CTS)/reports $(LAYOUT) -log $(CTS)/cts.log flow/cts.tcl > /dev/null \
+	    || { tail -40 $(CTS)/cts.log; exit 1; }
+	@grep -E "^Clock tree:" $(CTS)/cts.log
+
+# Global route, repair, antennas, fill and detailed route
+route: $(ROUTE)/route.def
+
+$(ROUTE)/inputs.sha: $(CTS)/cts.odb FORCE
+	$(call record_inputs,$(CTS)/cts.odb flow/route.tcl flow/read_libraries.tcl flow/clock_arrival.tcl flow/report_timing.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
+
+$(ROUTE)/route.def: $(ROUTE)/inputs.sha
+	@echo "Routing"
+	CTS_DB=$(CTS)/cts.odb RESULTS_DIR=$(ROUTE) REPORTS_DIR=$(ROUTE)/reports $(LAYOUT) -log $(ROUTE)/route.log flow/route.tcl > /dev/null \
+	    || { tail -40 $(ROUTE)/route.log; exit 1; }
+	@grep -E "^Route:" $(ROUTE)/route.log
+	@cat $(ROUTE)/reports/summary.txt
+
+# GDS, routed picture and hand-off views
+finish: gds views $(FINAL)/routed.png
+
+gds: $(FINAL)/final.gds
+
+$(FINAL)/gds.sha: $(ROUTE)/route.def FORCE
+	$(call record_inputs,$(ROUTE)/route.def flow/gds.py,$(LAYOUT_SETTINGS))
+
+$(FINAL)/final.gds: $(FINAL)/gds.sha
+	@echo "GDS"
+	GDS_DEF=$(ROUTE)/route.def GDS_FILE=$@ python3 flow/gds.py > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
+	@grep "^GDS:" $(FINAL)/gds.log
+
+$(FINAL)/routed.png: $(ROUTE)/route.def flow/picture.tcl
+	@mkdir -p $(FINAL)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2 $(PICTURE) flow/picture.tcl > $(FINAL)/picture.log 2>&1
+
+views: $(foreach corner,$(CORNERS),$(FINAL)/views/$(DESIGN_NAME)_$(corner).lib)
+
+$(FINAL)/views.sha: $(ROUTE)/route.def FORCE
+	$(call record_inputs,$(ROUTE)/route.odb flow/views.tcl flow/read_libraries.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
+
+$(FINAL)/views.sdc: $(FINAL)/views.sha
+	grep -v "^set_driving_cell" $(SDC_FILE) > $@
+
+$(FINAL)/views/$(DESIGN_NAME)_%.lib: $(FINAL)/views.sdc
+	@echo "Views: $*"
+	VIEW_CORNER=$* VIEW_SDC=$< ROUTED_DB=$(ROUTE)/route.odb VIEWS_DIR=$(FINAL)/views \
+	    $(LAYOUT) -log $(FINAL)/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(FINAL)/views_$*.log; exit 1; }
+
+# Rebuild to GDS, then run every sign-off check on the routed layout
+signoff: gds
+	signoff run signoff/$(DESIGN_NAME).toml
 
 picture: $(PLACE)/placed.png
 
@@ -99,7 +161,7 @@ $(CHECKS)/constraints.done: $(PLACE)/placed.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(
 # Equivalence of the placed, scan-stitched netlist with the RTL
 equivalence: $(EQUIV)/passed
 
-$(EQUIV)/passed: $(PLACE)/placed.def
+$(EQUIV)/passed: $(PLACE)/placed.def $(SYNTH)/synth.v $(PROVE) $(wildcard tools/*.yaml)
 	$(PROVE) $(PLACE)/placed.v $(EQUIV)
 
 # signoff's early checks on the placed DEF

@@ -62,5 +62,34 @@ export SCAN_ENABLE_LEAF_BUFFER = sg13g2_buf_2
 export SCAN_ENABLE_BUFFER = sg13g2_buf_8
 export PLACE_SEED = 1
 
+# Clock tree and timing repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.1
+export SRAM_CLOCK_ADVANCE = 0.7
+export SRAM_CLOCK_ADVANCE_MAX = 0.95
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export CLOCK_DELAY_BUFFER = sg13g2_buf_4
+export CLOCK_DELAY_STEP = 0.1
+export RESET_TREE_MIN_LOADS = 32
+export RESET_LEAF_BUFFER = sg13g2_buf_2
+export RESET_BUFFER = sg13g2_buf_8
+export RESET_ROOT_BUFFER = sg13g2_buf_16
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export METAL2_ADJUSTMENT = 0.65
+export METAL3_ADJUSTMENT = 0.5
+export UPPER_ADJUSTMENT = 0.15
+export GLOBAL_ROUTE_SETUP_LIMIT = -0.3
+export DIODE_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
 # Equivalence
-export EQUIVALENCE_WALL_SECONDS = 900
+export EQUIVALENCE_WALL_SECONDS = 300

@@ -16,7 +16,15 @@ set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-make_tracks
+
+# Make the signal layers' tracks on the cells' grid in both directions, 0.48 um across the
+# rows and 0.42 um along them. The layers' own pitches put every other layer off that grid
+# in its non-preferred direction, which slows the router.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch [expr {$row_height / 9}]
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
@@ -289,6 +297,40 @@ place_edge_pins [get_ports {result_*}] east Metal3 [expr {$south_top + 20}] [exp
 place_edge_pins [get_ports {axil_*}] east Metal3 [expr {$south_top + 500}] [expr {$south_top + 900}]
 place_edge_pins [get_ports {cfg_clk cfg_rst_n}] east Metal3 [expr {$south_top + 920}] [expr {$south_top + 930}]
 place_edge_pins [get_ports {scan_out[*]}] east Metal3 [expr {$south_top + 960}] [expr {$south_top + 1020}]
+
+# Fix each reset synchronizer in the first row inside the core at its reset pin. Its input is
+# held to 4.0 ns from the clock's mean arrival, which leaves under 2 ns once the tree is built,
+# and the placer drew the core synchronizer 2 mm from its pin towards its loads.
+foreach {port pattern} {rst_n u_core_reset.* cfg_rst_n u_cfg_reset.*} {
+    lassign [[$block findBTerm $port] getFirstPinLocation] found pin_x pin_y
+    set cells [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential] ? [$inst getName] : [continue]}
+    }]]
+    set width 0
+    foreach name $cells {
+        incr width [[[$block findInst $name] getMaster] getWidth]
+    }
+    set site [expr {round($site_width * $dbu)}]
+    set row_step [expr {round($row_height * $dbu)}]
+    set core_left [expr {round($core_x * $dbu)}]
+    set core_low [expr {round($core_y * $dbu)}]
+    set core_right [expr {$core_left + round($core_width * $dbu)}]
+    if {$pin_y <= $core_low} {
+        set row 0
+        set x [expr {$core_left + (($pin_x - $core_left) / $site) * $site}]
+    } else {
+        set row [expr {($pin_y - $core_low) / $row_step}]
+        set x [expr {$core_left + (($core_right - $width - $core_left) / $site) * $site}]
+    }
+    foreach name $cells {
+        set inst [$block findInst $name]
+        $inst setLocationOrient [expr {$row % 2 ? "MX" : "R0"}]
+        $inst setLocation $x [expr {$core_low + $row * $row_step}]
+        $inst setPlacementStatus FIRM
+        incr x [[$inst getMaster] getWidth]
+    }
+    puts "Floorplan: [llength $cells] synchronizer flip-flops of $port fixed in row $row"
+}
 
 # Power grid
 source flow/pdn.tcl

@@ -6,7 +6,18 @@ foreach macro $::env(MACROS) {
     read_lef $::env(SRAM_DIR)/lef/$macro.lef
 }
 
-read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $::env(MACROS) {
-    read_liberty $::env(SRAM_DIR)/lib/${macro}_slow_1p08V_125C.lib
+# Read the slow corner alone, or every corner that a script names in timing_corners
+if {![info exists timing_corners]} {
+    read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    foreach macro $::env(MACROS) {
+        read_liberty $::env(SRAM_DIR)/lib/${macro}_slow_1p08V_125C.lib
+    }
+} else {
+    define_corners {*}$timing_corners
+    foreach corner $timing_corners {
+        set variable [string toupper $corner]_LIB_FILES
+        foreach file $::env($variable) {
+            read_liberty -corner $corner $file
+        }
+    }
 }

@@ -1,5 +1,7 @@
 # Scan chain stitching
 
+source flow/buffer_tree.tcl
+
 # Follow a clock net back through clock gates and buffers to its port
 proc clock_port {net} {
     while {1} {
@@ -130,63 +132,10 @@ foreach order $chains {
     incr chain
 }
 
-# Build the scan enable tree: loads in groups of at most the fanout limit, each group behind a
-# buffer at its centre, level by level up to the port. Loads are grouped in row-major order
-# of a grid, so that each group is compact.
-proc group_loads {loads size} {
-    global dbu
-    set cell [expr {$::env(SCAN_ENABLE_GRID) * $dbu}]
-    set keyed {}
-    foreach iterm $loads {
-        lassign [$iterm getAvgXY] found x y
-        set row [expr {int($y / $cell)}]
-        set column [expr {int($x / $cell)}]
-        lappend keyed [list [expr {$row % 2 ? -$column : $column}] $row $x $y $iterm]
-    }
-    set sorted [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
-    set groups {}
-    for {set start 0} {$start < [llength $sorted]} {incr start $size} {
-        lappend groups [lrange $sorted $start [expr {$start + $size - 1}]]
-    }
-    return $groups
-}
-
+# Build the scan enable tree
 set db [ord::get_db]
-set port_net [[$block findBTerm scan_en] getNet]
-set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set fanout $::env(SCAN_ENABLE_FANOUT)
-set level 0
-set tree_buffers 0
-set tree_nets {}
-while {[llength $loads] > $fanout} {
-    set master [$db findMaster [expr {$level == 0 ? $::env(SCAN_ENABLE_LEAF_BUFFER) : $::env(SCAN_ENABLE_BUFFER)}]]
-    set next {}
-    foreach group [group_loads $loads $fanout] {
-        set x 0
-        set y 0
-        foreach item $group {
-            set x [expr {$x + [lindex $item 2]}]
-            set y [expr {$y + [lindex $item 3]}]
-        }
-        set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$tree_buffers"]
-        set net [odb::dbNet_create $block "scan_enable_net_${level}_$tree_buffers"]
-        $buffer setLocation [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm X] connect $net
-        foreach item $group {
-            set iterm [lindex $item 4]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        set input [$buffer findITerm A]
-        $input connect $port_net
-        lappend next $input
-        lappend tree_nets [$net getName]
-        incr tree_buffers
-    }
-    set loads $next
-    incr level
-}
+lassign [build_buffer_tree [[$block findBTerm scan_en] getNet] scan_enable $::env(SCAN_ENABLE_LEAF_BUFFER) \
+    $::env(SCAN_ENABLE_BUFFER) $::env(SCAN_ENABLE_FANOUT)] tree_nets tree_buffers level
 
 # Keep the tree as built: repairs would otherwise chain its buffers and shrink them
 set_dont_touch [get_nets [concat scan_en $tree_nets]]

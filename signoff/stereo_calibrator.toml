@@ -6,7 +6,7 @@ related_clocks = [["clk", "cfg_clk"]]
 
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/place/placed.def"
+def = "build/flow/route/route.def"
 gds = "build/flow/final/final.gds"
 
 [[mode]]
