@@ -80,3 +80,17 @@ Run 05 records the equivalence jobs on the run-04 netlist.
 
 Hold is not repaired before the clock tree, so the hold column shows the
 misses that the clock tree step has to repair.
+
+The first route ran on the RTL of commit 2bb8cd0 with the fit unit before its
+area reduction. Its report lines (``build/flow/route/reports/summary.txt``)::
+
+    setup_wns_slow_ns 0.718   hold_wns_slow_ns 0.153
+    setup_wns_fast_ns 2.621   hold_wns_fast_ns 0.100
+    sram_clock_advance_slow_ns 0.691 0.848
+    clock clk slow mean 1.909 ns spread 0.650 ns, cfg_clk slow mean 1.981 ns
+    utilization_pct 53.8
+    Route: global route without overflow
+
+Detailed-route DRC and antenna reports of that run were empty files and were
+not confirmed by a second check, and the route has not been repeated on the
+present RTL. No full sign-off run has been made.
