@@ -74,9 +74,13 @@ module fit_divider (
 
   // After the last step the step count has wrapped to 0, so the difference compares the
   // remainder with the divisor. A remainder of divisor - 1 means that the magnitude divides
-  // one more time, and the quotient of a negative numerator is then -(q + 1) = ~q.
+  // one more time, and the quotient of a negative numerator is then -(q + 1) = ~q. Capture
+  // the test only in the settling cycle, because the divisor operand is reloaded once the
+  // quotient is out while the solver still reads the quotient.
   always_ff @(posedge clk) begin
-    last_remainder <= (difference == '1);
+    if (settling) begin
+      last_remainder <= (difference == '1);
+    end
   end
 
   // Truncate toward zero and saturate to 32 bits
@@ -92,6 +96,7 @@ module fit_divider (
 
   // Check the divisor, which arrives with the start and holds until the quotient is taken
   divisor_positive: assert property (@(posedge clk) disable iff (!rst_n) $past(start) |-> (divisor != '0));
+  quotient_held: assert property (@(posedge clk) disable iff (!rst_n) (!busy && $past(!busy && !start)) |-> $stable(quotient));
   divisor_held: assert property (@(posedge clk) disable iff (!rst_n) (busy && !$past(start)) |-> $stable(divisor));
 
 endmodule

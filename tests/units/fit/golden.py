@@ -267,6 +267,14 @@ def build_cases(seed):
         records = field_records(settings, rng, model, rng.random() * 0.3,
                                 rng.random() * 0.3, rng.randint(0, 20))
         cases.append((f"random_{index}", settings, records))
+
+    # Patch columns centred one pixel left of the image centre, so that every record at
+    # unit weight makes the first factor exactly -1.0 and the divider's negative quotient
+    # divides without remainder
+    settings = dict(DEFAULT_SETTINGS, grid_y0=4, grid_y_step=8, conf_threshold=0,
+                    tukey_cutoff=48, pivot_fraction=1)
+    records = field_records(settings, rng, [-40000, -330, 330, -380], 0.0, 0.0, 3)
+    cases.append(("exact_factor", settings, records))
     return cases
 
 
