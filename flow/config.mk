@@ -33,6 +33,7 @@ export STAGE_DEPTH = 250
 export PIN_NET_FANOUT = 4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MIN_CLOCK_LAYER = Metal4
 export MACRO_COUNT = 13
 
 # Power grid
@@ -73,6 +74,8 @@ export CTS_MAX_SKEW = 0.1
 export SRAM_CLOCK_ADVANCE = 0.7
 export SRAM_CLOCK_ADVANCE_MAX = 0.95
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_LEAF_BUFFER = sg13g2_buf_8
+export SRAM_LEAF_REACH = 160
 export CLOCK_DELAY_BUFFER = sg13g2_buf_4
 export CLOCK_DELAY_STEP = 0.1
 export RESET_TREE_MIN_LOADS = 32

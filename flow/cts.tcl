@@ -6,7 +6,12 @@ source flow/clock_arrival.tcl
 read_db $::env(PLACED_DB)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Estimate clock wires on the trunk layer. On the default clock estimate, which is close to
+# Metal2, trunks across the die came out 1 ns slower at global route than at the tree.
+set_wire_rc -clock -layer $::env(MIN_CLOCK_LAYER)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -18,6 +23,13 @@ foreach region [$block getRegions] {
     if {[llength [$region getGroups]] == 0} {
         odb::dbRegion_destroy $region
     }
+}
+
+# Open the remaining fences to clock and repair cells, whose members stay inside. Closed,
+# they kept the tree's buffers out of the pair channels, and the registers under the bank
+# pins got leaf wires of up to 800 um and 0.6 ns of skew to their neighbours.
+foreach region [$block getRegions] {
+    $region setRegionType INCLUSIVE
 }
 
 # Leave scan enable free for the repairs, as in placement
@@ -111,6 +123,30 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $:
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Find the fenced region around a point, so that a clock cell placed there joins its group
+# and the placer keeps it inside. A pair channel's fence is closed to every other cell.
+proc fence_group_at {x y} {
+    foreach region [$::block getRegions] {
+        set groups [$region getGroups]
+        if {[llength $groups] == 0} continue
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                return [lindex $groups 0]
+            }
+        }
+    }
+    return ""
+}
+
+proc place_clock_cell {inst x y} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set group [fence_group_at $x $y]
+    if {$group ne ""} {
+        $group addInst $inst
+    }
+}
+
 # Give the SRAMs a tree of their own from the clk port. With fewer levels than the register
 # tree it reaches them about 0.8 ns earlier, which the read paths and the macros' long input
 # hold times need. A tap on the register tree was too late or too far at most macros.
@@ -120,13 +156,59 @@ set sram_net [odb::dbNet_create $block sram_clock]
 $sram_net setSigType CLOCK
 [$sram_root findITerm A] connect $port_net
 [$sram_root findITerm X] connect $sram_net
-foreach iterm $sram_clock_pins {
-    $iterm connect $sram_net
-}
 lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
 $sram_root setLocation $port_x [expr {$port_y + 20 * $dbu}]
 $sram_root setPlacementStatus PLACED
+
+# Group the macro clock pins that lie close together: the two banks of a pair, which face
+# one channel, and the ports of one two-port macro
+set reach [expr {$::env(SRAM_LEAF_REACH) * $dbu}]
+set leaf_groups {}
+foreach iterm $sram_clock_pins {
+    lassign [$iterm getAvgXY] found x y
+    set joined 0
+    for {set index 0} {$index < [llength $leaf_groups]} {incr index} {
+        lassign [lindex $leaf_groups $index] group_x group_y members
+        if {abs($group_x - $x) + abs($group_y - $y) <= $reach} {
+            lappend members $iterm
+            set leaf_groups [lreplace $leaf_groups $index $index [list $group_x $group_y $members]]
+            set joined 1
+            break
+        }
+    }
+    if {!$joined} {
+        lappend leaf_groups [list $x $y [list $iterm]]
+    }
+}
+
+# Drive each group from a leaf buffer at the centre of its pins, inside the pair channel
+set leaf_index 0
+set leaf_buffers {}
+foreach item $leaf_groups {
+    lassign $item group_x group_y members
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set leaf [odb::dbInst_create $block [$db findMaster $::env(SRAM_LEAF_BUFFER)] sram_clock_leaf_$leaf_index]
+    set leaf_net [odb::dbNet_create $block sram_clock_leaf_$leaf_index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $sram_net
+    [$leaf findITerm X] connect $leaf_net
+    foreach iterm $members {
+        $iterm connect $leaf_net
+    }
+    place_clock_cell $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    lappend leaf_buffers sram_clock_leaf_$leaf_index
+    incr leaf_index
+}
 detailed_placement
+puts "Clock tree: [llength $leaf_buffers] SRAM leaf buffers for [llength $sram_clock_pins] clock pins"
+
+# Build the trunk from the root to the leaf buffers, which stay as placed
 clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -max_skew $::env(CTS_MAX_SKEW)
 set_propagated_clock [all_clocks]
@@ -190,8 +272,10 @@ for {set round 0} {$round < 3} {incr round} {
         if {$gap <= $::env(SRAM_CLOCK_ADVANCE_MAX)} continue
         set pins [get_pins -of_objects [get_cells $name] -filter "name == A_CLK || name == B_CLK"]
         lassign [[[$block findInst $name] findITerm A_CLK] getAvgXY] found pin_x pin_y
-        insert_delay [list -load_pins $pins -location [list [expr {$pin_x / double($dbu)}] \
-            [expr {$pin_y / double($dbu)}]]] sram_clock_delay
+        set buffer [insert_delay [list -load_pins $pins -location [list [expr {$pin_x / double($dbu)}] \
+            [expr {$pin_y / double($dbu)}]]] sram_clock_delay]
+        lassign [[$buffer findITerm A] getAvgXY] found leaf_x leaf_y
+        place_clock_cell $buffer $pin_x [expr {($pin_y + $leaf_y) / 2}]
         incr delayed
     }
     if {$delayed == 0} break
@@ -228,7 +312,7 @@ puts [format "Clock tree: %d delay buffers at the cfg_clk root, mean arrival %.3
     $config_delays $config_mean $core_mean]
 
 # Keep the hand-built parts of the trees from the repairs
-set_dont_touch [get_cells [concat sram_clock_root $delay_buffers]]
+set_dont_touch [get_cells [concat sram_clock_root $leaf_buffers $delay_buffers]]
 
 # Port budgets now count from the tree's mean arrival: read the constraints again
 set ::clock_tree_built 1

@@ -15,7 +15,8 @@ file mkdir $reports
 
 # Route signals on Metal2 to Metal5, with Metal1 for pin access only. Metal2 is closed most,
 # because it carries the pin access of every cell and slows detailed routing when crowded.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 $::env(METAL2_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal3 $::env(METAL3_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(UPPER_ADJUSTMENT)
