@@ -214,6 +214,18 @@ clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $::env(CTS_CLUST
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Judge the trees on global routes. The placement estimate put the leaf wires, which route
+# on Metal2 and Metal3, on the trunk layer, and the routed clk tree came out 0.14 ns later
+# than estimated while cfg_clk did not.
+set_global_routing_layer_adjustment Metal2 $::env(METAL2_ADJUSTMENT)
+set_global_routing_layer_adjustment Metal3 $::env(METAL3_ADJUSTMENT)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(UPPER_ADJUSTMENT)
+
+proc estimate_clock_wires {} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
+
 # Advance of each macro's clock over the mean of the registers wired to it
 proc sram_advance {corner} {
     global sram_registers
@@ -253,6 +265,7 @@ set sram_registers [dict create]
 set delay_buffers {}
 set aim $::env(SRAM_CLOCK_ADVANCE)
 set step $::env(CLOCK_DELAY_STEP)
+estimate_clock_wires
 set advance [sram_advance $slow]
 report_advance $advance
 while {[tcl::mathfunc::min {*}[dict values $advance]] < $aim} {
@@ -260,7 +273,7 @@ while {[tcl::mathfunc::min {*}[dict values $advance]] < $aim} {
     set buffer [insert_delay [list -load_pins [get_pins $pin]] clk_delay]
     set register_root [$buffer findITerm A]
     detailed_placement
-    estimate_parasitics -placement
+    estimate_clock_wires
     set advance [sram_advance $slow]
     report_advance $advance
 }
@@ -280,7 +293,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     if {$delayed == 0} break
     detailed_placement
-    estimate_parasitics -placement
+    estimate_clock_wires
     set advance [sram_advance $slow]
     report_advance $advance
 }
@@ -305,7 +318,7 @@ while {$config_mean < $core_mean - $step / 2} {
     insert_delay [list -net [get_nets [$port_net getName]]] cfg_clock_delay
     incr config_delays
     detailed_placement
-    estimate_parasitics -placement
+    estimate_clock_wires
     set config_mean [mean_arrival $config_pins $slow]
 }
 puts [format "Clock tree: %d delay buffers at the cfg_clk root, mean arrival %.3f ns against %.3f ns for clk" \
