@@ -25,7 +25,8 @@ export SYNTH_DIR := $(SYNTH)
 export SYNTH_NETLIST := $(SYNTH)/synth.v
 export FLOORPLAN_DB := $(FLOORPLAN)/floorplan.odb
 
-.PHONY: synth floorplan place cts route finish gds views signoff picture check-floorplan check-constraints equivalence early ci \
+.PHONY: synth floorplan place cts route finish gds views signoff picture check-floorplan check-constraints check-clocks \
+        equivalence early ci \
         signoff-sources FORCE
 
 # A stage's input record changes only when the content of its inputs or settings does
@@ -42,7 +43,7 @@ synth: $(SYNTH)/synth.v
 	@cat $(SYNTH)/unit_counts.txt
 
 $(SYNTH)/inputs.sha: FORCE
-	$(call record_inputs,design.json $(DESIGN_FILES) tools/synth.tcl $(SDC_FILE),PE_COLUMNS=$(PE_COLUMNS) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES))
+	$(call record_inputs,$(DESIGN_FILES) tools/synth.tcl $(SDC_FILE),TOP=$(DESIGN_TOP) PE_COLUMNS=$(PE_COLUMNS) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES))
 
 $(SYNTH)/synth.v: $(SYNTH)/inputs.sha scripts/unit_counts.py
 	@echo "Synthesis: PE_COLUMNS=$(PE_COLUMNS), $(words $(DESIGN_FILES)) files"
@@ -131,9 +132,25 @@ $(FINAL)/views/$(DESIGN_NAME)_%.lib: $(FINAL)/views.sdc
 	VIEW_CORNER=$* VIEW_SDC=$< ROUTED_DB=$(ROUTE)/route.odb VIEWS_DIR=$(FINAL)/views \
 	    $(LAYOUT) -log $(FINAL)/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(FINAL)/views_$*.log; exit 1; }
 
-# Rebuild to GDS, then run every sign-off check on the routed layout
-signoff: gds
-	signoff run signoff/$(DESIGN_NAME).toml
+# Rebuild to GDS and the views, then run the project's own checks and every sign-off check.
+# Every step runs, and any failure fails the whole.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
+
+signoff: gds views
+	@failed=""; \
+	for step in scan-shift four-state check-floorplan check-clocks; do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then echo "Signoff: $$step passed"; \
+	    else echo "Signoff: $$step failed"; failed="$$failed $$step"; fi; \
+	done; \
+	echo "=== signoff"; \
+	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "Signoff: failed:$$failed"; exit 1; fi
+
+# Clock targets that the sign-off command does not measure: SRAM clock advance and the
+# insertion delay of both trees
+check-clocks: $(ROUTE)/route.def
+	python3 scripts/check_clocks.py --self-test --reports $(ROUTE)/reports
 
 picture: $(PLACE)/placed.png
 
@@ -183,3 +200,6 @@ ci:
 	done; \
 	if [ -n "$$failed" ]; then echo "CI: failed:$$failed"; exit 1; fi; \
 	echo "CI: every step passed"
+
+# Scan shift and four-state simulations
+include scripts/checks.mk

@@ -92,6 +92,8 @@ set chains [lreplace $chains end end [synchronizer_first [lindex $chains end]]]
 # Connect scan input, flip-flop to flip-flop, and the last flip-flop to the scan output
 set extra_nets 0
 set chain 0
+# Record each chain in order, for the shift simulation
+set order_file [open $::env(RESULTS_DIR)/scan_order.txt w]
 foreach order $chains {
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach inst $order {
@@ -126,11 +128,15 @@ foreach order $chains {
         $bterm disconnect
         $bterm connect $previous
     }
+    foreach inst $order {
+        puts $order_file "$chain [$inst getName]"
+    }
     puts [format "Scan stitch: chain %d on %-7s %5d flip-flops, %s to %s" $chain \
         [expr {$chain == $::env(CONFIG_SCAN_CHAIN) ? "cfg_clk" : "clk"}] [llength $order] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]
     incr chain
 }
+close $order_file
 
 # Build the scan enable tree
 set db [ord::get_db]
