@@ -72,6 +72,7 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=framing",
+      "+test=backpressure",
       "+test=registers"
     ]
   },

@@ -3,9 +3,12 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through
 it. Each finding below shows a failing case of the plan as it stood. The fix
-is in the specification, and the last column names the test, assertion or
-run that covers it. Bench runs are named as in ``tb/README.rst`` (the
-``+test=`` plusarg).
+is in the specification, and the last column names what checks it on the
+present RTL: a run of the top-level bench (the ``+test=`` name in
+``tb/README.rst``), a unit bench (``tests/units/NAME/run.sh``), or a step of
+the flow. Each entry was checked against what that run actually does. The RTL's
+assertions stay on in the top-level bench and in every unit bench. A finding
+that nothing checks today is marked as not covered, with the reason.
 
 First review
 ------------
@@ -23,77 +26,77 @@ First review
      - At 7, 9, 10 or 11 columns the last pass reaches shifts 24 and up. Their costs land on the next vertical shift's addresses and the minimum can pick h = 27.
      - serious
      - Columns beyond shift 23 write no cost and take no part in the minimum. Every width from 6 to 12 is supported.
-     - ``make test-columns`` (the bench at 10 columns against the same expected records), assertion on cost addresses below 216 per half
+     - ``tests/units/matcher/run.sh`` at 10 columns (it also runs 6, 8 and 12), which checks every cost of h below 24, exactly 216 costs a patch and their store addresses, with the assertion on cost addresses below 216 per half. Not covered at 7, 9 and 11 columns, at which no bench runs the matcher. The top-level bench runs at 6 columns, where no pass reaches h = 24.
    * - R2
      - The next patch's running minimum starts while the previous patch's second pass still reads, so one set of best registers is overwritten.
      - serious
      - The best is handed to a separate second-pass engine when the patch's last cost is written.
-     - every bench run that checks records (back-to-back patches with different minima), assertion on the 640-cycle bound
+     - every top-level run that checks records (back-to-back patches with different minima), with the assertions on the second-pass engine and the store halves. ``tests/units/minimum/run.sh`` (parity and hazard tests, timing of 6 to 12 columns).
    * - R3
      - Read-back switches store when a frame completes, so a slow read-out returns records of two frames with nothing to show it.
      - serious
      - ``READBACK_HOLD``, ``READBACK_FRAME`` and ``HOLD_OVERWRITTEN``.
-     - bench ``readback_hold``
+     - bench ``readback_hold``, ``tests/units/input/run.sh`` (records test)
    * - R4
      - A window left of column 0 or right of column 1279, or rows outside the image, reads another row's words and gives a valid-looking record.
      - serious
      - Geometry is checked per patch with the frame's settings. Such patches read nothing and give reason 1.
-     - bench ``edges``
+     - bench ``reset_cfg`` and ``backpressure`` (``edges_compact``), ``reset_cfg`` (``basic_bottom``, grid row 15 on row 948), every run with ``below_image`` (row 949), and the reason-1 rule on every record read back. ``tests/units/matcher/run.sh`` (frames above and below the image).
    * - R5
      - One unit-weight solve and three Tukey solves give three reweighted iterations, not four, and the cut-off had no scale.
      - serious
      - Five solves, a programmable cut-off in 1/32 pixel.
-     - model and bench ``single_row`` (outliers), solve count in the result
+     - ``model/test_calibrator.py``, ``tests/units/fit/run.sh`` (13 golden cases, one with a zero cut-off), and the solve count and theta of every result in bench ``workload``, ``frames`` (``outliers_compact`` with a cut-off of 48), ``reset_cfg`` and ``backpressure`` (``beyond_compact`` stops after four solves)
    * - R6
      - A word FIFO between banks and PEs takes 7 to 17 cycles, against the bound of four.
      - serious
      - Two pixel windows per shift row, each word written four edges after its address.
-     - RTL assertion on the four-cycle bound, bench ``workload``
+     - RTL assertion on the four-cycle bound in every top-level run and in ``tests/units/matcher/run.sh``, bench ``workload`` (a grid row at the full line rate within 16,000 cycles)
    * - R7
      - The center channel held 56% to 78% of its area in cells where the read data and the broadcast meet.
      - serious
      - Only rotation, windows and the array stay in the center. Other units move to the south band, regions are held to 50%.
-     - placement with the floorplan script's region-density report, congestion at global route
+     - ``make check-floorplan`` (part of ``make ci``), which fails a region above 50% on the placed DEF. Congestion is not covered, because global routing has not been run on the present RTL.
    * - R8
      - SRAM input hold of 0.75 to 1.05 ns at the slow corner fails by about 0.6 ns on about 860 pins when the macros share their registers' clock.
      - serious
      - Masks tied high, each macro's clock 0.6 to 1.0 ns ahead of its registers, hold repaired at slow and fast.
-     - routed timing at both corners (first full pass)
+     - Not covered. No clock tree or route has been built on the present RTL, so hold into the SRAMs is not timed. The first route, on the RTL of commit 2bb8cd0, met hold at both corners with a clock advance of 0.691 to 0.848 ns (``runs/README.rst``).
    * - R9
      - Fourteen accumulators with parallel products need about 19 multipliers and put the block near 43,000 cells.
      - serious
      - A few pipelined multipliers and several passes per solve.
-     - cell count by unit at the first synthesis
+     - Not covered by a check. ``make synth`` prints the cells by unit but fails on no count, and the 64,000-cell ceiling is judged only by a full sign-off run, which has not been made. ``tests/units/fit/run.sh`` checks the results of the shared multiplier and its multicycle assertions.
    * - R10
      - A core reset in mid-stream drops pass-through beats, although the stream has a fixed latency and no back-pressure.
      - serious
      - The pass-through stages have no reset.
-     - bench pass-through checker in every run, ``reset_core``
+     - the pass-through check in every top-level run, across both resets in ``reset_core`` and ``reset_cfg``. ``tests/units/control/run.sh`` (pass-through delay through both resets).
    * - R11
      - A short frame, a start of frame in mid-line or a reset released in mid-frame either deadlocks the band guard or mixes rows of two frames.
      - serious
      - The input discards to the next start of frame, the grid row is abandoned and the fit skipped, with a status flag.
-     - bench ``framing``, ``reset_core``
+     - bench ``framing`` (short and long lines on either stream, a start of frame at line 6, a pairing time-out), ``reset_core`` (release in mid-frame), ``skipped_store`` (a short line after four grid rows). ``tests/units/input/run.sh`` (frames and errors tests).
    * - R12
      - Records from one grid row make the system rank 2, and truncated sums give a wrong fit that is reported valid.
      - serious
      - Pivot fraction, least record count and coverage of two grid rows and three patch columns, exact accumulators.
-     - bench ``single_row`` (status 3)
+     - status 3 in bench ``skipped_store`` (``single_row_compact``), status 2 in ``reset_core``, ``reset_cfg``, ``framing`` and ``readback_hold`` and after four solves in ``backpressure``, exact sums through the bit-exact results of every valid fit. Status 1 (pivot fraction) only in ``tests/units/fit/run.sh``, because no case file gives it.
    * - R13
      - A minimum on the edge of the search is taken as valid, and a flat patch gives a zero denominator.
      - serious
      - Reason 2 at the edges, reason 4 for a second best of 0, ties to the smallest v then h, which also keeps the denominator at 1 or more. A flat patch gives reason 2.
-     - bench ``flat_and_range``
+     - bench ``readback_hold`` (``flat_compact``, every best at v = 0, h = 0), ``framing`` (``second_zero_compact``, one record of reason 4), ``reset_cfg`` and ``backpressure`` (``edges_compact``, bests at h = 0 and 23), the reason-2 rule on every record. ``tests/units/minimum/run.sh`` (directed cost sets with flat, zero, edge and second-zero costs).
    * - R14
      - A read in flight across a reset hangs the master or returns stale records with OKAY.
      - serious
      - ``RECORDS_VALID``, SLVERR until a frame completes, each side of the handshake reset in its own domain.
-     - bench ``reset_core``, ``reset_cfg``
+     - bench ``reset_core`` (SLVERR for a record read across ``rst_n`` and until a frame completes), ``reset_cfg`` (no response across ``cfg_rst_n``, the next record read returns its own record). ``tests/units/control/run.sh`` (resets during writes and reads, a short core reset, both resets together).
    * - R15
      - The ``cfg_clk`` tree is about 0.35 ns shorter than the ``clk`` tree at the fast corner and fails hold between the domains.
      - minor
      - Trees built to the same insertion delay, inter-clock uncertainty in the constraints and the integration notes.
-     - routed timing, hold between ``cfg_clk`` and ``clk`` (first full pass)
+     - Not covered. Hold between ``cfg_clk`` and ``clk`` is timed only on built clock trees, which do not exist for the present RTL. The first route, on the RTL of commit 2bb8cd0, met hold at both corners with mean insertion delays of 1.909 ns (``clk``) and 1.981 ns (``cfg_clk``) at the slow corner.
 
 Second review
 -------------
@@ -114,24 +117,24 @@ held for the plan as it then stood.
      - New settings written during frame f load at the start of frame f + 1 while the fit of f, or its last grid row, still runs, so one frame uses two sets.
      - serious
      - Three copies: the frame control at frame acceptance, the matcher at the frame's first grid row, the fit at its start.
-     - bench ``frames``
+     - bench ``frames`` (settings written while frame 0 is matched, frame 1 accepted while the fit of frame 0 runs, both results match), ``reset_cfg`` (a frame finishes on its copy across ``cfg_rst_n``). ``tests/units/matcher/run.sh`` checks the matcher's copy on every cost, also for a frame that starts behind the previous one.
    * - S2
      - The streams have separate handshakes, so a reset released between their starts of frame pairs right frame N with left frame N + 1.
      - serious
      - A frame starts only when both starts of frame are present. The first is held for up to 4,096 cycles, then both frames are discarded. Every framing error applies to both streams.
-     - bench ``framing``
+     - bench ``framing`` (a pairing time-out, starts of frame 3,000 cycles apart, an error on one stream), ``registers`` (a lone start of frame). ``tests/units/input/run.sh`` (pairing test). A reset released between the two starts of frame is not tested.
    * - S3
      - After a skipped frame the next frame writes the store of the last completed frame while it is read back.
      - serious
      - The write store changes only when a frame completes.
-     - bench ``skipped_store``
+     - bench ``skipped_store``, ``tests/units/input/run.sh`` (records test)
    * - S4
      - An asynchronous reset of one domain clears registers between the other domain's clock edges, so a frame can take a mixture of old and default settings.
      - serious
      - Registers that the other domain samples are cleared synchronously, two cycles after the reset port falls.
-     - bench ``reset_cfg`` and ``reset_core``, structure of ``reset_synchronizer``
+     - bench ``reset_cfg`` (frames finish on their copy across ``cfg_rst_n``, the next frame takes the reset values) and ``reset_core`` (the register file keeps its settings). ``tests/units/control/run.sh`` (first cycle after each reset, both resets together). The clearing two cycles after the reset port falls is not observed at any port, and no check reads the structure of ``reset_synchronizer``.
    * - S5
      - The plan gave no rule for a result that completes while the previous one is still offered.
      - serious
      - The offered result is held, the newest waits behind it and replaces an older waiting one, ``RESULT_OVERRUN`` is set, the fit never waits.
-     - bench ``backpressure``
+     - bench ``backpressure`` and ``readback_hold``, ``tests/units/fit/run.sh`` (three fits while ``result_ready`` is low)

@@ -498,6 +498,7 @@ module stereo_calibrator_tb;
                                output logic [1:0] response, output bit dropped);
     bit     address_done;
     bit     data_done;
+    int     address_delay;
     int     data_delay;
     int     ready_delay;
     int     waited;
@@ -507,10 +508,11 @@ module stereo_calibrator_tb;
     if (axi_random)
       repeat ($urandom_range(0, 3)) @(posedge cfg_clk);
 
-    // Address and data
-    data_delay = axi_random ? $urandom_range(0, 2) : 0;
+    // Raise address and data in either order
+    address_delay = axi_random ? $urandom_range(0, 3) : 0;
+    data_delay = axi_random ? $urandom_range(0, 3) : 0;
     axil_awaddr <= #1 address;
-    axil_awvalid <= #1 1'b1;
+    axil_awvalid <= #1 (address_delay == 0);
     axil_wdata <= #1 data;
     axil_wstrb <= #1 strobe;
     axil_wvalid <= #1 (data_delay == 0);
@@ -528,6 +530,12 @@ module stereo_calibrator_tb;
           data_done = 1'b1;
         if (address_done)
           axil_awvalid <= #1 1'b0;
+        else if (!axil_awvalid) begin
+          if (address_delay > 0)
+            address_delay--;
+          if (address_delay == 0)
+            axil_awvalid <= #1 1'b1;
+        end
         if (data_done)
           axil_wvalid <= #1 1'b0;
         else if (!axil_wvalid) begin
@@ -940,6 +948,9 @@ module stereo_calibrator_tb;
   image_t stream_image [2];
   int     line_period = 640;
   int     gap_percent = 0;
+  int     gap_length = 1;
+  int     stream_gap [2] = '{0, 0};
+  longint gap_cycles [2] = '{0, 0};
   bit     stream_abort [2] = '{1'b0, 1'b0};
   bit     stream_running [2] = '{1'b0, 1'b0};
   int     stream_line [2] = '{-1, -1};
@@ -971,6 +982,7 @@ module stereo_calibrator_tb;
     if (stream_running[0] || stream_running[1] || stream_valid[0] || stream_valid[1])
     for (int side = 0; side < 2; side++) begin
       logic ready;
+      bit   gap;
       int   beat;
       int   y;
       ready = side == 0 ? isp_left_tready : isp_right_tready;
@@ -1015,8 +1027,20 @@ module stereo_calibrator_tb;
       // Next beat, held while it waits for tready
       if (stream_valid[side] && !ready && stream_running[side])
         continue;
-      if (stream_running[side] && cycle >= stream_due[side]
-          && !(gap_percent > 0 && $urandom_range(0, 99) < gap_percent)) begin
+
+      // Hold tvalid low for a gap of 1 to gap_length cycles
+      gap = 1'b0;
+      if (stream_gap[side] > 0) begin
+        stream_gap[side]--;
+        gap = 1'b1;
+      end else if (gap_percent > 0 && $urandom_range(0, 99) < gap_percent) begin
+        stream_gap[side] = $urandom_range(0, gap_length - 1);
+        gap = 1'b1;
+      end
+      if (gap && stream_running[side] && cycle >= stream_due[side])
+        gap_cycles[side]++;
+
+      if (stream_running[side] && cycle >= stream_due[side] && !gap) begin
         beat = stream_beat[side];
         y = stream_y[side];
         stream_data[side] <= {pixel(side, 2 * beat + 1, y), pixel(side, 2 * beat, y)};
@@ -1706,6 +1730,78 @@ module stereo_calibrator_tb;
     check_clean_status();
   endtask
 
+  // Run three frames with gaps, AXI4-Lite delays and result_ready low until the third result
+  task automatic run_backpressure();
+    int          first;
+    int          second;
+    int          third;
+    logic [31:0] status;
+    longint      offered_cycle;
+    first = load_case("basic_compact");
+    second = load_case("edges_compact");
+    third = load_case("beyond_compact");
+    watchdog_cycle = cycle + 1_000_000;
+
+    // Add gaps of up to 16 cycles on both streams and delays on every AXI4-Lite channel
+    gap_percent = 3;
+    gap_length = 16;
+    axi_random = 1'b1;
+    result_ready_mode = 2;
+    write_settings(first);
+    start_frame(first, int'($urandom_range(0, 40)) - 20);
+    expect_result(first, 0);
+    wait_readback_frame(0);
+    write_settings(second);
+    start_frame_early(second, int'($urandom_range(0, 40)) - 20);
+    check_records(first, "frame 0 (basic_compact)");
+    while (results_offered == 0)
+      wait_cycles(64);
+    offered_cycle = cycle;
+    note("result of frame 0 offered, result_ready held low");
+
+    // Check that the result of frame 1 waits behind it
+    wait_readback_frame(1);
+    write_settings(third);
+    start_frame_early(third, int'($urandom_range(0, 40)) - 20, grid_row_top(third, 15) + 16);
+    check_records(second, "frame 1 (edges_compact)");
+    wait_fit_idle();
+    read_status(status);
+    if (status[RESULT_OVERRUN] || status[FIT_SKIPPED] || !result_valid || results_offered != 1)
+      report_error($sformatf("STATUS %08h, result_valid %0d, %0d results offered after the fit of frame 1", status,
+                             result_valid, results_offered));
+    else
+      note("fit of frame 1 done, its result waits behind the offered one");
+
+    // Check that the result of frame 2 replaces it
+    wait_readback_frame(2);
+    check_records(third, "frame 2 (beyond_compact)");
+    wait_fit_idle();
+    read_status(status);
+    if (!status[RESULT_OVERRUN] || status[FIT_SKIPPED])
+      report_error($sformatf("STATUS %08h after the fit of frame 2, expected RESULT_OVERRUN", status));
+    if (!result_valid || results_offered != 1)
+      report_error($sformatf("result_valid %0d and %0d results offered after the third result", result_valid,
+                             results_offered));
+    else
+      note($sformatf("RESULT_OVERRUN set, result of frame 0 offered unchanged for %0d cycles", cycle - offered_cycle));
+
+    // Check that the block held both streams besides their own gaps
+    note($sformatf("tvalid gaps %0d (left) and %0d (right) cycles, tready low %0d and %0d cycles", gap_cycles[0],
+                   gap_cycles[1], stall_cycles[0], stall_cycles[1]));
+    if (gap_cycles[0] == 0 || gap_cycles[1] == 0 || stall_cycles[0] == 0 || stall_cycles[1] == 0)
+      report_error("a stream saw no gap or no back-pressure");
+
+    // Release the port, which gives the first result and then the third
+    expect_result(third, 2);
+    result_ready_mode = 1;
+    wait_results();
+    if (results_taken != 2)
+      report_error($sformatf("%0d results taken, expected those of frames 0 and 2", results_taken));
+    clear_status_bit(RESULT_OVERRUN, "RESULT_OVERRUN");
+    axi_random = 1'b0;
+    check_clean_status();
+  endtask
+
   // Write and read the same register in one cycle
   task automatic check_same_cycle_access();
     int          latency;
@@ -1949,7 +2045,7 @@ module stereo_calibrator_tb;
 
     -> bench_started;
     if (!(test_name inside {"workload", "frames", "readback_hold", "skipped_store", "reset_core", "reset_cfg",
-                            "framing", "registers"})) begin
+                            "framing", "backpressure", "registers"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1963,6 +2059,7 @@ module stereo_calibrator_tb;
   initial begin @(bench_started); if (test_name == "reset_core") begin run_reset_core(); finish_run(); end end
   initial begin @(bench_started); if (test_name == "reset_cfg") begin run_reset_cfg(); finish_run(); end end
   initial begin @(bench_started); if (test_name == "framing") begin run_framing(); finish_run(); end end
+  initial begin @(bench_started); if (test_name == "backpressure") begin run_backpressure(); finish_run(); end end
   initial begin @(bench_started); if (test_name == "registers") begin run_registers(); finish_run(); end end
 
 endmodule
