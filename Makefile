@@ -183,10 +183,11 @@ $(EQUIV)/passed: $(PLACE)/placed.def $(SYNTH)/synth.v $(PROVE) $(wildcard tools/
 
 # signoff's early checks on the placed DEF
 early: $(PLACE)/placed.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE)/placed.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE)/placed.def --out build/signoff/early
 
 signoff-sources:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out build/signoff/sources
 
 # Continuous integration: every step runs and is timed, and any failure fails the whole
 ci:
