@@ -79,6 +79,10 @@ CASES = {
     "basic_bottom": replace(BASIC, grid_y0=48),
     # Grid row 0 one row below the limit, so every patch is outside the image
     "below_image": replace(BASIC, grid_y0=949, grid_y_step=8),
+    # Only patch 23 of grid row 15 inside the image, so that record 383 comes straight from the
+    # minimum search of the frame's one matched patch, 132 lines after the start of frame
+    "last_patch": replace(BASIC, grid_y0=0, grid_y_step=8, patch_x0=80, patch_x_step=2,
+                          hbase=(1023,) * 15 + (-1000,)),
 }
 
 

@@ -9,6 +9,10 @@ package calibrator_tb_pkg;
   localparam int RECORD_COUNT = 384;
   localparam int PARAM_WORDS = 40;
   localparam int MAX_CASES = 8;
+  localparam int PAIR_WINDOW = 4096;
+  localparam int LATE_START_CYCLES = 4090;
+  localparam int ABORT_LINE = 133;
+  localparam int ABORT_LENGTH = 179;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -957,6 +961,7 @@ module stereo_calibrator_tb;
   int     streams_busy = 0;
   longint stall_cycles [2] = '{0, 0};
   longint start_wait [2] = '{0, 0};
+  longint start_release [2] = '{-1, -1};
   int     figure_row = -1;
   longint figure_cycle = -1;
 
@@ -989,6 +994,8 @@ module stereo_calibrator_tb;
 
       // Beat taken at this edge
       if (stream_valid[side] && ready) begin
+        if (stream_waited[side] > 0 && stream_start[side] && stream_y[side] == stream_first[side])
+          start_release[side] = cycle;
         stream_waited[side] = 0;
         if (side == 1 && stream_y[side] == figure_row && stream_beat[side] == BEATS_PER_LINE - 1
             && figure_cycle < 0)
@@ -1067,6 +1074,7 @@ module stereo_calibrator_tb;
         stream_image[side] = case_images[index];
         stream_line[side] = first - 1;
         start_wait[side] = 0;
+        start_release[side] = -1;
         stream_abort[side] = 1'b0;
         stream_first[side] = first;
         stream_final[side] = last;
@@ -1662,7 +1670,7 @@ module stereo_calibrator_tb;
     basic = load_case("sparse_rows");
     clean = load_case("second_zero_compact");
     quick = load_case("below_image");
-    watchdog_cycle = cycle + 600_000;
+    watchdog_cycle = cycle + 700_000;
     write_settings(basic);
 
     // Starts of frame 5000 cycles apart time out, both frames discarded
@@ -1726,6 +1734,40 @@ module stereo_calibrator_tb;
     expect_result(basic, 6, 2);
     wait_readback_frame(6);
     check_records(basic, "frame 6 after an error on the right stream");
+    wait_results();
+    check_clean_status();
+    check_late_abort();
+  endtask
+
+  // Abandon a frame in the cycle in which its last record is due. Only patch 23 of grid row 15 is matched, so
+  // record 383 follows the search of that patch, and the short left line is placed so that its error arrives
+  // with it. Should the record come a cycle earlier, the frame completes first and keeps its records and fit.
+  task automatic check_late_abort();
+    int          index;
+    logic [31:0] status;
+    logic [31:0] frame;
+    index = load_case("last_patch");
+    write_settings(index);
+    start_frame_early(index, 3, ABORT_LINE, 0, ABORT_LINE, ABORT_LENGTH);
+    wait_frame_sent();
+    wait_cycles(1000);
+    read_status(status);
+    read_register(ADDR_READBACK_FRAME, frame);
+    if (!status[FRAMING_ERROR])
+      report_error($sformatf("STATUS %08h after a short line, expected FRAMING_ERROR", status));
+    clear_status_bit(FRAMING_ERROR, "FRAMING_ERROR");
+
+    // Either frame 7 was abandoned with no fit, or it completed with all its records
+    if (frame == 32'd6) begin
+      if (status[FRAME_ACTIVE] || status[FIT_BUSY] || status[FIT_SKIPPED])
+        report_error($sformatf("STATUS %08h after frame 7 was abandoned, expected no frame and no fit", status));
+      note($sformatf("frame 7 abandoned at left line %0d beat %0d", ABORT_LINE, ABORT_LENGTH - 1));
+    end else if (frame == 32'd7) begin
+      note("frame 7 completed before the short line");
+      expect_result(index, 7);
+      check_records(index, "frame 7 (last_patch)");
+    end else
+      report_error($sformatf("READBACK_FRAME %0d after frame 7 was cut short, expected 6 or 7", frame));
     wait_results();
     check_clean_status();
   endtask
@@ -1881,6 +1923,23 @@ module stereo_calibrator_tb;
     check_register(ADDR_PATCH_X0, 32'h33, "PATCH_X0");
   endtask
 
+  // Send the right start of frame late in the window after a left time-out. With the latency of both ports, a
+  // start of frame sent 4,090 cycles after the left release arrives 4,093 cycles after the time-out, three
+  // cycles before the window of 4,096 closes.
+  task automatic check_late_start(input int index);
+    logic [31:0] status;
+    start_frame(index, int'(start_release[0] + LATE_START_CYCLES - cycle), 0, 0, 1'b1, -1, -1, BEATS_PER_LINE, 2);
+    wait_frame_sent();
+    wait_cycles(int'(start_release[0] + 2 * PAIR_WINDOW + 400 - cycle));
+    read_status(status);
+    if (status[PAIRING_TIMEOUT] || status[FRAMING_ERROR] || start_wait[1] > 16)
+      report_error($sformatf("right start of frame %0d cycles after the left time-out held %0d cycles, STATUS %08h",
+                             LATE_START_CYCLES, start_wait[1], status));
+    else
+      note($sformatf("right start of frame %0d cycles after the left time-out dropped with its frame",
+                     LATE_START_CYCLES));
+  endtask
+
   task automatic run_registers();
     logic [11:0] address;
     logic [31:0] data;
@@ -2013,7 +2072,7 @@ module stereo_calibrator_tb;
     clear_status_bit(FRAMING_ERROR, "FRAMING_ERROR");
 
     // Left start of frame alone times out
-    start_frame(basic, 0, 8, 0, 1'b1, -1, -1, BEATS_PER_LINE, 1);
+    start_frame(basic, 0, 0, 0, 1'b1, -1, -1, BEATS_PER_LINE, 1);
     wait_frame_sent();
     read_status(data);
     if (!data[PAIRING_TIMEOUT] || data[FRAMING_ERROR])
@@ -2021,6 +2080,7 @@ module stereo_calibrator_tb;
     if (start_wait[0] < 4090 || start_wait[0] > 4400)
       report_error($sformatf("lone start of frame released after %0d cycles, expected a time-out after 4096", start_wait[0]));
     clear_status_bit(PAIRING_TIMEOUT, "PAIRING_TIMEOUT");
+    check_late_start(basic);
     check_register(ADDR_REJECTED_COUNT, 32'd0, "REJECTED_COUNT");
     check_register(ADDR_READBACK_FRAME, 32'd0, "READBACK_FRAME");
   endtask
