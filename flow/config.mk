@@ -62,6 +62,7 @@ export SCAN_ENABLE_GRID = 40
 export SCAN_ENABLE_LEAF_BUFFER = sg13g2_buf_2
 export SCAN_ENABLE_BUFFER = sg13g2_buf_8
 export PLACE_SEED = 1
+export TIE_FANOUT = 8
 
 # Clock tree and timing repair
 export CORNERS = slow fast

@@ -17,19 +17,15 @@ set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set slow [lindex $timing_corners 0]
 
-# Drop the regions that only measure density. The tree builder and tie sharing take their
-# rows for full, and placed leaf buffers up to 900 um from their registers.
-foreach region [$block getRegions] {
-    if {[llength [$region getGroups]] == 0} {
-        odb::dbRegion_destroy $region
-    }
+# Drop the regions and fences, whose cells are placed. The legalizer keeps every cell of no
+# group out of a fence, whatever its type, so the tree's buffers for the registers under the
+# bank pins stood outside the pair channels, across a strip, and those registers came up to
+# 1.6 ns late.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
 }
-
-# Open the remaining fences to clock and repair cells, whose members stay inside. Closed,
-# they kept the tree's buffers out of the pair channels, and the registers under the bank
-# pins got leaf wires of up to 800 um and 0.6 ns of skew to their neighbours.
 foreach region [$block getRegions] {
-    $region setRegionType INCLUSIVE
+    odb::dbRegion_destroy $region
 }
 
 # Leave scan enable free for the repairs, as in placement
@@ -52,6 +48,8 @@ foreach inst [$block getInsts] {
         if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
         set net [[$driver findITerm A] getNet]
     }
+    # Skip the reset pins that are tied off
+    if {$driver ne "" && [regexp {^sg13g2_tie} [[$driver getMaster] getName]]} continue
     dict incr reset_count [$net getName]
 }
 
@@ -120,31 +118,13 @@ puts "Clock tree: [llength $sram_clock_pins] SRAM clock pins set aside"
 
 # Build both trees under the fanout limit
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Find the fenced region around a point, so that a clock cell placed there joins its group
-# and the placer keeps it inside. A pair channel's fence is closed to every other cell.
-proc fence_group_at {x y} {
-    foreach region [$::block getRegions] {
-        set groups [$region getGroups]
-        if {[llength $groups] == 0} continue
-        foreach box [$region getBoundaries] {
-            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                return [lindex $groups 0]
-            }
-        }
-    }
-    return ""
-}
 
 proc place_clock_cell {inst x y} {
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
-    set group [fence_group_at $x $y]
-    if {$group ne ""} {
-        $group addInst $inst
-    }
 }
 
 # Give the SRAMs a tree of their own from the clk port. With fewer levels than the register
@@ -181,7 +161,7 @@ foreach iterm $sram_clock_pins {
     }
 }
 
-# Drive each group from a leaf buffer at the centre of its pins, inside the pair channel
+# Drive each group from a leaf buffer at the centre of its pins, in the pair channel
 set leaf_index 0
 set leaf_buffers {}
 foreach item $leaf_groups {
@@ -194,7 +174,7 @@ foreach item $leaf_groups {
         incr sum_y $y
     }
     set leaf [odb::dbInst_create $block [$db findMaster $::env(SRAM_LEAF_BUFFER)] sram_clock_leaf_$leaf_index]
-    set leaf_net [odb::dbNet_create $block sram_clock_leaf_$leaf_index]
+    set leaf_net [odb::dbNet_create $block sram_clock_leaf_net_$leaf_index]
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect $sram_net
     [$leaf findITerm X] connect $leaf_net

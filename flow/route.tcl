@@ -30,6 +30,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 puts [format "Route: global route setup %.3f ns, hold %.3f ns before repair" [worst_slack -max] [worst_slack -min]]
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
@@ -67,7 +68,7 @@ write_def $::env(RESULTS_DIR)/route.def
 write_verilog $::env(RESULTS_DIR)/route.v
 
 # Time the extracted layout
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 source flow/report_timing.tcl
 set summary [open $reports/summary.txt a]
 puts $summary [format "global_route_setup_ns %.3f" $global_setup]

@@ -16,9 +16,11 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract and write this corner's parasitics and timing model
+# Extract and write this corner's parasitics and timing model.
+# Read the parasitics back, because the timer sees no extracted wires until it reads them.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $views/$::env(DESIGN_NAME)_$corner.spef
+read_spef $views/$::env(DESIGN_NAME)_$corner.spef
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 puts "Views: $corner timing model and parasitics written"
 
