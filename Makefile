@@ -135,6 +135,7 @@ $(FINAL)/views/$(DESIGN_NAME)_%.lib: $(FINAL)/views.sdc
 # Rebuild to GDS and the views, then run the project's own checks and every sign-off check.
 # Every step runs, and any failure fails the whole.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
+SIGNOFF_FLAGS ?= --record
 
 signoff: gds views
 	@failed=""; \
@@ -144,7 +145,8 @@ signoff: gds views
 	    else echo "Signoff: $$step failed"; failed="$$failed $$step"; fi; \
 	done; \
 	echo "=== signoff"; \
-	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT) \
+	    || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "Signoff: failed:$$failed"; exit 1; fi
 
 # Clock targets that the sign-off command does not measure: SRAM clock advance and the
