@@ -386,18 +386,18 @@ module matcher
     .cost_store_write_data    (cost_store_write_data)
   );
 
-  // Every bank read reaches its window exactly four edges after its address
+  // Every bank read reaches its window exactly four edges after its address. The shift row
+  // is worked out inside the property, because logic outside an assertion may not reach
+  // into band_read by name.
   for (genvar bank = 0; bank < 8; bank++) begin : g_read_bound
-    logic [3:0] read_row;
-
-    assign read_row = u_band_read.pin_second[bank] ? 4'd8 : 4'(3'(bank) - u_band_read.pin_phase);
-
     assert property (@(posedge clk) disable iff (!rst_n)
       (bank_enable[bank] && !bank_write[bank]) == u_band_read.pin_valid[bank]);
 
     for (genvar row = 0; row < 9; row++) begin : g_row
       assert property (@(posedge clk) disable iff (!rst_n)
-        $past(u_band_read.pin_valid[bank] && read_row == 4'(row), BANK_PIPELINE_CYCLES - 1)
+        $past(u_band_read.pin_valid[bank]
+              && (u_band_read.pin_second[bank] ? 4'd8 : 4'(3'(bank) - u_band_read.pin_phase)) == 4'(row),
+              BANK_PIPELINE_CYCLES - 1)
         |-> row_valid[row] && row_index[row] == $past(u_band_read.pin_index[bank], BANK_PIPELINE_CYCLES - 1));
     end
   end
