@@ -18,9 +18,9 @@ export UNIT_MODULES = stream_input frame_control matcher band_writer bank_arbite
                       fit_unit result_port control_registers disparity_pipe
 
 # Floorplan
-# The core is 6,188 sites by 524 rows (2,970.24 x 1,980.72 um).
-export CORE_SITES = 6188
-export CORE_ROWS = 524
+# The core is 6,665 sites by 564 rows (3,199.20 x 2,131.92 um), 46% utilization at RTL freeze
+export CORE_SITES = 6665
+export CORE_ROWS = 564
 export CORE_MARGIN = 10
 export MACRO_HALO = 20
 export MACRO_EDGE_SPACE = 20

@@ -67,6 +67,10 @@ foreach item $tie_nets {
 }
 puts "Placement: [llength $tie_nets] tie nets split among $tie_count tie cells"
 
+# Put a buffer at every signal port, so that no port meets logic directly. The scan enable
+# port keeps the tree that the stitching built on it.
+buffer_ports -inputs -outputs
+
 # Place again, timing-driven, with the chains in
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) \
     -random_seed $::env(PLACE_SEED)
