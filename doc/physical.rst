@@ -12,15 +12,18 @@ scripts that build it are in ``flow/`` and its settings in ``flow/config.mk``.
 Outline
 -------
 
-The core is 6,188 sites by 524 rows, 2,970.24 x 1,980.72 um (about 3:2).
+The outline was fixed at RTL freeze from the last routed layout of run 06, at
+46% utilization (standard cells with taps and tie cells, and macros, over the
+core area). On the earlier core of 2,970.24 x 1,980.72 um the routed cells
+took 1,247,511 um2 and the macros 1,890,806 um2, together 3,138,317 um2. At
+46% that asks for a core of 3,138,317 / 0.46 = 6,822,428 um2, which at 3:2
+is 3,199.0 x 2,132.7 um. Rounded to the site and row grid, the core is 6,665
+sites by 564 rows, 3,199.20 x 2,131.92 um (6,820,438 um2, a ratio of 1.501).
+
 The die adds 10.08 um (21 sites) at each side and 11.34 um (3 rows) at the
 bottom and top, so that rows and routing tracks start on the die's grid:
-2,990.40 x 2,003.40 um.
-
-The outline is provisional. At ``PE_COLUMNS`` = 6 the placed cells take
-1.43 mm2 and the macros 1.89 mm2, which is 56% of the core. The outline is
-fixed at RTL freeze from 46% utilization, which with these figures asks for
-3.32 / 0.46 = 7.2 mm2, a core of about 3,290 x 2,190 um.
+3,219.36 x 2,154.60 um, or 6.936 mm2. The routed layout at this outline comes
+to 46.1% (run 07).
 
 Floorplan
 ---------
@@ -37,44 +40,51 @@ All coordinates below are in um from the core's lower left corner.
      - Contents
    * - West column
      - 19.68 to 804.16
-     - 771.12 to 1,960.38
+     - 922.32 to 2,111.58
      - left buffer 0, banks 0 and 1, banks 2 and 3
    * - Center channel
      - 824.48 to 1,264.48
-     - 751.12 to 1,980.72
+     - 902.32 to 2,131.92
      - rotation, pixel windows and SAD array
    * - East column
      - 1,284.48 to 2,068.96
-     - 771.12 to 1,960.38
+     - 922.32 to 2,111.58
      - left buffer 1, banks 4 and 5, banks 6 and 7
    * - Corridor
      - 2,088.96 to 2,158.96
      - full height
      - disparity stage 1 (lowest 250 um), stage 2 (highest 250 um)
    * - East region
-     - 2,158.96 to 2,970.24
-     - 751.12 to 1,980.72
+     - 2,158.96 to 3,199.20
+     - 902.32 to 2,131.92
      - control registers, result port
    * - Input
      - 0 to 480
-     - 0 to 751.12
+     - 0 to 902.32
      - both stream inputs, frame control, core reset synchronizer
    * - Writer
      - 480 to 824.48
-     - 0 to 751.12
+     - 0 to 902.32
      - band writer and scheduler
    * - Cost
      - 824.48 to 1,264.48
-     - 0 to 751.12
+     - 0 to 902.32
      - cost store, cost writer, minimum search
    * - Records
      - 1,264.48 to 2,088.96
-     - 0 to 751.12
+     - 0 to 902.32
      - record stores 0 and 1 face to face
    * - Fit
-     - 2,158.96 to 2,970.24
-     - 0 to 751.12
+     - 2,158.96 to 3,199.20
+     - 0 to 902.32
      - fit unit
+
+The placer does not keep the SAD array inside the center channel. The center
+channel holds about 10,400 cells and the east region about 21,700, most of
+them PEs (``build/flow/place/reports/regions.txt``), which are wired across
+the east column and the corridor on Metal5. Every region stays below 50%,
+the global route has no overflow, and the routed layout meets setup with
+0.7 ns to spare.
 
 Strips
 ~~~~~~
@@ -91,8 +101,7 @@ is stacked down from the north edge, 20 um inside the core:
 
 Every macro origin is snapped down to the site and row grid, which widens the
 channels to 103.5 um and the gaps to 12.8 um. The column then takes
-5 x 191.34 + 2 x 103.5 + 2 x 12.8 = 1,189 um and ends at 771.1 um, which
-leaves the south band 751.1 um below the 20 um halo.
+5 x 191.34 + 2 x 103.5 + 2 x 12.8 = 1,189 um and ends at 771.1 um, which leaves the south band 902.3 um below the 20 um halo.
 
 Macros are placed in R0 or MX only. Rows are cut 20 um around every macro,
 which is the halo, so no cell comes nearer. A pair channel therefore keeps
@@ -119,7 +128,15 @@ pin. Address, data and enable registers wired to the banks of one pair go into
 that pair's channel, which is a fenced region. The placer closes a fenced
 region to every other cell, so only these registers and the pass-through
 stages are fenced. The other regions are not fences: the units reach them by
-their wiring, and the regions serve to measure density.
+their wiring, and the regions serve to measure density. The clock tree step
+removes every region and fence first, because the legalizer also keeps clock
+and repair buffers out of a fence, and the registers in the pair channels
+would get their clock from across a strip.
+
+Tied inputs are split after the chains are stitched: every tie net gets one
+tie cell for each group of at most 8 nearby loads. The flip-flops without a
+reset tie their reset pin high, and the SRAM masks are tied high too, so a
+single tie cell would drive about 10,800 pins.
 
 Pins
 ~~~~
@@ -135,11 +152,11 @@ Pins
    * - ``isp_left_*``, ``isp_right_*``
      - west
      - Metal3
-     - 60 to 691, left stream first
+     - 60 to 842, left stream first
    * - ``scan_in[*]``, ``scan_en``, ``test_mode``
      - west
      - Metal3
-     - 791 to 851
+     - 942 to 1,002
    * - ``clk``
      - south
      - Metal2
@@ -159,19 +176,19 @@ Pins
    * - ``result_*``
      - east
      - Metal3
-     - 771 to 1,171
+     - 922 to 1,322
    * - ``axil_*``
      - east
      - Metal3
-     - 1,251 to 1,651
+     - 1,402 to 1,802
    * - ``cfg_clk``, ``cfg_rst_n``
      - east
      - Metal3
-     - 1,671 to 1,681
+     - 1,822 to 1,832
    * - ``scan_out[*]``
      - east
      - Metal3
-     - 1,711 to 1,771
+     - 1,862 to 1,922
 
 The 99 pass-through pins alternate between Metal2 and Metal4 at 0.48 um, so
 each layer has a pin every 0.96 um (two tracks) and the bus takes 48 um of the
@@ -184,8 +201,47 @@ Clocks
 timed as synchronous clocks with aligned rising edges (``flow/constraints``).
 Paths between them carry 0.10 ns more uncertainty each way for the alignment
 of the two ports at the SoC. Until the clock tree is built, placement times
-with ideal clocks. The macros' clocks are to arrive 0.6 to 1.0 ns before their
-registers' once the tree is built.
+with ideal clocks.
+
+The clock tree step (``flow/cts.tcl``) builds three trees:
+
+- The register tree of ``clk``, from the port, with at most 8 loads a buffer.
+  The SRAM clock pins are taken off the net while it is built.
+- An SRAM tree from its own buffer at the ``clk`` port. Each group of macro
+  clock pins within 160 um of each other (the two banks of a pair, the two
+  ports of a store) gets a leaf buffer at the centre of its pins, and the tree
+  builder makes only the trunk to these 8 leaves. With fewer levels than the
+  register tree, it reaches the macros earlier.
+- The ``cfg_clk`` tree from its port.
+
+Clock trunks route on Metal4 and Metal5. The register tree is then delayed at
+its root, one buffer at a time, until every macro's clock arrives at least
+0.7 ns before the mean of the registers wired to it, and a macro more than
+0.95 ns ahead gets a delay buffer at its clock pin. The ``cfg_clk`` tree is
+delayed at its root until its mean arrival matches that of ``clk``. Both loops
+judge arrivals on a global route, because the leaf wires route on Metal2 and
+Metal3 and the placement estimate left them 0.14 ns short.
+
+The project's own check (``make check-clocks``) holds the routed layout to an
+SRAM clock advance of 0.6 to 1.0 ns at the slow corner and to a gap of at most
+0.15 ns between the mean insertion delays of the two trees at each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Routed figure (run 07)
+     - Slow
+     - Fast
+   * - ``clk`` mean arrival, spread (ns)
+     - 1.872, 0.268
+     - 0.833, 0.134
+   * - ``cfg_clk`` mean arrival, spread (ns)
+     - 1.988, 0.035
+     - 0.842, 0.011
+   * - SRAM clock advance (ns)
+     - 0.813 to 0.909
+     -
 
 Power grid
 ----------
@@ -259,22 +315,22 @@ no region passes 50%.
    :header-rows: 1
    :widths: 40 20
 
-   * - Figure at ``PE_COLUMNS`` = 6
+   * - Figure at ``PE_COLUMNS`` = 6, fixed outline
      - Value
    * - Utilization (cells and macros)
-     - 56.1%
+     - 45.4%
    * - Densest region (records)
-     - 44.0%
+     - 41.1%
    * - Center channel density
-     - 40.0%
+     - 27.2%
    * - Pair channel density
-     - 20.2 to 20.6%
+     - 20.4 to 20.9%
    * - Worst setup slack
-     - +0.519 ns
+     - -0.209 ns
    * - Total negative setup slack
-     - 0 ns
+     - -0.34 ns
    * - Worst hold slack before hold repair
-     - -0.447 ns
+     - -0.516 ns
 
 Timing at placement is at the slow corner with scan flip-flops, clock gates,
 5% derates and 0.25 ns uncertainty, on wires estimated from the placement and
@@ -300,14 +356,34 @@ again only when the content of its inputs or of ``flow/config.mk`` changes.
      - places macros and pins, fences the channels, swaps in scan flip-flops
        and builds the power grid
    * - ``make place``
-     - places, stitches the chains, places again for timing, repairs and
-       legalizes, and prints timing, regions and the worst paths by unit
+     - places, stitches the chains, splits the tie nets, places again for
+       timing, repairs and legalizes, and prints timing, regions and the worst
+       paths by unit
+   * - ``make cts``
+     - builds the clock trees and the reset tree, aligns the SRAM and
+       ``cfg_clk`` arrivals, and repairs setup and hold at both corners
+   * - ``make route``
+     - routes globally, repairs on the global routes, inserts antenna diodes
+       and fill, routes in detail, and reports the extracted timing
+   * - ``make gds``
+     - streams the routed layout and merges the macros' GDS
+   * - ``make views``
+     - writes the hand-off views: abstract LEF, Liberty and SPEF for each
+       corner (one session a corner), netlist and constraints
    * - ``make check-constraints``
      - reads both modes' constraints on the placed design and stops at any
        line that matches nothing or any endpoint left untimed
    * - ``make check-floorplan``
      - checks the placed design against the floorplan and scan rules, after
        a self-test on a floorplan broken on purpose
+   * - ``make check-clocks``
+     - checks the routed clock targets above, after a self-test on bad reports
+   * - ``make scan-shift``
+     - simulates a shift through every chain of the routed netlist, after a
+       self-test on a copy with a swapped and a broken chain
+   * - ``make four-state``
+     - runs the RTL in four states through both resets and fails on an
+       unknown control output, then checks that an unknown input is caught
    * - ``make equivalence``
      - proves the placed, stitched netlist equal to the RTL
    * - ``make early``
@@ -315,7 +391,11 @@ again only when the content of its inputs or of ``flow/config.mk`` changes.
    * - ``make picture``
      - draws ``build/flow/place/placed.png``
    * - ``make ci``
-     - runs all of the above, with the sources' sign-off checks first
+     - runs the sources' sign-off checks and the flow through placement with
+       its checks, as continuous integration does
+   * - ``make signoff``
+     - rebuilds to GDS and the views, runs the project's own checks of the
+       routed layout and then every sign-off check
 
 To try another width, give it on the command line, for example
 ``make synth PE_COLUMNS=8``. The tools behind the targets are listed in

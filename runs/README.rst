@@ -2,10 +2,13 @@ Runs
 ====
 
 Each run that decided something has a record here. Timing is at the slow
-corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, on wires
-estimated from the placement and ideal clocks. Global routing has not been run
-yet, so overflow and DRC counts are not available. Area is the area of the
-placed standard cells, macros excluded.
+corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty. Up to
+run 04 it is on wires estimated from the placement with ideal clocks. From
+run 06 on it is on the routed layout with propagated clocks, extracted by the
+router's own rules for the route step, and by the sign-off command for run
+08. Before commit 0b7647f the route step's report timed the global-route
+estimate, because the extraction did not reach the timer. Hold is the worse of the slow and fast corners. Area is the area of the
+standard cells, macros and fill excluded.
 
 .. list-table::
    :header-rows: 1
@@ -75,22 +78,43 @@ placed standard cells, macros excluded.
      - not run
      - not run
      - 1,411,590
+   * - 06 before the clock-tree fixes (commit a2bae94)
+     - global route
+     - -0.530
+     - not reported
+     - -0.817
+     - 0
+     - not run
+     - 1,266,045
+   * - 06 SRAM leaf buffers, trunks on Metal4 and Metal5
+     - detailed route
+     - +0.047
+     - 0
+     - -0.289
+     - 0
+     - 0
+     - 1,281,157
+   * - 06 ties split, fences dropped before the tree (commit 0b7647f)
+     - detailed route
+     - +0.767
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1,247,511
+   * - 07 outline at 46%, port buffers (commit 1c5d39f)
+     - detailed route
+     - +0.696
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 1,261,108
 
-Run 05 records the equivalence jobs on the run-04 netlist.
+Run 05 records the equivalence jobs on the run-04 netlist. Run 08 records
+the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
+``runs/signoff.csv``.
 
-Hold is not repaired before the clock tree, so the hold column shows the
-misses that the clock tree step has to repair.
-
-The first route ran on the RTL of commit 2bb8cd0 with the fit unit before its
-area reduction. Its report lines (``build/flow/route/reports/summary.txt``)::
-
-    setup_wns_slow_ns 0.718   hold_wns_slow_ns 0.153
-    setup_wns_fast_ns 2.621   hold_wns_fast_ns 0.100
-    sram_clock_advance_slow_ns 0.691 0.848
-    clock clk slow mean 1.909 ns spread 0.650 ns, cfg_clk slow mean 1.981 ns
-    utilization_pct 53.8
-    Route: global route without overflow
-
-Detailed-route DRC and antenna reports of that run were empty files and were
-not confirmed by a second check, and the route has not been repeated on the
-present RTL. No full sign-off run has been made.
+Hold before run 06 is not repaired, because placement does not repair hold.
+The router's violations count its own checks after detailed routing; the
+sign-off DRC of the kit's rule deck is given in run 08.
