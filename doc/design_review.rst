@@ -56,17 +56,17 @@ First review
      - The center channel held 56% to 78% of its area in cells where the read data and the broadcast meet.
      - serious
      - Only rotation, windows and the array stay in the center. Other units move to the south band, regions are held to 50%.
-     - ``make check-floorplan`` (part of ``make ci``), which fails a region above 50% on the placed DEF. Congestion is not covered, because global routing has not been run on the present RTL.
+     - ``make check-floorplan`` (part of ``make ci``), which fails a region above 50% on the placed DEF (densest 41.1% at the fixed outline), and the route step, which stops on any global-route overflow (none in runs 06 to 08)
    * - R8
      - SRAM input hold of 0.75 to 1.05 ns at the slow corner fails by about 0.6 ns on about 860 pins when the macros share their registers' clock.
      - serious
      - Masks tied high, each macro's clock 0.6 to 1.0 ns ahead of its registers, hold repaired at slow and fast.
-     - Not covered. No clock tree or route has been built on the present RTL, so hold into the SRAMs is not timed. The first route, on the RTL of commit 2bb8cd0, met hold at both corners with a clock advance of 0.691 to 0.848 ns (``runs/README.rst``).
+     - the sign-off slack check on the routed, extracted layout, which times hold into every SRAM pin at the slow, typical and fast corners in both modes (run 08), and ``make check-clocks``, which holds every macro clock to 0.6 to 1.0 ns ahead of its registers (0.892 to 0.964 ns in run 08)
    * - R9
      - Fourteen accumulators with parallel products need about 19 multipliers and put the block near 43,000 cells.
      - serious
      - A few pipelined multipliers and several passes per solve.
-     - Not covered by a check. ``make synth`` prints the cells by unit but fails on no count, and the 64,000-cell ceiling is judged only by a full sign-off run, which has not been made. ``tests/units/fit/run.sh`` checks the results of the shared multiplier and its multicycle assertions.
+     - the sign-off size check, which holds the synthesized netlist to the ceiling of 64,000 cells (run 08), and the cell count by unit of ``make synth`` (``runs/02_pe_columns.rst``). ``tests/units/fit/run.sh`` checks the results of the shared multiplier and its multicycle assertions.
    * - R10
      - A core reset in mid-stream drops pass-through beats, although the stream has a fixed latency and no back-pressure.
      - serious
@@ -96,7 +96,7 @@ First review
      - The ``cfg_clk`` tree is about 0.35 ns shorter than the ``clk`` tree at the fast corner and fails hold between the domains.
      - minor
      - Trees built to the same insertion delay, inter-clock uncertainty in the constraints and the integration notes.
-     - Not covered. Hold between ``cfg_clk`` and ``clk`` is timed only on built clock trees, which do not exist for the present RTL. The first route, on the RTL of commit 2bb8cd0, met hold at both corners with mean insertion delays of 1.909 ns (``clk``) and 1.981 ns (``cfg_clk``) at the slow corner.
+     - the sign-off slack check, which times hold between the two clocks on the routed layout at every corner (run 08), and ``make check-clocks``, which holds the gap between the mean insertion delays to 0.15 ns at each corner (+0.111 ns slow and +0.001 ns fast in run 08)
 
 Second review
 -------------

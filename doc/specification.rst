@@ -403,3 +403,23 @@ Fit
    ``fit_start`` is a pulse with ``fit_frame_number``; the fit copies
    ``match_settings`` in that cycle. ``fit_busy`` is high until the pulse
    ``fit_done``, which carries ``fit_result``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 29ca5d8. The last functional change was the
+divider fix of commit a2bae94, and commit 29ca5d8 only moved an assertion's
+helper logic into the assertion. At that point the routed layout met setup
+at the slow corner with 0.76 ns to spare and hold at both corners in both
+modes (sign-off slack check, runs 06 and 08), the nine testbench runs
+passed, and the runs covered 99.5% of the lines and 98.5% of the branches.
+The mutants check caught 28 of 30 mutants and 14 of 20 control mutants at
+commit 0b7647f. At commit 29ca5d8 it counts 13 of 20, because its proof that
+one control mutant changes no output no longer ends within its CPU limit.
+That miss is listed in ``signoff/pending``.
+The outline was fixed at the same point (:doc:`physical`, section Outline).
+
+A later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, named in its commit message. The two late changes of the
+requirements are made as ECOs on the routed database and do not change the
+frozen RTL.
