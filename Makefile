@@ -119,13 +119,18 @@ $(FINAL)/routed.png: $(ROUTE)/route.def flow/picture.tcl
 	@mkdir -p $(FINAL)
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2 $(PICTURE) flow/picture.tcl > $(FINAL)/picture.log 2>&1
 
-views: $(foreach corner,$(CORNERS),$(FINAL)/views/$(DESIGN_NAME)_$(corner).lib)
+views: $(foreach corner,$(CORNERS),$(FINAL)/views/$(DESIGN_NAME)_$(corner).lib) $(FINAL)/views/$(DESIGN_NAME)_shift.sdc
 
 $(FINAL)/views.sha: $(ROUTE)/route.def FORCE
 	$(call record_inputs,$(ROUTE)/route.odb flow/views.tcl flow/read_libraries.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
 
 $(FINAL)/views.sdc: $(FINAL)/views.sha
 	grep -v "^set_driving_cell" $(SDC_FILE) > $@
+
+$(FINAL)/views/$(DESIGN_NAME)_shift.sdc: $(FINAL)/views.sdc flow/mode_sdc.tcl $(SHIFT_SDC_FILE)
+	@echo "Views: shift constraints"
+	MODE_SDC=$(SHIFT_SDC_FILE) MODE_SDC_OUT=$@ ROUTED_DB=$(ROUTE)/route.odb \
+	    $(LAYOUT) -log $(FINAL)/views_shift.log flow/mode_sdc.tcl > /dev/null || { tail -20 $(FINAL)/views_shift.log; exit 1; }
 
 $(FINAL)/views/$(DESIGN_NAME)_%.lib: $(FINAL)/views.sdc
 	@echo "Views: $*"

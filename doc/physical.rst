@@ -369,7 +369,8 @@ again only when the content of its inputs or of ``flow/config.mk`` changes.
      - streams the routed layout and merges the macros' GDS
    * - ``make views``
      - writes the hand-off views: abstract LEF, Liberty and SPEF for each
-       corner (one session a corner), netlist and constraints
+       corner (one session a corner), netlist, and the constraints of both
+       modes
    * - ``make check-constraints``
      - reads both modes' constraints on the placed design and stops at any
        line that matches nothing or any endpoint left untimed
