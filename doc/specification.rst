@@ -417,7 +417,10 @@ The mutants check caught 28 of 30 mutants and 14 of 20 control mutants at
 commit 0b7647f. At commit 29ca5d8 it counts 13 of 20, because its proof that
 one control mutant changes no output no longer ends within its CPU limit.
 That miss is listed in ``signoff/pending``.
-The outline was fixed at the same point (:doc:`physical`, section Outline).
+The outline was fixed at the same point from 46% utilization: the routed
+cells (1,247,511 um2) and macros (1,890,806 um2) over 0.46 give a core of
+6,665 sites by 564 rows, 3,199.20 x 2,131.92 um, and a die of
+3,219.36 x 2,154.60 um (:doc:`physical`, section Outline).
 
 A later change to ``rtl/`` needs a reason from a report, a review or a
 failing test, named in its commit message. The two late changes of the

@@ -107,5 +107,24 @@ self-test), the floorplan and scan check, and the clock check (SRAM clocks
 0.892 to 0.964 ns ahead of their registers, insertion delay gaps +0.111 ns
 slow and +0.001 ns fast).
 
+Worst paths and congestion
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst ``clk`` paths of the routed layout still start at the scheduler's
+window select and end at the PE sums, through a fanout tree of inverters to
+every PE of the array::
+
+    Startpoint: u_matcher.u_band_scheduler.current$_DFFE_PN0P_
+    Endpoint: u_matcher.u_sad_array.g_row[5].u_row.g_pe[0].u_pe.sum[13]$_DFFE_PP_
+    0.744   slack (MET)
+
+With 0.64 to 0.74 ns to spare at the slow corner, this path calls for no RTL
+change. The global route has no overflow. Its congestion report lists 24
+gcell edges, each one track over the adjusted capacity of Metal2 and Metal3
+but within the free tracks, all at the south mouth of the center channel and
+the lower left corner of the east column (x 1,238 to 1,296 um, y 893 to
+936 um), where the read data, the left broadcast and the scan enable tree
+meet. That is the place to widen first if the ECOs add wires there.
+
 ``runs/signoff.csv`` holds the figures that this run recorded. The whole
 ``make signoff`` took 50 minutes on 8 threads, of which DRC took 47.

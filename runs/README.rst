@@ -110,10 +110,18 @@ standard cells, macros and fill excluded.
      - 0
      - 0
      - 1,261,108
+   * - 08 full sign-off of the run-07 layout (sign-off extraction)
+     - GDS, sign-off
+     - +0.637
+     - 0
+     - +0.079
+     - 0
+     - 0 (kit deck)
+     - 1,261,108
 
 Run 05 records the equivalence jobs on the run-04 netlist. Run 08 records
 the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
-``runs/signoff.csv``.
+in ``runs/signoff.csv``, which the sign-off command writes (``--record``).
 
 Hold before run 06 is not repaired, because placement does not repair hold.
 The router's violations count its own checks after detailed routing; the
