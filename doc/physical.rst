@@ -23,7 +23,7 @@ sites by 564 rows, 3,199.20 x 2,131.92 um (6,820,438 um2, a ratio of 1.501).
 The die adds 10.08 um (21 sites) at each side and 11.34 um (3 rows) at the
 bottom and top, so that rows and routing tracks start on the die's grid:
 3,219.36 x 2,154.60 um, or 6.936 mm2. The routed layout at this outline comes
-to 46.1% (run 07).
+to 46.2% (runs 07 and 08).
 
 Floorplan
 ---------
@@ -230,17 +230,17 @@ SRAM clock advance of 0.6 to 1.0 ns at the slow corner and to a gap of at most
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Routed figure (run 07)
+   * - Routed figure (layout of run 08)
      - Slow
      - Fast
    * - ``clk`` mean arrival, spread (ns)
-     - 1.872, 0.268
-     - 0.833, 0.134
+     - 1.960, 0.244
+     - 0.880, 0.120
    * - ``cfg_clk`` mean arrival, spread (ns)
-     - 1.988, 0.035
-     - 0.842, 0.011
+     - 2.071, 0.016
+     - 0.881, 0.013
    * - SRAM clock advance (ns)
-     - 0.813 to 0.909
+     - 0.892 to 0.964
      -
 
 Power grid
