@@ -64,5 +64,6 @@ edge, so the south band grows from 751 to 902 um, and the east region from
 The last column is the layout of commit 1c5d39f, which also buffers every
 signal port (186 input and 277 output buffers) after the sign-off electrical
 check of the second full run had found 185 ports that met logic directly.
-The die area of this outline, 6,936,433 um2, stands as a goal in
-``signoff/stereo_calibrator.toml``.
+The die area of this outline, 6,936,433 um2, stands as the goal
+``die_area_um2`` (at most 6,936,434 um2) in the specification's limits,
+``signoff/stereo_calibrator.limits.toml``.

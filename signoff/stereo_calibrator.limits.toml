@@ -3,7 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling on synthesized cells: twice the planned 32,000
+# Planned cells for the size check: twice the estimate of 32,000, because synthesis
+# settings alone move the count by half
 cells = 64000
 
 [limits]
@@ -67,3 +68,8 @@ output_ns = [0.0, 6.7]
 [[goal]]
 figure = "bench_grid_row_cycles"
 max = 16000
+
+# Outline fixed at RTL freeze from 46% utilization, about 3:2 (die 3,219.36 x 2,154.60 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6936434

@@ -4,11 +4,6 @@ design = "design.json"
 # The two clocks are divided from one source with aligned rising edges
 related_clocks = [["clk", "cfg_clk"]]
 
-# Outline fixed at RTL freeze from 46% utilization: 3,219.36 x 2,154.60 um (runs/07_outline.rst)
-[[goal]]
-figure = "die_area_um2"
-max = 6936434
-
 [files]
 synth = "build/flow/synth/synth.v"
 def = "build/flow/route/route.def"
