@@ -211,3 +211,6 @@ ci:
 
 # Scan shift and four-state simulations
 include scripts/checks.mk
+
+# ECO revisions
+include scripts/eco.mk

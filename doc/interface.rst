@@ -248,7 +248,7 @@ with OKAY and has no effect.
      - ``REJECTED_COUNT``
      - RO
      - 0
-     - Reserved, reads 0
+     - Base and eco1: reserved, reads 0. From eco2 on, bits 9:0: records excluded from the last completed fit, see `Rejected-record count`_
    * - 0x040 + 4g
      - ``HBASE[g]``
      - RW
@@ -390,6 +390,32 @@ transfer that starts in the first cycle after the release is taken
 (``axil_arready`` can be low in that cycle, and the address is then taken one
 cycle later).
 
+Rejected-record count
+---------------------
+
+From revision eco2 on, ``REJECTED_COUNT`` holds the number of records that
+the last completed fit excluded (invalid, or with a confidence below
+``CONF_THRESHOLD``), counted once a frame and saturating at 1,023. A frame
+has 384 records, so the count never exceeds 384.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event
+     - ``REJECTED_COUNT``
+   * - Fit completes, valid or with a failing solve
+     - Takes that frame's count in the same ``clk`` cycle in which the fit result is passed to the result port, which is also the cycle in which ``FIT_BUSY`` falls.
+   * - Frame with ``FIT_SKIPPED``, or abandoned by a framing error
+     - Unchanged.
+   * - ``rst_n`` alone
+     - 0 from two ``clk`` cycles after ``rst_n`` falls until the first fit completes after the release. A read in the first cycle after the release returns 0.
+   * - ``cfg_rst_n`` alone
+     - Unchanged. A read after the release returns the count of the last completed fit.
+
+A read returns the count as it stood just before the ``cfg_clk`` edge at
+which the address is taken.
+
 Where requests meet
 -------------------
 
@@ -399,8 +425,12 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - Row write and array read of one band bank in one cycle
+   * - Row write and array read of one band bank in one cycle (base)
      - The write goes first. The read is issued in a later cycle, and the array stalls for a cycle if a pixel window is not full at its patch-row boundary.
+   * - Row write and array read of one band bank in one cycle (from eco1 on)
+     - The read goes first and the write waits, while the right input buffer holds two words or fewer and for at most four cycles of the same word. Otherwise the write goes first and the read is retried as in the base. Records and results are those of the base, and ``isp_right_tready`` never falls at the full input rate because of a waiting write.
+   * - Read of ``REJECTED_COUNT`` at the ``cfg_clk`` edge at which the fit completes (from eco2 on)
+     - The read returns the previous fit's count, and the next read the new one.
    * - Record write and read-back of one record store
      - Writes and reads use separate ports. A read of the address being written returns the old or the new record, so use ``READBACK_HOLD`` to read a complete frame.
    * - Fit read and read-back read in one cycle

@@ -426,3 +426,61 @@ A later change to ``rtl/`` needs a reason from a report, a review or a
 failing test, named in its commit message. The two late changes of the
 requirements are made as ECOs on the routed database and do not change the
 frozen RTL.
+
+Revisions
+---------
+
+The block is delivered in three revisions from one routed database. The
+base is the frozen RTL. Revision eco1 changes the bank arbitration, and
+revision eco2 adds the rejected-record count on top of eco1, so eco2 carries
+both changes. Each is made as an ECO on the previous revision's routed
+database, with its RTL change as a patch in ``eco/``. Everything not stated
+below holds in every revision.
+
+Bank arbitration (eco1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base, a right row write goes first whenever it meets an array read of
+the same bank. From eco1 on, the write waits instead while the array reads
+the bank it addresses, under two limits:
+
+- the same word is deferred for at most four cycles, and is written in the
+  cycle after its fourth deferred cycle at the latest,
+- no word is deferred while the right input buffer holds more than two
+  words.
+
+When a write goes first, the read of that bank is retried in a later cycle,
+as in the base. A 3-bit counter in ``bank_arbiter`` holds the number of
+cycles that the word at the head of the buffer has been deferred. It is
+cleared when that word is written or dropped, when no word waits, and by a
+core reset. A framing error or the end of a grid row's residency drops or
+holds the word through the writer's own rules, which clear the counter too.
+
+A full-rate right stream delivers one word every four cycles. The writer
+takes a word at least once in every five cycles, because a deferral ends
+after four, so the buffer holds at most three words and ``isp_right_tready``
+never falls because of a deferral. Assertions in ``bank_arbiter`` check both
+limits. The change moves the cycles of writes and reads and never their data:
+every record and result equals the base's for the same inputs, and the grid
+row figure stays within 16,000 cycles.
+
+Rejected-record count (eco2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From eco2 on, ``REJECTED_COUNT`` gives the number of records that the fit
+excluded in the frame whose fit result was completed last. A record is
+excluded when it is invalid or its confidence is below ``CONF_THRESHOLD``,
+which are the records with weight 0 in solve 0. Each record is counted once,
+in the first pass over the records of solve 0, so the count is 384 minus n
+of solve 0. The counter is 10 bits wide and saturates at 1,023. A frame has
+384 records, so no frame reaches saturation.
+
+The fit clears a working count when it starts and copies it to
+``REJECTED_COUNT`` in the cycle in which it completes, the cycle in which
+``fit_done`` carries the result to the result port. A fit that stops with a
+failing solve still completes and updates the count. A frame that gets no
+fit (``FIT_SKIPPED``) or is abandoned by a framing error leaves the count of
+the last completed fit. A core reset clears the count two cycles after
+``rst_n`` falls, together with the other core registers that the
+configuration domain samples, and it reads 0 until a fit completes after the
+reset. A configuration reset alone leaves the count as it is.

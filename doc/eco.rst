@@ -1,0 +1,84 @@
+ECO revisions
+=============
+
+The two late changes are made on the routed database of the base, one after
+the other, so that the macros, the power grid, the clock trees and the
+pass-through flops stay where they are. Revision eco1 starts from the base's
+routed database, and revision eco2 from eco1's. The behaviour of each
+revision is stated in :doc:`specification` (section Revisions) and
+:doc:`interface`.
+
+RTL changes
+-----------
+
+Each revision's RTL and testbench changes are patches in ``eco/eco1`` and
+``eco/eco2``. ``make eco-sources`` applies them to copies of the sources in
+``build/eco1/src`` and ``build/eco2/src``, so the base's ``rtl/`` and ``tb/``
+stay as they are and make still rebuilds the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Revision
+     - Change
+     - Registers
+   * - eco1
+     - ``bank_arbiter`` gets ``clk`` and ``rst_n`` and defers a row write while the array reads its bank, for at most four cycles and only while the right input buffer holds two words or fewer. ``write_grant`` keeps its name and place at the module's boundary.
+     - New: ``defer_count`` (3 bits). Every other register of the design keeps its next-state function in terms of ``write_grant``.
+   * - eco2
+     - ``fit_unit`` counts the records excluded in the first pass of solve 0 and publishes the count when the fit completes. ``control_registers`` returns it at ``REJECTED_COUNT``.
+     - New: working and published counts (10 bits each). Changed: bits 9:0 of the read data register ``axil_rdata``.
+
+The estimate is below 40 cells for eco1 and about 150 for eco2, against the
+limit of 300 added cells for each.
+
+Physical ECO
+------------
+
+Each ECO is a script on the previous revision's routed database:
+
+1. Synthesize the revised RTL with the base's synthesis settings. Register
+   names follow the RTL, so they match the database's.
+2. Simulate the database's netlist and the revised netlist with the same
+   random values on every register output, port and macro output, and
+   compare the value patterns of register inputs, macro inputs and output
+   ports. A register whose input differs, or that is new, is changed.
+3. Take the changed registers' fan-in cones from the revised netlist. A cone
+   ends at a net whose pattern equals that of a net of the database, which is
+   then used in its place. Boundary nets that keep their names (such as
+   ``write_grant``) are driven by the new logic in place of the old, so the
+   logic behind them is reused.
+4. Create the cone's cells in the database, placed in free sites next to the
+   cells that they connect to, and legalize only them. Old cells left without
+   a load are removed.
+5. Connect each new flip-flop to an existing clock leaf of its clock (or the
+   gated clock of its unit) within reach, to the reset tree and the scan
+   enable tree, and splice it into the nearest scan chain of its clock.
+6. Route the changed nets incrementally, repair timing and antennas, fill,
+   merge the GDS and write the views, as for the base.
+
+Frozen items and targets
+------------------------
+
+Each revision has its own sign-off configuration
+(``signoff/stereo_calibrator_eco1.toml`` and ``_eco2.toml``) with the same
+limits as the base, files for its own netlist and layout, and a ``[frozen]``
+table whose start is the previous revision's routed layout. The table keeps
+the ports, pins, pin order, outline and clock tree, with the new flip-flops'
+clock sinks listed as exceptions. Two goals of each configuration hold the
+size of the change: ``cells_added`` at most 300 and ``cells_moved`` at most
+2% of the start's instances. ``scripts/check_frozen.py`` checks what the
+table does not cover: the macros' places, the Metal5 and TopMetal1 grid, the
+clock-tree cells and the ``disparity_pipe`` flip-flops.
+
+Verification
+------------
+
+Each patched bench keeps every base run and adds runs for the new rules. The
+eco1 bench must give the same records and results as the base, and an
+assertion in ``bank_arbiter`` checks both deferral limits. The final netlist
+of each revision is proved equal to the revised RTL, by the sign-off
+command's ``rtl`` and ``equiv`` checks (with the resynthesized revised RTL as
+``files.synth``) and by the project's own equivalence step. The scan shift
+simulation runs on each revision's netlist.
