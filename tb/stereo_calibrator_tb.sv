@@ -13,6 +13,7 @@ package calibrator_tb_pkg;
   localparam int LATE_START_CYCLES = 4090;
   localparam int ABORT_LINE = 133;
   localparam int ABORT_LENGTH = 179;
+  localparam int LAST_ROW_RESULT_CYCLES = 134279;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -394,6 +395,7 @@ module stereo_calibrator_tb;
   bit               result_waiting = 1'b0;
   int               results_offered = 0;
   int               results_taken = 0;
+  longint           result_cycle = -1;
 
   always @(posedge clk) begin
     if (checks_on) begin
@@ -409,6 +411,7 @@ module stereo_calibrator_tb;
           result_seen = 1'b1;
           offered_result = result_data;
           results_offered++;
+          result_cycle = cycle;
           check_offered_result(result_data);
         end
         if (result_valid && result_ready) begin
@@ -1255,6 +1258,17 @@ module stereo_calibrator_tb;
     $display("FIGURE grid_row_cycles %0d", grid_row_cycles);
     if (grid_row_cycles > 16000)
       report_error($sformatf("last grid row took %0d cycles, more than 16000", grid_row_cycles));
+
+    // Time the last grid row and the fit, with no record read to delay the fit
+    while (results_offered == 0 && cycle < figure_cycle + 400_000)
+      wait_cycles(4);
+    if (results_offered == 0)
+      report_error("no result offered within 400000 cycles of the last row of grid row 15");
+    else if (result_cycle - figure_cycle != LAST_ROW_RESULT_CYCLES)
+      report_error($sformatf("result offered %0d cycles after right row %0d, expected exactly %0d",
+                             result_cycle - figure_cycle, figure_row, LAST_ROW_RESULT_CYCLES));
+    else
+      note($sformatf("result offered %0d cycles after right row %0d", result_cycle - figure_cycle, figure_row));
 
     wait_readback_frame(0);
     check_records(basic, "frame 0 (basic_compact)");

@@ -3,9 +3,9 @@
 set -e
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=$ROOT/build/matcher
+BUILD=${BUILD:-$ROOT/build/matcher}
 SRAM=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-COLUMNS=${COLUMNS:-"8 10 12 6"}
+COLUMNS=${COLUMNS:-"6 7 8 9 10 11 12"}
 
 SOURCES=(
   "$ROOT/rtl/calibrator_pkg.sv"
