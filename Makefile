@@ -18,8 +18,10 @@ FINAL := $(BUILD)/final
 EQUIV := $(BUILD)/equivalence
 CHECKS := $(BUILD)/checks
 
-export DESIGN_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
-export DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# A revision's patched copy of the sources stands in for the checkout with DESIGN_ROOT
+DESIGN_ROOT ?= .
+export DESIGN_TOP := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_ROOT)/design.json'))['top'])")
+export DESIGN_FILES := $(addprefix $(if $(filter .,$(DESIGN_ROOT)),,$(DESIGN_ROOT)/),$(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_ROOT)/design.json'))['files']))"))
 export SYNTH_KEEP_MODULES := $(filter $(UNIT_MODULES),$(shell sed -n 's/^module \([a-z_0-9]*\).*/\1/p' $(DESIGN_FILES)))
 export SYNTH_DIR := $(SYNTH)
 export SYNTH_NETLIST := $(SYNTH)/synth.v
@@ -163,6 +165,14 @@ picture: $(PLACE)/placed.png
 
 $(PLACE)/placed.png: $(PLACE)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2 $(PICTURE) flow/picture.tcl > $(PLACE)/picture.log 2>&1
+
+# Placed cells coloured by unit
+.PHONY: unit-picture
+unit-picture: $(PLACE)/placed_units.png
+
+$(PLACE)/placed_units.png: $(PLACE)/placed.def flow/unit_picture.py
+	python3 flow/unit_picture.py $< $@ > $(PLACE)/unit_picture.log 2>&1 || { tail -20 $(PLACE)/unit_picture.log; exit 1; }
+	@tail -1 $(PLACE)/unit_picture.log
 
 # The project's own check of the floorplan and scan targets
 check-floorplan: $(PLACE)/placed.def

@@ -79,12 +79,43 @@ All coordinates below are in um from the core's lower left corner.
      - 0 to 902.32
      - fit unit
 
-The placer does not keep the SAD array inside the center channel. The center
-channel holds about 10,400 cells and the east region about 21,700, most of
-them PEs (``build/flow/place/reports/regions.txt``), which are wired across
-the east column and the corridor on Metal5. Every region stays below 50%,
-the global route has no overflow, and the routed layout meets setup with
-0.7 ns to spare.
+The regions other than the pair channels and the pass-through stages are not
+fences, and the placer arranges the units by their wiring rather than by the
+table. The picture below shows the placed cells coloured by unit. Each colour
+fades to white where its cells are sparse, buffers and tie cells are light
+grey, and the SRAM macros are outlined. You can draw it again with
+``make unit-picture``, which runs ``flow/unit_picture.py`` on
+``build/flow/place/placed.def`` and writes ``placed_units.png`` next to it.
+The copy in ``runs/`` is drawn from the placement described on this page.
+
+.. image:: ../runs/placed_units.png
+   :width: 100%
+
+In this placement:
+
+- The SAD array fills the south band from near the west edge to the
+  corridor, around the cost store and above the record stores, and the lower
+  part of the center channel. A second part of it lies east of record
+  store 1, across the corridor, and reaches up to the height of left
+  buffer 1.
+- Band read fills the center channel at the height of banks 0 to 2. The pair
+  channels hold the bank registers of band read and band writer.
+- The right input sits east of the corridor at the height of banks 6 and 7,
+  with the band scheduler and the band writer under it. The left input lies
+  lower, east of the corridor beside left buffer 1 and bank 4.
+- Frame control surrounds the control registers in the north of the east
+  region, and the fit unit fills the middle of the east region. The result
+  port is a strip along the east edge, next to its pins.
+- The minimum search and the cost writer sit east of the record stores at the
+  south edge, just past the corridor.
+- The pass-through stages stay in the corridor, at its bottom and top.
+- The fit region east of the minimum search and the north end of the center
+  channel stay almost empty.
+
+The center channel holds about 10,400 cells and the east region about 21,700
+(``build/flow/place/reports/regions.txt``). Every region stays below 50%, the
+global route has no overflow, and the routed layout meets setup with 0.7 ns
+to spare.
 
 Strips
 ~~~~~~
@@ -391,6 +422,14 @@ again only when the content of its inputs or of ``flow/config.mk`` changes.
      - runs sign-off's early checks on the placed DEF
    * - ``make picture``
      - draws ``build/flow/place/placed.png``
+   * - ``make unit-picture``
+     - draws ``build/flow/place/placed_units.png``, the placed cells coloured
+       by unit
+   * - ``make check-frozen``
+     - compares an ECO's final routed DEF (``FROZEN_FINAL``) with its start
+       (``FROZEN_START``) for the macros, the Metal5 and TopMetal1 grid, the
+       clock-tree cells and the pass-through flip-flops, after a self-test on
+       damaged copies of the start
    * - ``make ci``
      - runs the sources' sign-off checks and the flow through placement with
        its checks, as continuous integration does

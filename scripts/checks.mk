@@ -1,4 +1,4 @@
-# Scan shift and four-state checks
+# Scan shift, four-state and frozen-item checks
 
 ifndef ROUTE
 $(error scripts/checks.mk uses the Makefile's build folders, so include it after they are set)
@@ -12,7 +12,7 @@ KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_MODELS = $(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(addsuffix .v,$(MACROS)))
 
-.PHONY: scan-shift four-state
+.PHONY: scan-shift four-state check-frozen
 
 # Scan shift through every chain of a layout netlist, after a self-test on a faulty copy.
 # SCAN_ORDER= expects the order traced from the netlist instead of the placement's record.
@@ -51,3 +51,14 @@ four-state:
 	    || { echo "Four-state: FAIL, the run with an unknown input ended without its report"; \
 	         tail -20 $(FOUR_STATE_WORK)/unknown_input.log; exit 1; }
 	@echo "Four-state: PASS"
+
+# Macros, Metal5 and TopMetal1 grid, clock-tree cells and pass-through flops of an ECO, which
+# the sign-off command's frozen table does not cover. Both routed DEFs must be given.
+FROZEN_START ?=
+FROZEN_FINAL ?=
+
+check-frozen:
+	@if [ -z "$(FROZEN_START)" ] || [ -z "$(FROZEN_FINAL)" ]; then \
+	    echo "check-frozen: give the routed DEFs as FROZEN_START=start.def FROZEN_FINAL=final.def"; exit 1; fi
+	python3 scripts/check_frozen.py --self-test --start $(FROZEN_START)
+	python3 scripts/check_frozen.py --start $(FROZEN_START) --final $(FROZEN_FINAL)
