@@ -456,9 +456,12 @@ cleared when that word is written or dropped, when no word waits, and by a
 core reset. A framing error or the end of a grid row's residency drops or
 holds the word through the writer's own rules, which clear the counter too.
 
-A full-rate right stream delivers one word every four cycles. The writer
-takes a word at least once in every five cycles, because a deferral ends
-after four, so the buffer holds at most three words and ``isp_right_tready``
+A full-rate right stream delivers one word every four cycles. The
+four-cycle limit alone would not keep up with it, because a word deferred
+for four cycles leaves one cycle late each time, and the buffer would fill
+within about 20 words of a line. The level rule bounds it: a word is never
+deferred while the buffer holds three words, so it is written in that cycle,
+the buffer holds at most three of its four words, and ``isp_right_tready``
 never falls because of a deferral. Assertions in ``bank_arbiter`` check both
 limits. The change moves the cycles of writes and reads and never their data:
 every record and result equals the base's for the same inputs, and the grid

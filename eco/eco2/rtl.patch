@@ -1,0 +1,112 @@
+diff -ruN a/rtl/control_registers.sv b/rtl/control_registers.sv
+--- a/rtl/control_registers.sv	2026-12-22 20:24:57.073145932 +0000
++++ b/rtl/control_registers.sv	2026-12-22 20:25:43.976455148 +0000
+@@ -42,6 +42,7 @@
+   input  logic        records_valid,
+   input  logic [15:0] readback_frame,
+   input  logic        fit_busy,
++  input  logic [9:0]  rejected_count,
+   input  logic        frame_active,
+   input  logic        event_framing_error,
+   input  logic        event_hold_overwritten,
+@@ -221,6 +222,7 @@
+       WORD_TUKEY_CUTOFF:   register_value[7:0] = settings.tukey_cutoff;
+       WORD_PIVOT_FRACTION: register_value[7:0] = settings.pivot_fraction;
+       WORD_MIN_RECORDS:    register_value[8:0] = settings.min_records;
++      WORD_REJECTED_COUNT: register_value[9:0] = rejected_count;
+       default: begin
+         if (read_word[9:4] == HBASE_BLOCK) begin
+           register_value[10:0] = settings.hbase[read_word[3:0]];
+diff -ruN a/rtl/fit_unit.sv b/rtl/fit_unit.sv
+--- a/rtl/fit_unit.sv	2026-12-22 20:24:57.073363229 +0000
++++ b/rtl/fit_unit.sv	2026-12-22 20:25:43.976073894 +0000
+@@ -6,6 +6,7 @@
+ (
+   input  logic         clk,
+   input  logic         rst_n,
++  input  logic         srst_n,
+   input  logic         scan_en,
+   input  logic         fit_start,
+   input  logic [15:0]  fit_frame_number,
+@@ -16,6 +17,7 @@
+   output logic [8:0]   fit_read_address,
+   input  logic         fit_read_valid,
+   input  logic [31:0]  fit_read_data,
++  output logic [9:0]   rejected_count,
+   output logic         fit_done,
+   output logic [127:0] fit_result
+ );
+@@ -1103,6 +1105,30 @@
+     end
+   end
+ 
++  // Count the records that solve 0 leaves out
++  // The increment stops at 1023 without a branch of its own. A frame has 384 records, so
++  // the limit is never reached.
++  logic [9:0] rejected_records;
++
++  always_ff @(posedge fit_clk) begin
++    if (fit_start) begin
++      rejected_records <= '0;
++    end else if (frame_running && (step == 6'd21) && (solves_completed == '0) && (weight_next == '0)) begin
++      rejected_records <= rejected_records + 10'(rejected_records != 10'd1023);
++    end
++  end
++
++  // Publish the count as the result leaves
++  // The configuration domain samples it, so it is cleared on an edge. The clock gate stays
++  // open while rst_n is low, which covers every cycle of the clear.
++  always_ff @(posedge fit_clk) begin
++    if (!srst_n) begin
++      rejected_count <= '0;
++    end else if (state == FINISH) begin
++      rejected_count <= rejected_records;
++    end
++  end
++
+   // Pack the result
+   logic [95:0] theta_fields;
+ 
+@@ -1166,6 +1192,7 @@
+   data_only_when_read: assert property (@(posedge clk) disable iff (!rst_n) fit_read_valid |-> record_pending);
+   busy_after_start: assert property (@(posedge clk) disable iff (!rst_n) $past(fit_start) |-> fit_busy);
+   done_ends_busy: assert property (@(posedge clk) disable iff (!rst_n) fit_done |-> !fit_busy);
++  rejected_within_frame: assert property (@(posedge clk) disable iff (!rst_n) fit_busy |-> (rejected_records <= 10'(RECORDS)));
+ 
+   // A frame starts only at the turn of the ring, and keeps its record until the last
+   // offset product is loaded
+diff -ruN a/rtl/stereo_calibrator.sv b/rtl/stereo_calibrator.sv
+--- a/rtl/stereo_calibrator.sv	2026-12-22 20:24:57.074165814 +0000
++++ b/rtl/stereo_calibrator.sv	2026-12-22 20:26:13.987299140 +0000
+@@ -102,6 +102,7 @@
+   logic        records_valid;
+   logic [15:0] readback_frame;
+   logic        fit_busy;
++  logic [9:0]  rejected_count;
+   logic        frame_active;
+   logic        event_framing_error;
+   logic        event_hold_overwritten;
+@@ -141,6 +142,7 @@
+     .records_valid          (records_valid),
+     .readback_frame         (readback_frame),
+     .fit_busy               (fit_busy),
++    .rejected_count         (rejected_count),
+     .frame_active           (frame_active),
+     .event_framing_error    (event_framing_error),
+     .event_hold_overwritten (event_hold_overwritten),
+@@ -394,6 +396,7 @@
+   fit_unit u_fit_unit (
+     .clk              (clk),
+     .rst_n            (core_arst_n),
++    .srst_n           (core_srst_n),
+     .scan_en          (scan_en),
+     .fit_start        (fit_start),
+     .fit_frame_number (fit_frame_number),
+@@ -404,6 +407,7 @@
+     .fit_read_address (fit_read_address),
+     .fit_read_valid   (fit_read_valid),
+     .fit_read_data    (fit_read_data),
++    .rejected_count   (rejected_count),
+     .fit_done         (fit_done),
+     .fit_result       (fit_result)
+   );

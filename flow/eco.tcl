@@ -1,0 +1,251 @@
+# Functional ECO on a routed database
+
+set timing_corners $::env(CORNERS)
+source flow/read_libraries.tcl
+source flow/clock_arrival.tcl
+read_db $::env(START_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(METAL2_ADJUSTMENT)
+set_global_routing_layer_adjustment Metal3 $::env(METAL3_ADJUSTMENT)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(UPPER_ADJUSTMENT)
+
+# Patch procedures, which keep the new cells and the nets whose pins change
+set ::eco_cells {}
+set ::eco_touched [dict create]
+
+proc eco_find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        error "ECO: net $name not found"
+    }
+    return $net
+}
+
+proc eco_find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "ECO: instance $name not found"
+    }
+    return $inst
+}
+
+proc eco_touch {net} {
+    dict set ::eco_touched [$net getName] 1
+}
+
+proc eco_net {name} {
+    odb::dbNet_create $::block $name
+}
+
+# Move a net's driver onto a new net, so that new logic between the two can take over the loads
+proc eco_split {net_name old_name} {
+    set net [eco_find_net $net_name]
+    set old [odb::dbNet_create $::block $old_name]
+    set moved 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $old
+            incr moved
+        }
+    }
+    if {$moved != 1} {
+        error "ECO: net $net_name has $moved drivers"
+    }
+    eco_touch $net
+    eco_touch $old
+}
+
+proc eco_cell {master name x y} {
+    set cell [$::db findMaster $master]
+    if {$cell eq "NULL"} {
+        error "ECO: no cell $master"
+    }
+    set inst [odb::dbInst_create $::block $cell $name]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend ::eco_cells $inst
+}
+
+# Reset and clock tree nets are dont_touch: lift it for the one connection
+proc eco_connect {inst_name pin net_name} {
+    set net [eco_find_net $net_name]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [[eco_find_inst $inst_name] findITerm $pin] connect $net
+    $net setDoNotTouch $held
+    eco_touch $net
+}
+
+proc eco_reconnect {inst_name pin net_name} {
+    set iterm [[eco_find_inst $inst_name] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        eco_touch $old
+        $iterm disconnect
+    }
+    eco_connect $inst_name $pin $net_name
+}
+
+# Insert a new register into a chain ahead of an existing one
+proc eco_scan_before {new_name peer_name} {
+    set peer_input [[eco_find_inst $peer_name] findITerm SCD]
+    set chain_net [$peer_input getNet]
+    set new_output [[[eco_find_inst $new_name] findITerm Q] getNet]
+    if {$chain_net eq "NULL" || $new_output eq "NULL"} {
+        error "ECO: scan chain at $peer_name or output of $new_name unconnected"
+    }
+    foreach net [list $chain_net $new_output] {
+        dict set held $net [$net isDoNotTouch]
+        $net setDoNotTouch 0
+    }
+    [[eco_find_inst $new_name] findITerm SCD] connect $chain_net
+    $peer_input disconnect
+    $peer_input connect $new_output
+    dict for {net value} $held {
+        $net setDoNotTouch $value
+    }
+    eco_touch $chain_net
+    eco_touch $new_output
+}
+
+proc eco_tie {inst_name pin value} {
+    error "ECO: constant input $inst_name/$pin needs a tie cell"
+}
+
+proc eco_remove {name} {
+    set inst [eco_find_inst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            eco_touch $net
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+
+proc eco_summary {added removed} {
+    puts "ECO: $added cells added, $removed removed"
+}
+
+# Take the fill out so that the new cells find free sites
+remove_fillers
+
+# Apply the patch
+global_route -start_incremental
+source $::env(ECO_PATCH)
+
+# Legalize only the new cells: every other instance is locked meanwhile
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::eco_cells $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# Reroute every net whose pins changed or moved
+foreach inst $::eco_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            eco_touch $net
+        }
+    }
+}
+set rerouted 0
+dict for {name unused} $::eco_touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+global_connect
+global_route -end_incremental
+puts "ECO: [llength $::eco_cells] cells placed, $rerouted nets to reroute"
+
+# Repair timing where the change misses, moving only new and resized cells
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+puts [format "ECO: global route setup %.3f ns, hold %.3f ns before repair" [worst_slack -max] [worst_slack -min]]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set repaired {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+        lappend repaired $inst
+    }
+}
+detailed_placement
+foreach inst $repaired {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+estimate_parasitics -global_routing
+puts [format "ECO: global route setup %.3f ns, hold %.3f ns after repair, %d cells new or resized" \
+    [worst_slack -max] [worst_slack -min] [llength $repaired]]
+set_case_analysis 0 [get_ports scan_en]
+
+# Protect the new wires against antenna charge, then fill and route in detail
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports/antenna.txt]
+puts "ECO: $violations router violations, $antennas antenna violations"
+
+write_db $::env(RESULTS_DIR)/route.odb
+write_def $::env(RESULTS_DIR)/route.def
+write_verilog $::env(RESULTS_DIR)/route.v
+
+# Time the extracted layout
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source flow/report_timing.tcl
+set summary [open $reports/summary.txt a]
+puts $summary "eco_cells_added [llength $::eco_cells]"
+puts $summary "router_violations $violations"
+puts $summary "antenna_violations $antennas"
+close $summary

@@ -1,0 +1,517 @@
+#!/usr/bin/env python3
+# Functional ECO patch from a revised netlist
+
+import argparse
+import collections
+import math
+import re
+import sys
+
+import netlist_values
+
+SCAN_CELLS = {
+    "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
+    "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
+    "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
+    "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
+}
+MAX_FANOUT = 8
+
+
+def read_places(def_path):
+    """Location in um and master of every component of a DEF."""
+    places = {}
+    units = 1000
+    text = open(def_path).read()
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if match:
+        units = int(match.group(1))
+    start = text.index("\nCOMPONENTS")
+    end = text.index("END COMPONENTS", start)
+    for component in re.finditer(r"-\s+(\S+)\s+(\S+)(.*?);", text[start:end], flags=re.S):
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", component.group(3))
+        if place:
+            name = component.group(1).replace("\\", "")
+            places[name] = (int(place.group(1)) / units, int(place.group(2)) / units, component.group(2))
+    return places
+
+
+def tcl_name(name):
+    return "{" + name + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start-netlist", required=True)
+    parser.add_argument("--start-def", required=True)
+    parser.add_argument("--revised", required=True)
+    parser.add_argument("--liberty", required=True, nargs="+")
+    parser.add_argument("--prefix", required=True)
+    parser.add_argument("--hold", nargs="*", default=["scan_en=0", "test_mode=0"])
+    parser.add_argument("--enable-buffer", default="sg13g2_buf_2")
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    report = open(arguments.report, "w")
+
+    def say(text):
+        print(text)
+        report.write(text + "\n")
+
+    # Read and simulate both netlists
+    cells = netlist_values.read_liberty(arguments.liberty)
+    held = {}
+    for item in arguments.hold:
+        port, value = item.split("=")
+        held[port] = netlist_values.MASK if value == "1" else 0
+    start = netlist_values.read_netlist(arguments.start_netlist)
+    revised = netlist_values.read_netlist(arguments.revised)
+    start_values, start_observed = netlist_values.simulate(start, cells, held)
+    revised_values, revised_observed = netlist_values.simulate(revised, cells, held)
+    places = read_places(arguments.start_def)
+    say(f"ECO {arguments.prefix}: start {len(start['instances'])} instances, revised {len(revised['instances'])}")
+
+    # Find changed and new observation points
+    for key in set(revised_observed) - set(start_observed):
+        if key[0] == "port" or key[0] not in places and not key[0].endswith("_"):
+            pass
+    new_points = sorted(key for key in set(revised_observed) - set(start_observed))
+    removed_points = sorted(key for key in set(start_observed) - set(revised_observed))
+    changed = sorted(key for key in set(revised_observed) & set(start_observed)
+                     if not (key[0] == "port" and key[1].startswith("scan_out"))
+                     and start_values.get(start_observed[key]) != revised_values.get(revised_observed[key]))
+    say(f"ECO {arguments.prefix}: {len(changed)} changed inputs, {len(new_points)} new, {len(removed_points)} removed")
+    for key in changed:
+        say(f"  changed {key[0]}/{key[1]}")
+    if removed_points:
+        for key in removed_points:
+            say(f"  removed {key[0]}/{key[1]}")
+        sys.exit("ECO: the revision removes registers or macro pins, which this patch does not handle")
+    if any(key[0] == "port" for key in changed):
+        sys.exit("ECO: an output port changes function directly, which this patch does not handle")
+
+    # Start netlist: drivers, loads and instances
+    start_cells = {name: (cell_name, pins) for name, cell_name, pins in start["instances"]}
+    start_driver = {}
+    start_loads = collections.defaultdict(list)
+    for name, cell_name, pins in start["instances"]:
+        cell = cells.get(cell_name)
+        for pin, net in pins.items():
+            if cell is not None and pin in cell["outputs"]:
+                start_driver[net] = (name, pin)
+            else:
+                start_loads[net].append((name, pin))
+
+    split_place = {}
+
+    def net_place(net):
+        """Location of a start net: its driver, else its first load."""
+        if net in split_place:
+            return split_place[net]
+        for name, _pin in ([start_driver[net]] if net in start_driver else []) + start_loads.get(net, [])[:1]:
+            if name in places:
+                return places[name][:2]
+        return None
+
+    # Start nets by value, keeping every net of one value for the nearest choice
+    by_value = collections.defaultdict(list)
+    clock_like = set()
+    for net, value in start_values.items():
+        if net in ("1'b0", "1'b1") or value in (0, netlist_values.MASK):
+            continue
+        driver = start_driver.get(net)
+        if driver and start_cells[driver[0]][0].startswith(("sg13g2_buf", "sg13g2_inv")) and "clk" in net:
+            clock_like.add(net)
+        by_value[value].append(net)
+
+    # Revised netlist: drivers
+    revised_driver = {}
+    revised_cells = {}
+    for name, cell_name, pins in revised["instances"]:
+        revised_cells[name] = (cell_name, pins)
+        cell = cells.get(cell_name)
+        if cell is None:
+            continue
+        for pin, net in pins.items():
+            if pin in cell["outputs"]:
+                revised_driver[net] = name
+
+    # Drive a start net with a new function where that mends changed inputs downstream, so
+    # that the start's logic behind the net is reused. Candidates are new functions in the
+    # fan-in of the changed inputs, earliest first, each paired with the start net whose
+    # values differ from it in the fewest patterns.
+    def mismatched(values):
+        return [key for key in changed
+                if values.get(start_observed[key]) != revised_values.get(revised_observed[key])]
+
+    order = []
+    visited = set()
+    for root in [revised_observed[key] for key in changed]:
+        stack = [(root, False)]
+        while stack:
+            net, done = stack.pop()
+            if done:
+                order.append(net)
+                continue
+            if net in visited:
+                continue
+            visited.add(net)
+            stack.append((net, True))
+            driver = revised_driver.get(net)
+            if driver is None or cells[revised_cells[driver][0]]["sequential"]:
+                continue
+            cell = cells[revised_cells[driver][0]]
+            for pin in cell["inputs"]:
+                if pin in revised_cells[driver][1]:
+                    stack.append((revised_cells[driver][1][pin], False))
+    fan_in = set()
+    stack = [start_observed[key] for key in changed]
+    while stack:
+        net = stack.pop()
+        if net in fan_in:
+            continue
+        fan_in.add(net)
+        driver = start_driver.get(net)
+        if driver is None:
+            continue
+        cell_name, pins = start_cells[driver[0]]
+        cell = cells.get(cell_name)
+        if cell is None or cell["sequential"]:
+            continue
+        for pin in cell["inputs"]:
+            if pin in pins:
+                stack.append(pins[pin])
+    start_nets = [(net, start_values[net]) for net in fan_in
+                  if net not in ("1'b0", "1'b1") and start_values.get(net) not in (None, 0, netlist_values.MASK)
+                  and net not in clock_like]
+    limit = netlist_values.SIGNATURE_BITS // 20
+    substitutions = {}
+    override = dict(held)
+    remaining = changed
+    for net in order:
+        value = revised_values.get(net)
+        if not remaining or value in by_value or value in (0, netlist_values.MASK) or net not in revised_driver:
+            continue
+        distance, candidate = min(((value ^ start_value).bit_count(), start_net) for start_net, start_value in start_nets
+                                  if start_net not in substitutions)
+        if distance > limit:
+            continue
+        trial = dict(override)
+        trial[candidate] = value
+        trial_values, _ = netlist_values.simulate(start, cells, trial)
+        left = mismatched(trial_values)
+        if len(left) < len(remaining):
+            say(f"  drive start net {candidate} with revised net {net} ({distance} patterns differ): "
+                f"{len(remaining) - len(left)} changed inputs mended")
+            substitutions[candidate] = net
+            override = trial
+            remaining = left
+    say(f"ECO {arguments.prefix}: {len(substitutions)} start nets driven anew, {len(remaining)} changed inputs left")
+    changed_left = remaining
+
+    # Nets of the start keep their values only outside the driven nets' fan-out
+    if substitutions:
+        final_values, _ = netlist_values.simulate(start, cells, override)
+        for value in list(by_value):
+            by_value[value] = [net for net in by_value[value]
+                               if net not in substitutions and final_values.get(net) == start_values.get(net)]
+            if not by_value[value]:
+                del by_value[value]
+        split_name = {net: f"{net}_{arguments.prefix}_old" for net in substitutions}
+        for net in substitutions:
+            by_value.setdefault(start_values[net], []).insert(0, split_name[net])
+            places_net = net_place(net)
+            split_place[split_name[net]] = places_net
+
+    # Collect the cones of the new drivers, changed inputs left and new inputs, ending at nets
+    # that the start has
+    roots = list(substitutions.values()) + [revised_observed[key] for key in changed_left + new_points]
+    root_set = set(roots)
+    cone = []
+    cone_set = set()
+    cut = {}
+    new_registers = set()
+    stack = list(roots)
+    while stack:
+        net = stack.pop()
+        if net in cut:
+            continue
+        value = revised_values.get(net)
+        if net not in root_set and value in by_value:
+            cut[net] = value
+            continue
+        driver = revised_driver.get(net)
+        if driver is None:
+            if net in ("1'b0", "1'b1"):
+                cut[net] = net
+                continue
+            sys.exit(f"ECO: net {net} of the revised netlist has no driver and no match in the start")
+        if driver in cone_set:
+            continue
+        cell_name, pins = revised_cells[driver]
+        cell = cells[cell_name]
+        if cell["sequential"]:
+            if driver in start_cells:
+                sys.exit(f"ECO: register {driver} feeds the patch but differs in value")
+            new_registers.add(driver)
+            for pin, pin_net in pins.items():
+                if pin == "D":
+                    stack.append(pin_net)
+            cone_set.add(driver)
+            cone.append(driver)
+            continue
+        cone_set.add(driver)
+        cone.append(driver)
+        for pin in cell["inputs"]:
+            if pin in pins:
+                stack.append(pins[pin])
+    logic = [name for name in cone if name not in new_registers]
+    say(f"ECO {arguments.prefix}: {len(logic)} logic cells and {len(new_registers)} registers to add, "
+        f"{len(cut)} nets taken from the start")
+    usage = collections.Counter(revised_cells[name][0] for name in cone)
+    say("  cells: " + ", ".join(f"{cell} {count}" for cell, count in usage.most_common()))
+
+    # Name the new cells and nets
+    names = {}
+    for index, name in enumerate(sorted(logic)):
+        unit = name.rsplit(".", 1)[0] if "." in name else ""
+        names[name] = (unit + "." if unit else "") + f"{arguments.prefix}_{index}"
+    for name in new_registers:
+        names[name] = name
+    net_names = {}
+    internal = set()
+    for name in cone:
+        cell_name, pins = revised_cells[name]
+        cell = cells[cell_name]
+        for pin, net in pins.items():
+            if pin in cell["outputs"]:
+                internal.add(net)
+    for index, net in enumerate(sorted(internal)):
+        net_names[net] = f"{arguments.prefix}_net_{index}"
+    driven = {revised: start_net for start_net, revised in substitutions.items()}
+    for revised_net, start_net in driven.items():
+        net_names[revised_net] = start_net
+
+    # Choose the start net for each cut: the nearest of equal value to the cells it feeds
+    cut_loads = collections.defaultdict(list)
+    for name in cone:
+        cell_name, pins = revised_cells[name]
+        for pin, net in pins.items():
+            if net in cut:
+                cut_loads[net].append(name)
+
+    # Root sinks in the start, for placement
+    root_sinks = collections.defaultdict(list)
+    for key in changed_left:
+        root_sinks[revised_observed[key]].append(key)
+
+    # Place the new cells between their known neighbours. A new driver of a start net sits at
+    # the old driver, which is where the net's loads were served from.
+    anchors = collections.defaultdict(list)
+    for name in cone:
+        cell_name, pins = revised_cells[name]
+        for pin, net in pins.items():
+            if net in driven and pin in cells[cell_name]["outputs"]:
+                location = net_place(driven[net])
+                if location:
+                    anchors[name].extend([location] * 4)
+            for sink in root_sinks.get(net, []):
+                if sink[0] in places and net not in driven:
+                    anchors[name].append(places[sink[0]][:2])
+            if net in cut and cut[net] not in ("1'b0", "1'b1"):
+                for candidate in by_value[cut[net]][:20]:
+                    location = net_place(candidate)
+                    if location:
+                        anchors[name].append(location)
+                        break
+    neighbours = collections.defaultdict(set)
+    net_members = collections.defaultdict(list)
+    for name in cone:
+        for net in revised_cells[name][1].values():
+            if net in internal:
+                net_members[net].append(name)
+    for members in net_members.values():
+        for first in members:
+            for second in members:
+                if first != second:
+                    neighbours[first].add(second)
+    position = {}
+    for name in cone:
+        if anchors[name]:
+            points = anchors[name]
+            position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    for _ in range(30):
+        for name in cone:
+            points = anchors[name] + [position[other] for other in neighbours[name] if other in position]
+            if points:
+                position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    if any(name not in position for name in cone):
+        sys.exit("ECO: some new cells have no neighbour to be placed by")
+
+    def nearest(candidates, point, limit=None):
+        best = None
+        for net in candidates:
+            location = net_place(net)
+            if location is None:
+                continue
+            if limit is not None and len(start_loads.get(net, [])) >= limit:
+                continue
+            distance = math.hypot(location[0] - point[0], location[1] - point[1])
+            if best is None or distance < best[0]:
+                best = (distance, net)
+        return best[1] if best else None
+
+    chosen = {}
+    for net, value in cut.items():
+        if value in ("1'b0", "1'b1"):
+            continue
+        loads = cut_loads[net]
+        point = (sum(position[n][0] for n in loads) / len(loads), sum(position[n][1] for n in loads) / len(loads))
+        choice = nearest([candidate for candidate in by_value[value] if candidate not in clock_like], point)
+        if choice is None:
+            sys.exit(f"ECO: no start net found for {net}")
+        chosen[net] = choice
+
+    # Clock, reset, scan enable and scan chain of each new register, from the start register
+    # nearest to it that shares its clock and reset in the revised netlist
+    revised_registers_by_clock = collections.defaultdict(list)
+    for name, (cell_name, pins) in revised_cells.items():
+        cell = cells.get(cell_name)
+        if cell and cell["sequential"] and name in start_cells and "CLK" in pins:
+            revised_registers_by_clock[(pins.get("CLK"), pins.get("RESET_B"))].append(name)
+    register_links = {}
+    scan_used = set()
+    for name in sorted(new_registers):
+        cell_name, pins = revised_cells[name]
+        point = position[name]
+        peers = revised_registers_by_clock.get((pins.get("CLK"), pins.get("RESET_B")), [])
+        peers = [peer for peer in peers if peer in places and start_cells[peer][0] in SCAN_CELLS.values()]
+        peers.sort(key=lambda peer: math.hypot(places[peer][0] - point[0], places[peer][1] - point[1]))
+        links = {}
+        for peer in peers:
+            peer_pins = start_cells[peer][1]
+            if "CLK" not in links and len(start_loads[peer_pins["CLK"]]) < MAX_FANOUT:
+                links["CLK"] = peer_pins["CLK"]
+            if "RESET_B" not in links and len(start_loads[peer_pins["RESET_B"]]) < MAX_FANOUT:
+                links["RESET_B"] = peer_pins["RESET_B"]
+            if "SCE" not in links and len(start_loads[peer_pins["SCE"]]) < MAX_FANOUT:
+                links["SCE"] = peer_pins["SCE"]
+            if "chain" not in links and peer not in scan_used:
+                links["chain"] = peer
+                scan_used.add(peer)
+            if len(links) == 4:
+                break
+        links.pop("SCE", None)
+        if len(links) < 3:
+            sys.exit(f"ECO: no clock leaf, reset net, scan enable or chain within reach of {name}: {links}")
+        for pin in ("CLK", "RESET_B"):
+            start_loads[links[pin]].append((name, pin))
+        register_links[name] = links
+
+    # Scan enable: the tree's leaves are full, so new registers get leaf buffers of their own,
+    # eight registers a buffer, fed from the nearest tree net with a free load
+    scan_enable_nets = sorted(net for net in start_loads if net == "scan_en" or net.startswith("scan_enable_net"))
+    enable_groups = []
+    for name in sorted(new_registers, key=lambda register: position[register]):
+        if not enable_groups or len(enable_groups[-1]) == MAX_FANOUT:
+            enable_groups.append([])
+        enable_groups[-1].append(name)
+    enable_buffers = []
+    for index, group in enumerate(enable_groups):
+        point = (sum(position[n][0] for n in group) / len(group), sum(position[n][1] for n in group) / len(group))
+        source = nearest(scan_enable_nets, point, MAX_FANOUT)
+        if source is None:
+            sys.exit("ECO: no scan enable net with a free load")
+        start_loads[source].append(("", "A"))
+        enable_buffers.append((f"{arguments.prefix}_scan_enable_{index}", f"{arguments.prefix}_scan_enable_net_{index}",
+                               source, point, group))
+
+    # Cells of the start that lose every load
+    rewired = collections.Counter()
+    for key in changed_left:
+        rewired[start_observed[key]] += 1
+    load_count = {net: len(loads) for net, loads in start_loads.items()}
+    ports = set(start["inputs"]) | set(start["outputs"])
+    dead = []
+    queue = [net for net in rewired]
+    for net in rewired:
+        load_count[net] = load_count.get(net, 0) - rewired[net]
+    for net, value in chosen.items():
+        load_count[value] = load_count.get(value, 0) + 1
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if load_count.get(net, 0) > 0 or net in ports or net not in start_driver:
+            continue
+        name, _pin = start_driver[net]
+        cell_name, pins = start_cells[name]
+        cell = cells.get(cell_name)
+        if name in seen or cell is None or cell["sequential"] or cell["clock_gate"]:
+            continue
+        outputs = [pins[pin] for pin in pins if pin in cell["outputs"]]
+        if any(load_count.get(output, 0) > 0 or output in ports for output in outputs):
+            continue
+        seen.add(name)
+        dead.append(name)
+        for pin in cell["inputs"]:
+            if pin in pins:
+                load_count[pins[pin]] = load_count.get(pins[pin], 0) - 1
+                queue.append(pins[pin])
+    say(f"ECO {arguments.prefix}: {len(dead)} start cells left without a load are removed")
+
+    # Write the patch as calls of the ECO stage's procedures
+    lines = [f"# {arguments.prefix}: written by scripts/eco_patch.py"]
+    for start_net in sorted(substitutions):
+        lines.append(f"eco_split {tcl_name(start_net)} {tcl_name(split_name[start_net])}")
+    for net in sorted(internal):
+        if net not in driven:
+            lines.append(f"eco_net {tcl_name(net_names[net])}")
+    for name in cone:
+        cell_name, pins = revised_cells[name]
+        master = SCAN_CELLS.get(cell_name, cell_name) if name in new_registers else cell_name
+        x, y = position[name]
+        lines.append(f"eco_cell {master} {tcl_name(names[name])} {x:.3f} {y:.3f}")
+        for pin, net in sorted(pins.items()):
+            if name in new_registers and pin in ("CLK", "RESET_B"):
+                continue
+            if net in internal:
+                target = net_names[net]
+            elif net in chosen:
+                target = chosen[net]
+            elif net in cut:
+                target = net
+            else:
+                sys.exit(f"ECO: pin {name}/{pin} on {net} has no source")
+            if target in ("1'b0", "1'b1"):
+                level = "1" if target == "1'b1" else "0"
+                lines.append(f"eco_tie {tcl_name(names[name])} {pin} {level}")
+            else:
+                lines.append(f"eco_connect {tcl_name(names[name])} {pin} {tcl_name(target)}")
+    for buffer, net, source, point, group in enable_buffers:
+        lines.append(f"eco_net {tcl_name(net)}")
+        lines.append(f"eco_cell {arguments.enable_buffer} {tcl_name(buffer)} {point[0]:.3f} {point[1]:.3f}")
+        lines.append(f"eco_connect {tcl_name(buffer)} A {tcl_name(source)}")
+        lines.append(f"eco_connect {tcl_name(buffer)} X {tcl_name(net)}")
+        for name in group:
+            lines.append(f"eco_connect {tcl_name(name)} SCE {tcl_name(net)}")
+    for name in sorted(new_registers):
+        links = register_links[name]
+        lines.append(f"eco_connect {tcl_name(name)} CLK {tcl_name(links['CLK'])}")
+        lines.append(f"eco_connect {tcl_name(name)} RESET_B {tcl_name(links['RESET_B'])}")
+        lines.append(f"eco_scan_before {tcl_name(name)} {tcl_name(links['chain'])}")
+    for key in changed_left:
+        net = revised_observed[key]
+        target = net_names.get(net) or chosen.get(net)
+        if target is None:
+            sys.exit(f"ECO: changed input {key} has no new driver")
+        lines.append(f"eco_reconnect {tcl_name(key[0])} {key[1]} {tcl_name(target)}")
+    for name in dead:
+        lines.append(f"eco_remove {tcl_name(name)}")
+    lines.append(f"eco_summary {len(cone) + len(enable_buffers)} {len(dead)}")
+    open(arguments.tcl, "w").write("\n".join(lines) + "\n")
+    say(f"ECO {arguments.prefix}: patch written to {arguments.tcl}")
+
+
+if __name__ == "__main__":
+    main()
