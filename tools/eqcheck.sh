@@ -32,7 +32,11 @@ PY
 write_job() {
     sed -e "s|@TOP@|$DESIGN_TOP|g" -e "s|@LIBRARIES@|$library_list|" -e "s|@THREADS@|$THREADS|" \
         -e "s|@BUDGET@|$EQUIVALENCE_WALL_SECONDS|" -e "s|@GOLDEN_X@|$golden_x|" \
-        "$tools/eqcheck_$1.yaml" > "$out/$1.yaml"
+        -e "s|@REGISTERS@|${EQUIVALENCE_REGISTERS:-paired}|" "$tools/eqcheck_$1.yaml" > "$out/$1.yaml"
+    # Free registers may be merged or dropped where unused, as an ECO's resynthesis may do
+    if [ "${EQUIVALENCE_REGISTERS:-paired}" = free ]; then
+        echo "mode: settled" >> "$out/$1.yaml"
+    fi
 }
 
 # Run one job in the real folder, where the checker wants it; only exit code 0 passes
@@ -56,6 +60,13 @@ without_scan_outputs "$synth_dir/synth.v" "$out/net/synth.v"
 # Compare the layout with the synthesized netlist, register by register
 write_job layout
 prove layout
+
+# Stop here where only the layout against its synthesized netlist is asked for
+if [ "${EQUIVALENCE_STEPS:-}" = layout ]; then
+    touch "$out/passed"
+    echo "Equivalence: layout passed"
+    exit 0
+fi
 
 # Write the RTL reference
 echo "Equivalence: reference from the RTL at PE_COLUMNS=$PE_COLUMNS"

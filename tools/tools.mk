@@ -22,3 +22,6 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 # The equivalence step under the checker's own name
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# ECO on a routed database: patch, layout and equivalence rounds
+ECO_LAYOUT = tools/eco_layout.sh

@@ -1,0 +1,49 @@
+#!/bin/bash
+# ECO layout with equivalence rounds
+set -eo pipefail
+
+revision=$1
+start=$2
+out=$3
+rounds=${ECO_ROUNDS:-4}
+extra=$out/extra_points.txt
+no_cut=$out/no_cut.txt
+mkdir -p "$out"
+: > "$extra"
+: > "$no_cut"
+
+for round in $(seq 1 "$rounds"); do
+    echo "ECO $revision: round $round, patch from the revised netlist"
+    python3 scripts/eco_patch.py --prefix "$revision" --start-netlist "$start/route.v" --start-def "$start/route.def" \
+        --revised "$SYNTH_DIR/synth.v" --liberty "$ECO_LIBERTY" --extra-points "$extra" --no-cut "$no_cut" \
+        --tcl "$out/patch.tcl" --report "$out/patch.txt" | grep -v "^  \(changed\|kept\|reached\)"
+
+    echo "ECO $revision: round $round, placement, routing and timing"
+    START_DB=$start/route.odb ECO_PATCH=$out/patch.tcl RESULTS_DIR=$out REPORTS_DIR=$out/reports \
+        laypnr -exit -no_splash -threads "$THREADS" -log "$out/eco.log" flow/eco.tcl > /dev/null \
+        || { tail -30 "$out/eco.log"; exit 1; }
+    grep -E "^ECO:" "$out/eco.log"
+
+    # Compare the routed netlist with the revised one; points that differ join the patch
+    echo "ECO $revision: round $round, equivalence with the revised netlist"
+    if EQUIVALENCE_STEPS=layout EQUIVALENCE_REGISTERS=free tools/eqcheck.sh "$out/route.v" "$out/equivalence" > "$out/equivalence.log" 2>&1; then
+        echo "ECO $revision: equivalent to the revised netlist after round $round"
+        exit 0
+    fi
+    found=$(grep -o "points that differ[^:]*: .*" "$out/equivalence/layout.log" | sed 's/^[^:]*: //; s/ and [0-9]* more//' \
+        | tr ',' '\n' | sed -n 's/^ *\(.*\):data$/\1 D/p' | sort -u)
+    found=$(printf '%s\n%s\n' "$found" "$(sed -n 's/.*Found difference for PO: \(.*\):data .*/\1 D/p' "$out/equivalence/layout.log")" \
+        | grep . | sort -u || true)
+    # Nets of the revised netlist that the check names as missing are copied next round
+    grep -o "the golden's [^ ;,]*" "$out/equivalence/layout.log" | sed "s/the golden's //" >> "$no_cut" || true
+    if [ -z "$found" ]; then
+        tail -20 "$out/equivalence.log"
+        echo "ECO $revision: the equivalence check failed without a register input to add"
+        exit 1
+    fi
+    echo "$found" | sed "s/^/ECO $revision: differs at /"
+    echo "$found" >> "$extra"
+    sort -u -o "$no_cut" "$no_cut"
+done
+echo "ECO $revision: still not equivalent after $rounds rounds"
+exit 1
