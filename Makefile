@@ -139,22 +139,37 @@ $(FINAL)/views/$(DESIGN_NAME)_%.lib: $(FINAL)/views.sdc
 	VIEW_CORNER=$* VIEW_SDC=$< ROUTED_DB=$(ROUTE)/route.odb VIEWS_DIR=$(FINAL)/views \
 	    $(LAYOUT) -log $(FINAL)/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(FINAL)/views_$*.log; exit 1; }
 
-# Rebuild to GDS and the views, then run the project's own checks and every sign-off check.
-# Every step runs, and any failure fails the whole.
-SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
+# Rebuild the base and both ECO revisions to GDS and the views, run the project's own checks
+# of each, then the sign-off command on all three side by side. Every step runs, and any
+# failure fails the whole.
+SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_THREADS ?= 5
+LEVELS = $(DESIGN_NAME) $(addprefix $(DESIGN_NAME)_,$(ECO_REVISIONS))
 
-signoff: gds views
+signoff: gds views $(addprefix eco-,$(ECO_REVISIONS))
+	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
 	for step in scan-shift four-state check-floorplan check-clocks; do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then echo "Signoff: $$step passed"; \
 	    else echo "Signoff: $$step failed"; failed="$$failed $$step"; fi; \
 	done; \
-	echo "=== signoff"; \
-	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT) \
-	    || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "Signoff: failed:$$failed"; exit 1; fi
+	for revision in $(ECO_REVISIONS); do \
+	    $(MAKE) --no-print-directory eco-checks-$$revision || failed="$$failed $$revision-checks"; \
+	done; \
+	echo "=== signoff: $(LEVELS)"; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$level \
+	        > $(SIGNOFF_OUT).$$level.log 2>&1 & \
+	done; \
+	wait; \
+	for level in $(LEVELS); do \
+	    tail -3 $(SIGNOFF_OUT).$$level.log; \
+	    grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).$$level.log || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Signoff: failed:$$failed"; exit 1; fi; \
+	echo "Signoff: every level passed"
 
 # Clock targets that the sign-off command does not measure: SRAM clock advance and the
 # insertion delay of both trees

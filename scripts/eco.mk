@@ -13,7 +13,7 @@ eco-sources: $(foreach revision,$(ECO_REVISIONS),build/$(revision)/src/patched)
 # The record of inputs keeps a copy from being remade when only dates change.
 define eco_copy
 build/$(1)/src.sha: FORCE
-	$$(call record_inputs,$$(shell find $$(ECO_COPIED) -type f | sort) $$(wildcard eco/$(1)/*.patch) $$(if $$(filter .,$$(ECO_BASE_$(1))),,$$(ECO_BASE_$(1))/patched),$(1))
+	$$(call record_inputs,$$(shell find $$(ECO_COPIED) -type f | sort) scripts/eco.mk $$(wildcard eco/$(1)/*.patch) $$(if $$(filter .,$$(ECO_BASE_$(1))),,$$(ECO_BASE_$(1))/patched),$(1))
 
 build/$(1)/src/patched: build/$(1)/src.sha $(if $(filter .,$(ECO_BASE_$(1))),,$(ECO_BASE_$(1))/patched)
 	@echo "ECO $(1): patching a copy of $$(ECO_BASE_$(1))"
@@ -23,6 +23,12 @@ build/$(1)/src/patched: build/$(1)/src.sha $(if $(filter .,$(ECO_BASE_$(1))),,$(
 	for patch in $$(sort $$(wildcard eco/$(1)/*.patch)); do \
 	    echo "ECO $(1): $$$$patch"; patch -p1 --no-backup-if-mismatch -d build/$(1)/src < $$$$patch || exit 1; \
 	done
+	python3 -c "import json, sys; \
+	design = json.load(open('build/$(1)/src/design.json')); \
+	prefix = lambda paths: ['build/$(1)/src/' + path for path in paths]; \
+	design['files'] = prefix(design['files']); design['bench']['files'] = prefix(design['bench']['files']); \
+	design['model'] = 'build/$(1)/src/' + design['model']; \
+	json.dump(design, open('build/$(1)/design.json', 'w'), indent=2)"
 	@touch $$@
 endef
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_copy,$(revision))))
@@ -32,7 +38,8 @@ ECO_START_eco1 = build/flow/route
 ECO_START_eco2 = build/eco1/flow/route
 ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: eco-synth eco-layout $(addprefix eco-,$(ECO_REVISIONS))
+.PHONY: eco-synth eco-layout eco-prove $(addprefix eco-,$(ECO_REVISIONS)) $(addprefix eco-equivalence-,$(ECO_REVISIONS)) \
+        $(addprefix eco-checks-,$(ECO_REVISIONS))
 
 eco-synth: $(foreach revision,$(ECO_REVISIONS),build/$(revision)/flow/synth/synth.v)
 eco-layout: $(foreach revision,$(ECO_REVISIONS),build/$(revision)/flow/route/route.def)
@@ -43,26 +50,43 @@ build/$(1)/flow/synth/synth.v: build/$(1)/src/patched FORCE
 
 # Patch the previous revision's routed database with the changed logic
 build/$(1)/flow/route/inputs.sha: build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def FORCE
-	$$(call record_inputs,build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def scripts/eco_patch.py scripts/netlist_values.py flow/eco.tcl flow/read_libraries.tcl flow/report_timing.tcl $$(SDC_FILE),$$(LAYOUT_SETTINGS))
+	$$(call record_inputs,build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def scripts/eco_patch.py scripts/netlist_values.py flow/eco.tcl tools/eco_layout.sh tools/eqcheck.sh flow/read_libraries.tcl flow/report_timing.tcl $$(SDC_FILE),$$(LAYOUT_SETTINGS))
 
 build/$(1)/flow/route/route.def: build/$(1)/flow/route/inputs.sha
-	@echo "ECO $(1): patch from the revised netlist"
-	python3 scripts/eco_patch.py --prefix $(1) --start-netlist $(ECO_START_$(1))/route.v \
-	    --start-def $(ECO_START_$(1))/route.def --revised build/$(1)/flow/synth/synth.v \
-	    --liberty $$(ECO_LIBERTY) --tcl build/$(1)/flow/route/patch.tcl --report build/$(1)/flow/route/patch.txt \
-	    | grep -v "^  changed"
-	@echo "ECO $(1): placement, routing and timing"
-	START_DB=$(ECO_START_$(1))/route.odb ECO_PATCH=build/$(1)/flow/route/patch.tcl RESULTS_DIR=build/$(1)/flow/route \
-	    REPORTS_DIR=build/$(1)/flow/route/reports $$(LAYOUT) -log build/$(1)/flow/route/eco.log flow/eco.tcl > /dev/null \
-	    || { tail -30 build/$(1)/flow/route/eco.log; exit 1; }
-	@grep -E "^ECO:" build/$(1)/flow/route/eco.log
+	SYNTH_DIR=build/$(1)/flow/synth ECO_LIBERTY=$$(ECO_LIBERTY) $$(ECO_LAYOUT) $(1) $(ECO_START_$(1)) build/$(1)/flow/route
 	@cat build/$(1)/flow/route/reports/summary.txt
 
 # GDS, views and picture of the revision, from its routed database
 eco-$(1): build/$(1)/flow/route/route.def
 	@$$(MAKE) --no-print-directory ECO_INNER=1 BUILD=build/$(1)/flow DESIGN_ROOT=build/$(1)/src \
 	    -o build/$(1)/flow/route/route.def -o build/$(1)/flow/route/inputs.sha gds views build/$(1)/flow/final/routed.png
+
+# Equivalence of the revision's routed netlist with its synthesized netlist and its RTL.
+# Registers are free, because the resynthesis may drop registers as unused that the start
+# layout keeps.
+eco-equivalence-$(1): build/$(1)/flow/route/route.def
+	@EQUIVALENCE_REGISTERS=free $$(MAKE) --no-print-directory ECO_INNER=1 BUILD=build/$(1)/flow \
+	    DESIGN_ROOT=build/$(1)/src -o build/$(1)/flow/synth/synth.v eco-prove ECO_NETLIST=build/$(1)/flow/route/route.v
+
+# The project's own checks of the revision: scan shift on its netlist, with the chains traced
+# from it, frozen items, clocks, four-state RTL run and equivalence
+eco-checks-$(1): build/$(1)/flow/route/route.def
+	@failed=""; \
+	for step in "scan-shift SCAN_ORDER=" "check-frozen FROZEN_START=$(ECO_START_$(1))/route.def FROZEN_FINAL=build/$(1)/flow/route/route.def" \
+	        check-clocks four-state; do \
+	    echo "=== $(1): $$$$step"; \
+	    if $$(MAKE) --no-print-directory ECO_INNER=1 BUILD=build/$(1)/flow DESIGN_ROOT=build/$(1)/src \
+	        CHECKS_WORK=build/$(1)/checks -o build/$(1)/flow/route/route.def -o build/$(1)/flow/route/inputs.sha $$$$step; \
+	    then echo "Signoff: $(1) $$$${step%% *} passed"; else echo "Signoff: $(1) $$$${step%% *} failed"; failed="$$$$failed $$$${step%% *}"; fi; \
+	done; \
+	echo "=== $(1): equivalence"; \
+	if $$(MAKE) --no-print-directory eco-equivalence-$(1); then echo "Signoff: $(1) equivalence passed"; \
+	else echo "Signoff: $(1) equivalence failed"; failed="$$$$failed equivalence"; fi; \
+	if [ -n "$$$$failed" ]; then echo "Signoff: $(1) failed:$$$$failed"; exit 1; fi
 endef
+eco-prove:
+	$(PROVE) $(ECO_NETLIST) $(EQUIV)
+
 # A revision's own make call builds its synthesis, GDS and views with the base's rules alone
 ifndef ECO_INNER
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_layout,$(revision))))

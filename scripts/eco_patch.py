@@ -16,6 +16,7 @@ SCAN_CELLS = {
     "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
 }
 MAX_FANOUT = 8
+SPARSE_LIMIT = 16
 
 
 def read_places(def_path):
@@ -49,6 +50,8 @@ def main():
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--hold", nargs="*", default=["scan_en=0", "test_mode=0"])
     parser.add_argument("--enable-buffer", default="sg13g2_buf_2")
+    parser.add_argument("--extra-points", help="file of register inputs, INSTANCE PIN, that equivalence found changed")
+    parser.add_argument("--no-cut", help="file of revised nets that equivalence found to differ from the start net taken")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -84,10 +87,13 @@ def main():
     say(f"ECO {arguments.prefix}: {len(changed)} changed inputs, {len(new_points)} new, {len(removed_points)} removed")
     for key in changed:
         say(f"  changed {key[0]}/{key[1]}")
-    if removed_points:
-        for key in removed_points:
-            say(f"  removed {key[0]}/{key[1]}")
-        sys.exit("ECO: the revision removes registers or macro pins, which this patch does not handle")
+    # Registers that synthesis merged into an equal one stay in the layout, unchanged, since the
+    # equivalence checks take merged registers as equal
+    for key in removed_points:
+        say(f"  kept, absent from the revised netlist: {key[0]}/{key[1]}")
+    start_registers = {name for name, cell_name, _pins in start["instances"] if cells.get(cell_name, {}).get("sequential")}
+    if any(key[0] not in start_registers for key in removed_points):
+        sys.exit("ECO: the revision removes macro pins or ports, which this patch does not handle")
     if any(key[0] == "port" for key in changed):
         sys.exit("ECO: an output port changes function directly, which this patch does not handle")
 
@@ -208,14 +214,100 @@ def main():
             override = trial
             remaining = left
     say(f"ECO {arguments.prefix}: {len(substitutions)} start nets driven anew, {len(remaining)} changed inputs left")
-    changed_left = remaining
+    changed_left = list(remaining)
+
+    # Random patterns can miss a rare difference, such as one register address that reads a
+    # new register. Every input that new registers reach is therefore changed as well, unless
+    # it lies behind a start net that is now driven with the revised logic.
+    revised_loads = collections.defaultdict(list)
+    for name, (cell_name, pins) in revised_cells.items():
+        cell = cells.get(cell_name)
+        if cell is None or cell["sequential"]:
+            continue
+        outputs = [pins[pin] for pin in pins if pin in cell["outputs"]]
+        for pin in cell["inputs"]:
+            if pin in pins:
+                revised_loads[pins[pin]].extend(outputs)
+    new_register_names = {name for name, (cell_name, _pins) in revised_cells.items()
+                          if cells.get(cell_name, {}).get("sequential") and name not in start_registers}
+    tainted = set()
+    stack = [net for name in new_register_names for pin, net in revised_cells[name][1].items()
+             if pin in cells[revised_cells[name][0]]["outputs"]]
+    while stack:
+        net = stack.pop()
+        if net in tainted:
+            continue
+        tainted.add(net)
+        stack.extend(revised_loads.get(net, []))
+    behind = set()
+    stack = list(substitutions)
+    while stack:
+        net = stack.pop()
+        if net in behind:
+            continue
+        behind.add(net)
+        for name, _pin in start_loads.get(net, []):
+            cell_name, pins = start_cells[name]
+            cell = cells.get(cell_name)
+            if cell is None or cell["sequential"]:
+                continue
+            stack.extend(pins[pin] for pin in pins if pin in cell["outputs"])
+    # An input behind a driven net is mended only if no other start net carries the driven
+    # net's old function into it
+    old_functions = set()
+    for net in substitutions:
+        old_functions.add(start_values[net])
+        old_functions.add(~start_values[net] & netlist_values.MASK)
+
+    def mended(net):
+        if net not in behind:
+            return False
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current not in behind and start_values.get(current) in old_functions:
+                return False
+            if current in substitutions:
+                continue
+            driver = start_driver.get(current)
+            if driver is None:
+                continue
+            cell_name, pins = start_cells[driver[0]]
+            cell = cells.get(cell_name)
+            if cell is None or cell["sequential"]:
+                continue
+            stack.extend(pins[pin] for pin in cell["inputs"] if pin in pins)
+        return True
+
+    reached = [key for key in sorted(set(revised_observed) & set(start_observed))
+               if revised_observed[key] in tainted and key not in changed_left and not mended(start_observed[key])]
+    for key in reached:
+        say(f"  reached by new registers: {key[0]}/{key[1]}")
+    changed_left += reached
+    if arguments.extra_points:
+        for line in open(arguments.extra_points):
+            if not line.strip():
+                continue
+            key = tuple(line.split())
+            if key not in revised_observed or key not in start_observed:
+                sys.exit(f"ECO: extra point {key} is not a register input of both netlists")
+            # The check names a few bits at a time: take every bit of the same register
+            for other in sorted(set(revised_observed) & set(start_observed)):
+                if other[1] == key[1] and re.sub(r"\[\d+\](?=[^\[]*$)", "", other[0]) == re.sub(r"\[\d+\](?=[^\[]*$)", "", key[0]) \
+                        and other not in changed_left:
+                    say(f"  changed by the equivalence check: {other[0]}/{other[1]}")
+                    changed_left.append(other)
 
     # Nets of the start keep their values only outside the driven nets' fan-out
     if substitutions:
         final_values, _ = netlist_values.simulate(start, cells, override)
         for value in list(by_value):
             by_value[value] = [net for net in by_value[value]
-                               if net not in substitutions and final_values.get(net) == start_values.get(net)]
+                               if net not in behind and final_values.get(net) == start_values.get(net)]
             if not by_value[value]:
                 del by_value[value]
         split_name = {net: f"{net}_{arguments.prefix}_old" for net in substitutions}
@@ -223,6 +315,11 @@ def main():
             by_value.setdefault(start_values[net], []).insert(0, split_name[net])
             places_net = net_place(net)
             split_place[split_name[net]] = places_net
+
+    no_cut = set()
+    if arguments.no_cut:
+        no_cut = {line.strip() for line in open(arguments.no_cut) if line.strip()}
+        say(f"ECO {arguments.prefix}: {len(no_cut)} revised nets copied rather than taken from the start")
 
     # Collect the cones of the new drivers, changed inputs left and new inputs, ending at nets
     # that the start has
@@ -238,7 +335,9 @@ def main():
         if net in cut:
             continue
         value = revised_values.get(net)
-        if net not in root_set and value in by_value:
+        # A value with few ones or few zeros may match by chance, so such a net is copied
+        balanced = value is not None and min(value.bit_count(), netlist_values.SIGNATURE_BITS - value.bit_count()) >= SPARSE_LIMIT
+        if net not in root_set and value in by_value and net not in tainted and balanced and net not in no_cut:
             cut[net] = value
             continue
         driver = revised_driver.get(net)
@@ -403,10 +502,13 @@ def main():
             if len(links) == 4:
                 break
         links.pop("SCE", None)
+        if revised_values.get(pins.get("RESET_B")) == netlist_values.MASK:
+            links["RESET_B"] = None
         if len(links) < 3:
             sys.exit(f"ECO: no clock leaf, reset net, scan enable or chain within reach of {name}: {links}")
         for pin in ("CLK", "RESET_B"):
-            start_loads[links[pin]].append((name, pin))
+            if links[pin] is not None:
+                start_loads[links[pin]].append((name, pin))
         register_links[name] = links
 
     # Scan enable: the tree's leaves are full, so new registers get leaf buffers of their own,
@@ -488,6 +590,7 @@ def main():
                 lines.append(f"eco_tie {tcl_name(names[name])} {pin} {level}")
             else:
                 lines.append(f"eco_connect {tcl_name(names[name])} {pin} {tcl_name(target)}")
+    extra_cells = [buffer for buffer, _net, _source, _point, _group in enable_buffers]
     for buffer, net, source, point, group in enable_buffers:
         lines.append(f"eco_net {tcl_name(net)}")
         lines.append(f"eco_cell {arguments.enable_buffer} {tcl_name(buffer)} {point[0]:.3f} {point[1]:.3f}")
@@ -495,6 +598,20 @@ def main():
         lines.append(f"eco_connect {tcl_name(buffer)} X {tcl_name(net)}")
         for name in group:
             lines.append(f"eco_connect {tcl_name(name)} SCE {tcl_name(net)}")
+    # Registers without a reset take their tied-high reset pin from new tie cells, eight a cell
+    unreset = [name for name in sorted(new_registers, key=lambda register: position[register])
+               if register_links[name]["RESET_B"] is None]
+    for index in range(0, len(unreset), MAX_FANOUT):
+        group = unreset[index:index + MAX_FANOUT]
+        point = (sum(position[n][0] for n in group) / len(group), sum(position[n][1] for n in group) / len(group))
+        tie = f"{arguments.prefix}_reset_tie_{index // MAX_FANOUT}"
+        net = f"{arguments.prefix}_reset_tie_net_{index // MAX_FANOUT}"
+        lines.append(f"eco_net {tcl_name(net)}")
+        lines.append(f"eco_cell sg13g2_tiehi {tcl_name(tie)} {point[0]:.3f} {point[1]:.3f}")
+        lines.append(f"eco_connect {tcl_name(tie)} L_HI {tcl_name(net)}")
+        for name in group:
+            register_links[name]["RESET_B"] = net
+        extra_cells.append(tie)
     for name in sorted(new_registers):
         links = register_links[name]
         lines.append(f"eco_connect {tcl_name(name)} CLK {tcl_name(links['CLK'])}")
@@ -508,7 +625,7 @@ def main():
         lines.append(f"eco_reconnect {tcl_name(key[0])} {key[1]} {tcl_name(target)}")
     for name in dead:
         lines.append(f"eco_remove {tcl_name(name)}")
-    lines.append(f"eco_summary {len(cone) + len(enable_buffers)} {len(dead)}")
+    lines.append(f"eco_summary {len(cone) + len(extra_cells)} {len(dead)}")
     open(arguments.tcl, "w").write("\n".join(lines) + "\n")
     say(f"ECO {arguments.prefix}: patch written to {arguments.tcl}")
 

@@ -3,7 +3,9 @@
 import random
 import re
 
-SIGNATURE_BITS = 2048
+RANDOM_BITS = 5120
+COUNT_BITS = 4096
+SIGNATURE_BITS = RANDOM_BITS + COUNT_BITS
 MASK = (1 << SIGNATURE_BITS) - 1
 
 
@@ -184,9 +186,37 @@ def _net(text):
 
 # Simulation
 
+# Patterns come in groups, and each source takes its own density of ones in each group, so
+# that a wide decode such as one register address meets both sparse and dense data
+DENSITIES = ((1, 2), (1, 8), (7, 8), (1, 32), (31, 32))
+GROUPS = 10
+GROUP_BITS = RANDOM_BITS // GROUPS
+
+
 def source_value(key, seed=1):
     """Random value of a source, the same in every netlist for the same key."""
-    return random.Random(f"{seed}:{key}").getrandbits(SIGNATURE_BITS)
+    generator = random.Random(f"{seed}:{key}")
+    value = 0
+    for index in range(GROUPS):
+        ones, total = DENSITIES[generator.randrange(len(DENSITIES))]
+        draws = [generator.getrandbits(GROUP_BITS) for _ in range(max(1, total.bit_length() - 1))]
+        group = draws[0]
+        for draw in draws[1:]:
+            group = group & draw if 2 * ones < total else group | draw
+        value |= group << (index * GROUP_BITS)
+
+    # In the last patterns every input bus counts through its values, so that each address
+    # of a decoder is met; other sources stay random there
+    match = re.match(r"port:(.*)\[(\d+)\]$", key)
+    if match:
+        bit = int(match.group(2))
+        counted = 0
+        for pattern in range(COUNT_BITS):
+            if (pattern >> bit) & 1:
+                counted |= 1 << pattern
+    else:
+        counted = generator.getrandbits(COUNT_BITS)
+    return value | (counted << RANDOM_BITS)
 
 
 def simulate(netlist, cells, held=None, seed=1):
