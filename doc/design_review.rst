@@ -26,7 +26,7 @@ First review
      - At 7, 9, 10 or 11 columns the last pass reaches shifts 24 and up. Their costs land on the next vertical shift's addresses and the minimum can pick h = 27.
      - serious
      - Columns beyond shift 23 write no cost and take no part in the minimum. Every width from 6 to 12 is supported.
-     - ``tests/units/matcher/run.sh`` at 10 columns (it also runs 6, 8 and 12), which checks every cost of h below 24, exactly 216 costs a patch and their store addresses, with the assertion on cost addresses below 216 per half. Not covered at 7, 9 and 11 columns, at which no bench runs the matcher. The top-level bench runs at 6 columns, where no pass reaches h = 24.
+     - ``tests/units/matcher/run.sh`` at every width from 6 to 12 columns, which checks every cost of h below 24, exactly 216 costs a patch and their store addresses, with the assertion on cost addresses below 216 per half. The top-level bench runs at 6 columns, where no pass reaches h = 24.
    * - R2
      - The next patch's running minimum starts while the previous patch's second pass still reads, so one set of best registers is overwritten.
      - serious
@@ -138,3 +138,43 @@ held for the plan as it then stood.
      - serious
      - The offered result is held, the newest waits behind it and replaces an older waiting one, ``RESULT_OVERRUN`` is set, the fit never waits.
      - bench ``backpressure`` and ``readback_hold``, ``tests/units/fit/run.sh`` (three fits while ``result_ready`` is low)
+
+ECO review
+----------
+
+The ECO plan (:doc:`eco`) and the revisions' specification were reviewed
+before the ECO RTL was written, against the requirements alone. The
+reviewer's report was cut off in its fourth finding. It announced seven
+minor findings in all, so three of them were not received and are not
+recorded here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 9 24 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The published count sits on the fit unit's gated clock. If the fit is idle when ``rst_n`` falls, a clear through the data input gets no clock edge, and a read after the release returns the old count. The working count is not cleared if the gate is shut at ``fit_start``.
+     - serious
+     - The fit's clock gate is enabled by ``~rst_n``, ``fit_start`` and ``fit_busy``, so the gated clock runs through the synchronous clear two cycles after ``rst_n`` falls, at ``fit_start`` and at the completing edge. The ECO connects the new flip-flops to leaves of that same gated clock, found from the revised netlist.
+     - eco2 bench ``reset_core`` (384 before the reset, 0 while ``rst_n`` is low and in the first cycle after the release, then 254 after the next fit), and the routed netlist's equivalence with the revised netlist (``tools/eco_layout.sh``)
+   * - E2
+     - ``REJECTED_COUNT`` cannot be tied to a frame: read while the next fit runs, after ``FIT_SKIPPED`` or with results waiting at the result port, it belongs to an older frame than ``READBACK_FRAME`` shows.
+     - serious
+     - None in the design. The count is defined as that of the last completed fit, as settled for the revision, and :doc:`interface` states its value after a skipped frame, under backpressure and after each reset. A frame-number field was not added, because the register's layout was fixed by the late change.
+     - eco2 bench ``backpressure`` (a skipped frame leaves 312) and ``frames`` (reads around each fit)
+   * - E3
+     - The four-cycle limit alone does not keep up with a full-rate stream: a word deferred four times leaves one cycle late, and the buffer fills within about 20 words of a line.
+     - minor
+     - The specification now gives the level rule as the bound: no word is deferred while the buffer holds three words.
+     - assertions ``defer_at_most_four`` and ``no_defer_above_two`` in ``bank_arbiter`` (eco1), and the eco1 bench's ``isp_*_tready`` checks in seven runs, with ``frames`` at the full input rate
+   * - E4
+     - "Records and results equal the base's" is too strong: eco1 moves the cycle in which a frame completes, so an outcome that depends on timing at the ports (``RESULT_OVERRUN`` under backpressure, ``FIT_SKIPPED`` or a framing error near a frame's end) can differ from the base.
+     - minor
+     - The specification now limits the claim to the same inputs with the same port timing, where the cycles of completion may move.
+     - eco1 bench: every base run passes with the base's records and results, and the abort run's length moved from 179 to 177 cycles to stay sharp
+

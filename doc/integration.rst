@@ -3,8 +3,29 @@ Integration notes
 
 The calibrator is delivered as a hard block with its GDS, LEF, Liberty
 views at the slow, typical and fast corners, the netlist, SPEF and the
-constraints by mode. This page lists what the SoC must provide and what it
-can rely on.
+constraints by mode, in three revisions: the base, eco1 (bank arbitration)
+and eco2 (the rejected-record count, on top of eco1). ``make signoff``
+builds all three, and each has the same ports, pins, outline, power grid
+and clock trees, so one floorplan serves all three. This page lists what the
+SoC must provide and what it can rely on, for every revision unless it says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Revision
+     - Views (under ``build/``)
+     - Differences seen at the ports
+   * - base
+     - ``flow/final/``
+     - ``REJECTED_COUNT`` reads 0
+   * - eco1
+     - ``eco1/flow/final/``
+     - A row write waits for an array read of its bank, so the cycle in which a frame completes can move by a few cycles. Records and results are unchanged.
+   * - eco2
+     - ``eco2/flow/final/``
+     - As eco1, and ``REJECTED_COUNT`` holds the count of excluded records of the last completed fit
 
 Clocks
 ------
@@ -17,7 +38,33 @@ to be misaligned by at most 0.10 ns either way, which they add to the
 uncertainty of every path between the clocks, so the SoC's clock controller
 and tree must keep the rising edges of ``cfg_clk`` within 0.10 ns of the
 matching edges of ``clk`` at the block's pins.
-Both trees inside the block are built to the same insertion delay.
+Both trees inside the block are built to the same insertion delay. The
+SoC's tree can balance against these arrivals at the registers, measured on
+the routed base (route step's extraction):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Slow mean (ns)
+     - Slow spread (ns)
+     - Fast mean (ns)
+     - Fast spread (ns)
+   * - ``clk``
+     - 1.961
+     - 0.244
+     - 0.880
+     - 0.120
+   * - ``cfg_clk``
+     - 2.071
+     - 0.016
+     - 0.881
+     - 0.013
+
+The ECOs add sinks to existing leaves only. The revisions' figures are in
+``runs/10_eco.rst``. The SRAM macros are clocked 0.89 to 0.97 ns ahead of
+their registers by design, which is internal to the block.
 
 In scan shift both clock pins are driven with the same 25 MHz test clock.
 
@@ -28,6 +75,44 @@ Resets
 alone or together. Hold a reset low for at least three cycles of its clock
 with the clock running, because some registers are cleared on a clock edge.
 The effect of each reset is given in :doc:`interface`.
+
+Port budgets
+------------
+
+The block meets the specification's budgets, which the SoC must keep on its
+side of each port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Clock
+     - Time outside the block
+   * - ISP streams, inputs
+     - ``clk``
+     - 3.3 ns input delay
+   * - ``isp_*_tready``
+     - ``clk``
+     - 4.2 ns output delay
+   * - Result port, outputs
+     - ``clk``
+     - 3.8 ns output delay
+   * - ``result_ready``
+     - ``clk``
+     - 3.8 ns input delay
+   * - Pass-through
+     - ``clk``
+     - 4.6 ns input, 4.2 ns output delay
+   * - AXI4-Lite
+     - ``cfg_clk``
+     - 6.7 ns each way
+   * - Scan ports in functional mode
+     - ``clk`` or ``cfg_clk``
+     - 4.2 ns, and 8.3 ns for chain 7
+
+Every input is timed as driven by ``sg13g2_buf_4`` and every output with a
+20 fF load. The minimum delays are 0 ns.
 
 Streams and result
 ------------------
@@ -51,11 +136,16 @@ two edges, so the SoC sees the port budgets of :doc:`physical`.
 Physical
 --------
 
-Supplies are VDD and VSS on TopMetal1 straps. TopMetal2 is free for the SoC.
-Signals use Metal1 to Metal5. Pins are on the edges that :doc:`physical`
-gives. The static IR-drop limit of 3% per rail is shared with the SoC's grid,
-since the two drops add: the block's own share and the SoC's are recorded in
-:doc:`physical`.
+Supplies are VDD and VSS on the block's vertical TopMetal1 straps (2.2 um
+wide at a 75.6 um pitch), which are its supply pins. The SoC connects them
+from TopMetal2, which the block leaves free. Signals use Metal1 to Metal5.
+Pins are on the edges that :doc:`physical` gives.
+
+The static IR-drop limit of 3% per rail is shared with the SoC's grid,
+since the two drops add. With ideal supplies on its TopMetal1 pins, the
+block's own drop at the workload's power (70.4 mW at the typical corner) is
+0.066% on VDD and 0.084% on VSS (run 09). The block takes 0.3% of the 3% as
+its share, and the SoC's grid may drop up to 2.7% at the block's straps.
 
 Test
 ----

@@ -369,6 +369,19 @@ ideal clocks, in the functional mode. The repairs run with ``scan_en`` free,
 so that its load and the shift paths are seen, and the report holds it at 0
 again. The runs are recorded in ``runs/``.
 
+ECOs and spare cells
+--------------------
+
+The base carries no spare cells. Both late changes are placement ECOs: the
+patch's cells are created in the routed database and placed in free sites
+next to the cells they connect to, and about 54% of the core is free, with
+no region above 42%. Spare gates would only serve a metal-only change, which
+neither ECO needs, and every cell of the block must serve its function. The
+ECO stage (``flow/eco.tcl``) takes the fill out, creates the patch, legalizes
+only the new cells with every other instance locked, repairs timing with the
+same restriction, and routes the changed nets again. :doc:`eco` describes the
+method, and ``runs/10_eco.rst`` the revisions' layouts.
+
 Building the layout
 -------------------
 

@@ -463,9 +463,12 @@ within about 20 words of a line. The level rule bounds it: a word is never
 deferred while the buffer holds three words, so it is written in that cycle,
 the buffer holds at most three of its four words, and ``isp_right_tready``
 never falls because of a deferral. Assertions in ``bank_arbiter`` check both
-limits. The change moves the cycles of writes and reads and never their data:
-every record and result equals the base's for the same inputs, and the grid
-row figure stays within 16,000 cycles.
+limits. The change moves the cycles of writes and reads and never their data. For
+the same inputs at the same cycles every record and result equals the base's,
+and the grid row figure stays within 16,000 cycles. The cycle in which a
+frame completes can move by a few cycles, so an outcome that depends on it
+(``RESULT_OVERRUN`` under backpressure, ``FIT_SKIPPED``, or a framing error
+close to a frame's end) can differ from the base's.
 
 Rejected-record count (eco2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

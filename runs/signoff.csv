@@ -9,7 +9,7 @@ stereo_calibrator,hold_slack_ns,0.079434
 stereo_calibrator,max_delays_ns,24
 stereo_calibrator,multicycles,3
 stereo_calibrator,period_ns,8.333
-stereo_calibrator,power_mw,70.7298
+stereo_calibrator,power_mw,70.4444
 stereo_calibrator,setup_slack_ns,0.637005
 stereo_calibrator,synth_cells,60267
 stereo_calibrator,timed_endpoints,47926
