@@ -225,7 +225,7 @@ signoff-sources:
 ci:
 	@mkdir -p $(BUILD)
 	@failed=""; \
-	for step in signoff-sources synth floorplan place check-constraints check-floorplan equivalence early picture; do \
+	for step in signoff-sources eco-bench synth floorplan place check-constraints check-floorplan equivalence early picture; do \
 	    start=$$(date +%s); \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; failed="$$failed $$step"; fi; \

@@ -118,9 +118,17 @@ standard cells, macros and fill excluded.
      - 0
      - 0 (kit deck)
      - 1,261,108
+   * - 09 base signed off, clean clone of commit 2e91e99 (sign-off extraction)
+     - GDS, SIGNOFF PASS
+     - +0.637
+     - 0
+     - +0.079
+     - 0
+     - 0 (kit deck)
+     - 1,261,108
 
-Run 05 records the equivalence jobs on the run-04 netlist. Run 08 records
-the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
+Run 05 records the equivalence jobs on the run-04 netlist. Runs 08 and 09
+record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
 in ``runs/signoff.csv``, which the sign-off command writes (``--record``).
 
 Hold before run 06 is not repaired, because placement does not repair hold.

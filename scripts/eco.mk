@@ -33,6 +33,13 @@ build/$(1)/src/patched: build/$(1)/src.sha $(if $(filter .,$(ECO_BASE_$(1))),,$(
 endef
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_copy,$(revision))))
 
+# Each revision's testbench on its patched sources
+eco-bench: eco-sources
+	@for revision in $(ECO_REVISIONS); do \
+	    signoff run signoff/$(DESIGN_NAME)_$$revision.toml --only design,bench -j $(THREADS) \
+	        --out build/signoff/$${revision}_bench || exit 1; \
+	done
+
 # Synthesis of each revision's RTL, with the base's settings
 ECO_START_eco1 = build/flow/route
 ECO_START_eco2 = build/eco1/flow/route

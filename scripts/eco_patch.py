@@ -17,6 +17,7 @@ SCAN_CELLS = {
 }
 MAX_FANOUT = 8
 SPARSE_LIMIT = 16
+MAX_TRIALS = 40
 
 
 def read_places(def_path):
@@ -147,6 +148,12 @@ def main():
     # that the start's logic behind the net is reused. Candidates are new functions in the
     # fan-in of the changed inputs, earliest first, each paired with the start net whose
     # values differ from it in the fewest patterns.
+    # Nets that the equivalence check named: never cut at them, drive them anew or take them
+    no_cut = set()
+    if arguments.no_cut:
+        no_cut = {line.strip() for line in open(arguments.no_cut) if line.strip()}
+        say(f"ECO {arguments.prefix}: {len(no_cut)} nets named by the equivalence check are left alone")
+
     def mismatched(values):
         return [key for key in changed
                 if values.get(start_observed[key]) != revised_values.get(revised_observed[key])]
@@ -190,9 +197,10 @@ def main():
                 stack.append(pins[pin])
     start_nets = [(net, start_values[net]) for net in fan_in
                   if net not in ("1'b0", "1'b1") and start_values.get(net) not in (None, 0, netlist_values.MASK)
-                  and net not in clock_like]
+                  and net not in clock_like and net not in no_cut]
     limit = netlist_values.SIGNATURE_BITS // 20
     substitutions = {}
+    trials = 0
     override = dict(held)
     remaining = changed
     for net in order:
@@ -201,8 +209,11 @@ def main():
             continue
         distance, candidate = min(((value ^ start_value).bit_count(), start_net) for start_net, start_value in start_nets
                                   if start_net not in substitutions)
-        if distance > limit:
+        # A sparse function lies close to many unrelated ones, so it must lie closer still
+        ones = value.bit_count()
+        if distance > min(limit, min(ones, netlist_values.SIGNATURE_BITS - ones) // 2) or trials >= MAX_TRIALS:
             continue
+        trials += 1
         trial = dict(override)
         trial[candidate] = value
         trial_values, _ = netlist_values.simulate(start, cells, trial)
@@ -303,11 +314,17 @@ def main():
                     changed_left.append(other)
 
     # Nets of the start keep their values only outside the driven nets' fan-out
+    split_name = {}
+    if no_cut:
+        for value in list(by_value):
+            by_value[value] = [net for net in by_value[value] if net not in no_cut]
+            if not by_value[value]:
+                del by_value[value]
     if substitutions:
         final_values, _ = netlist_values.simulate(start, cells, override)
         for value in list(by_value):
             by_value[value] = [net for net in by_value[value]
-                               if net not in behind and final_values.get(net) == start_values.get(net)]
+                               if net not in behind and net not in no_cut and final_values.get(net) == start_values.get(net)]
             if not by_value[value]:
                 del by_value[value]
         split_name = {net: f"{net}_{arguments.prefix}_old" for net in substitutions}
@@ -315,11 +332,6 @@ def main():
             by_value.setdefault(start_values[net], []).insert(0, split_name[net])
             places_net = net_place(net)
             split_place[split_name[net]] = places_net
-
-    no_cut = set()
-    if arguments.no_cut:
-        no_cut = {line.strip() for line in open(arguments.no_cut) if line.strip()}
-        say(f"ECO {arguments.prefix}: {len(no_cut)} revised nets copied rather than taken from the start")
 
     # Collect the cones of the new drivers, changed inputs left and new inputs, ending at nets
     # that the start has
@@ -551,7 +563,9 @@ def main():
         cell = cells.get(cell_name)
         if name in seen or cell is None or cell["sequential"] or cell["clock_gate"]:
             continue
-        outputs = [pins[pin] for pin in pins if pin in cell["outputs"]]
+        # A driven net's old driver feeds only the new logic, through the split net
+        outputs = [split_name.get(pins[pin], pins[pin]) if substitutions else pins[pin]
+                   for pin in pins if pin in cell["outputs"]]
         if any(load_count.get(output, 0) > 0 or output in ports for output in outputs):
             continue
         seen.add(name)

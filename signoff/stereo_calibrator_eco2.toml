@@ -13,7 +13,7 @@ gds = "build/eco2/flow/final/final.gds"
 [frozen]
 start = "build/eco1/flow/route/route.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = @EXCEPT@
+except = []
 reason = "the clock tree gains the sinks of the working and published rejected-record counts, twenty new flip-flops on existing leaves of the fit unit's gated clock"
 
 # Size of the change: at most 300 added cells, and at most 2% of the start's 71,684 placed

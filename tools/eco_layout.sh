@@ -36,6 +36,7 @@ for round in $(seq 1 "$rounds"); do
         | grep . | sort -u || true)
     # Nets of the revised netlist that the check names as missing are copied next round
     grep -o "the golden's [^ ;,]*" "$out/equivalence/layout.log" | sed "s/the golden's //" >> "$no_cut" || true
+    grep -o "suspect: [^ ]* ([^)]*) net [^ ,]*" "$out/equivalence/layout.log" | sed 's/.* net //' >> "$no_cut" || true
     if [ -z "$found" ]; then
         tail -20 "$out/equivalence.log"
         echo "ECO $revision: the equivalence check failed without a register input to add"
