@@ -34,7 +34,7 @@ write_job() {
         -e "s|@BUDGET@|$EQUIVALENCE_WALL_SECONDS|" -e "s|@GOLDEN_X@|$golden_x|" \
         -e "s|@REGISTERS@|${EQUIVALENCE_REGISTERS:-paired}|" "$tools/eqcheck_$1.yaml" > "$out/$1.yaml"
     # Free registers may be merged or dropped where unused, as an ECO's resynthesis may do
-    if [ "${EQUIVALENCE_REGISTERS:-paired}" = free ]; then
+    if [ "${EQUIVALENCE_REGISTERS:-paired}" = free ] && [ "$1" = layout ]; then
         echo "mode: settled" >> "$out/$1.yaml"
     fi
 }
