@@ -71,13 +71,14 @@ eco-$(1): build/$(1)/flow/route/route.def
 # Equivalence of the revision's routed netlist with its synthesized netlist and its RTL.
 # Registers are free, because the resynthesis may drop registers as unused that the start
 # layout keeps.
-eco-equivalence-$(1): build/$(1)/flow/route/route.def
+eco-equivalence-$(1):
 	@EQUIVALENCE_REGISTERS=free $$(MAKE) --no-print-directory ECO_INNER=1 BUILD=build/$(1)/flow \
 	    DESIGN_ROOT=build/$(1)/src -o build/$(1)/flow/synth/synth.v eco-prove ECO_NETLIST=build/$(1)/flow/route/route.v
 
-# The project's own checks of the revision: scan shift on its netlist, with the chains traced
-# from it, frozen items, clocks, four-state RTL run and equivalence
-eco-checks-$(1): build/$(1)/flow/route/route.def
+# The project's own checks of the revision's built layout (make eco-NAME first): scan shift
+# on its netlist, with the chains traced from it, frozen items, clocks, four-state RTL run and
+# equivalence
+eco-checks-$(1):
 	@failed=""; \
 	for step in "scan-shift SCAN_ORDER=" "check-frozen FROZEN_START=$(ECO_START_$(1))/route.def FROZEN_FINAL=build/$(1)/flow/route/route.def" \
 	        check-clocks four-state; do \
