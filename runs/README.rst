@@ -126,6 +126,14 @@ standard cells, macros and fill excluded.
      - 0
      - 0 (kit deck)
      - 1,261,108
+   * - 10 eco1 on the run-09 database (sign-off extraction, no decks)
+     - detailed route, sign-off FAIL
+     - -0.053
+     - -0.053
+     - +0.079
+     - 0
+     - 0 (router)
+     - 1,261,900
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08 and 09
 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
