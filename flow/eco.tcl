@@ -24,8 +24,16 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(UPPE
 set ::eco_cells {}
 set ::eco_touched [dict create]
 
+# Names from synthesis keep their brackets escaped in the database, as the DEF shows them
+proc eco_name {name} {
+    return [string map [list "\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 proc eco_find_net {name} {
-    set net [$::block findNet $name]
+    set net [$::block findNet [eco_name $name]]
+    if {$net eq "NULL"} {
+        set net [$::block findNet $name]
+    }
     if {$net eq "NULL"} {
         error "ECO: net $name not found"
     }
@@ -33,7 +41,10 @@ proc eco_find_net {name} {
 }
 
 proc eco_find_inst {name} {
-    set inst [$::block findInst $name]
+    set inst [$::block findInst [eco_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst $name]
+    }
     if {$inst eq "NULL"} {
         error "ECO: instance $name not found"
     }
@@ -45,13 +56,13 @@ proc eco_touch {net} {
 }
 
 proc eco_net {name} {
-    odb::dbNet_create $::block $name
+    odb::dbNet_create $::block [eco_name $name]
 }
 
 # Move a net's driver onto a new net, so that new logic between the two can take over the loads
 proc eco_split {net_name old_name} {
     set net [eco_find_net $net_name]
-    set old [odb::dbNet_create $::block $old_name]
+    set old [odb::dbNet_create $::block [eco_name $old_name]]
     set moved 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -72,7 +83,7 @@ proc eco_cell {master name x y} {
     if {$cell eq "NULL"} {
         error "ECO: no cell $master"
     }
-    set inst [odb::dbInst_create $::block $cell $name]
+    set inst [odb::dbInst_create $::block $cell [eco_name $name]]
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED
     lappend ::eco_cells $inst
