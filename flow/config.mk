@@ -85,6 +85,9 @@ export RESET_BUFFER = sg13g2_buf_8
 export RESET_ROOT_BUFFER = sg13g2_buf_16
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
+# The ECO stage repairs on global-route estimates, which read 0.33 ns better than the sign-off
+# extraction on the first ECO's changed paths (runs/10_eco.rst)
+export ECO_SETUP_MARGIN = 0.4
 
 # Routing
 export METAL2_ADJUSTMENT = 0.65

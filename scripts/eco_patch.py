@@ -500,10 +500,18 @@ def main():
         peers = [peer for peer in peers if peer in places and start_cells[peer][0] in SCAN_CELLS.values()]
         peers.sort(key=lambda peer: math.hypot(places[peer][0] - point[0], places[peer][1] - point[1]))
         links = {}
+
+        # Take the clock leaf whose buffer is nearest, with a free load, and pull the register
+        # towards that buffer, so that the leaf's slew stays within its limit
+        leaves = {start_cells[peer][1]["CLK"] for peer in peers[:300]}
+        leaf = nearest(sorted(leaves), point, MAX_FANOUT)
+        if leaf is not None:
+            links["CLK"] = leaf
+            buffer = net_place(leaf)
+            position[name] = ((2 * buffer[0] + point[0]) / 3, (2 * buffer[1] + point[1]) / 3)
+            point = position[name]
         for peer in peers:
             peer_pins = start_cells[peer][1]
-            if "CLK" not in links and len(start_loads[peer_pins["CLK"]]) < MAX_FANOUT:
-                links["CLK"] = peer_pins["CLK"]
             if "RESET_B" not in links and len(start_loads[peer_pins["RESET_B"]]) < MAX_FANOUT:
                 links["RESET_B"] = peer_pins["RESET_B"]
             if "SCE" not in links and len(start_loads[peer_pins["SCE"]]) < MAX_FANOUT:
