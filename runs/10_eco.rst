@@ -1,10 +1,10 @@
 ECO revisions on the routed base
 ================================
 
-Run 10 is the first layout of both ECO revisions with ``make
-build/eco2/flow/route/route.def`` (commit 46ce78a plus the pending list),
-each on its start's routed database: eco1 on the base of run 09, eco2 on
-eco1. Neither revision is signed off yet.
+Run 10 covers the layouts of both ECO revisions with ``make
+build/eco2/flow/route/route.def``, each on its start's routed database: eco1
+on the base of run 09, eco2 on eco1. The last eco1 layout is that of commit
+917ce33. Neither revision is signed off yet.
 
 Finding the patch
 -----------------
@@ -37,27 +37,71 @@ from what the equivalence check found:
 eco1
 ----
 
-The second round was equal to the revised netlist. eqcheck proved the routed
-netlist equal to the revised synthesized netlist (registers free, because
-synthesis may drop unused registers) and that netlist equal to the revised
-RTL. The sign-off command ran every check but the decks, power, IR drop,
-gate simulation, mutants and coverage (``--only``, about 4 minutes):
+Each layout of eco1 took two rounds to be equal to the revised netlist.
+eqcheck proved the routed netlist equal to the revised synthesized netlist
+(registers free, because synthesis may drop unused registers) and that
+netlist equal to the revised RTL. The sign-off command was run on three
+successive layouts, each time on every check but the decks, power, IR drop,
+gate simulation, mutants and coverage (``--only``, about 6 minutes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Layout
+     - A: first
+     - B: escaped names, 0.4 ns ECO setup margin
+     - C: nearest clock leaf
+   * - Parasitics
+     - 14 nets with none or partial
+     - pass
+     - pass
+   * - Setup, slow (sign-off)
+     - -0.053 ns
+     - pass
+     - +0.549 ns
+   * - Clock slew at typical
+     - 151.3 ps (limit 150)
+     - 192.4 ps on a new flip-flop
+     - pass
+   * - Cells added (goal 300)
+     - 182
+     - not reached
+     - 374
+   * - Verdict of the checks run
+     - FAIL: parasitics, slack, clocks
+     - FAIL: clocks
+     - FAIL: goals (and the pending rows of A, now removed)
+
+The causes and fixes, one a layout:
+
+- The new flip-flops were created with plain brackets in their names, while
+  synthesis's names keep them escaped in the database, so the DEF gave them
+  as bus bits and the extraction found none of their pins: 14 nets touching
+  them had no or partial parasitics although the routing check passed. The
+  ECO stage now escapes the brackets of every name it creates.
+- The setup miss ran through the new grant logic. The ECO stage repairs on
+  global-route estimates, which read 0.33 ns better than the sign-off
+  extraction on these paths, so it now repairs to a 0.4 ns setup margin
+  (``ECO_SETUP_MARGIN``).
+- The clock slew rose on leaves that gained a far sink. A new flip-flop now
+  takes the leaf whose buffer is nearest and has a free load, and is placed
+  towards that buffer.
+
+The repair at 0.4 ns buffered far more than the changed paths needed: layout
+C adds 135 cells of the patch and 239 buffers, 374 against the goal of 300,
+with +0.549 ns of setup slack left. That miss is listed in
+``signoff/pending``. A margin nearer the measured 0.33 ns is the next step.
 
 ::
 
-    PASS  equiv        6 of 6 items passed, 84 s
-    FAIL  parasitics   0 of 3 items passed, 118 s
-        fail slow_1p08V_125C: 14 of 72606 loaded nets have no or partial parasitics (unrouted or open?):
-          clknet_leaf_132_clk, clknet_leaf_422_clk, clknet_leaf_685_clk, eco1_net_61, eco1_net_62 and 9 more
-    FAIL  slack        38 of 39 items passed, 121 s
-        fail setup/func/slow_1p08V_125C: -0.053302 ns (at least 0), u_matcher.u_band_scheduler.grid_state[1]$_DFFE_PN0P_/Q
-          to u_matcher.u_band_writer.bank_address[55]$_DFF_P_/D; 1 of 23069 endpoints miss
-    PASS  frozen       6 of 6 items passed, 134 s
-    PASS  routing      6 of 6 items passed, 369 s
-    PASS  goals        4 of 4 items passed, 0 s
-    SIGNOFF FAIL stereo_calibrator_eco1 (not signed off): 19 passed; failed: parasitics, slack, clocks
-    FAIL  clocks       14 of 16 items passed, 234 s
-        fail slew/func/typ_1p20V_25C: 151.31 ps (at most 150), u_matcher.u_band_read.buffer_word[1][33]$_DFF_P_/CLK; 3 of 11080 pins over
+    PASS  parasitics   3 of 3 items passed, 101 s
+    PASS  slack        39 of 39 items passed, 104 s
+    PASS  frozen       6 of 6 items passed, 129 s
+    PASS  routing      6 of 6 items passed, 346 s
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail cells_added: 374 (at most 300)
+    figures: ... setup_slack_ns=0.54912 hold_slack_ns=0.079418 ...
 
 .. list-table::
    :header-rows: 1
@@ -65,50 +109,40 @@ gate simulation, mutants and coverage (``--only``, about 4 minutes):
 
    * - Figure
      - Base (run 09)
-     - eco1 (run 10)
+     - eco1, layout C
    * - Cells added by the patch, removed as dead
      -
      - 135 (131 logic, 3 flip-flops, 1 scan enable buffer), 102
-   * - Cells added by timing repair, resized
+   * - Cells added by timing repair
      -
-     - 47 new or resized
-   * - Setup, slow, route step's extraction
-     - +0.696 ns
-     - +0.287 ns
+     - 239 (sign-off count of all added: 374)
    * - Setup, slow, sign-off extraction
      - +0.637 ns
-     - -0.053 ns (bank address through the new grant)
+     - +0.549 ns
    * - Hold, sign-off extraction
      - +0.079 ns
      - +0.079 ns
-   * - ``clk`` arrival spread, slow
+   * - ``clk`` arrival spread, slow, route step's extraction
      - 0.244 ns
-     - 0.400 ns
+     - 0.245 ns
    * - Frozen items (ports, pins, pin order, outline, clock tree)
      -
-     - unchanged, three sinks added to existing leaves
+     - unchanged but three sinks added to existing leaves
    * - ``scripts/check_frozen.py`` (macros, grid, tree cells, pass-through)
      -
      - pass
-   * - Scan shift on the routed netlist, chains traced
+   * - Scan shift on the routed netlist, chains traced; four-state run
      - pass
      - pass, 11,080 flip-flops in 8 chains
+   * - Equivalence (eqcheck, layout and RTL jobs)
+     - pass
+     - pass
    * - Router violations, antenna violations
      - 0, 0
      - 0, 0
 
-The scan shift, frozen-item, clock and four-state checks ran on the
-previous build of the same two rounds, which the equivalence step of ``make
-eco-checks-eco1`` then rebuilt once more by the same steps before the
-sign-off command ran, so they were not repeated on the final files. The
-three misses are listed in ``signoff/pending``. The sign-off routing check passes (6 of 6), and the goals
-``cells_added`` (at most 300) and ``cells_moved`` (at most 1,433) pass, but
-the extraction finds no or partial parasitics on 14 of the nets whose wires
-the ECO stage destroyed and rerouted, among them three clock leaves that took
-the new flip-flops. The cause was not found in this run. The setup
-miss runs through the new grant logic placed at the old driver, and the
-clock slew rises on a leaf that gained a sink. DRC, LVS, power, IR drop,
-gate simulation, mutants and coverage were not run on eco1.
+The project's own checks (``make eco-checks-eco1``) and the sign-off checks
+above ran on layout C. DRC was not run on any eco1 layout.
 
 eco2
 ----
