@@ -141,8 +141,24 @@ with +0.549 ns of setup slack left. That miss is listed in
      - 0, 0
      - 0, 0
 
-The project's own checks (``make eco-checks-eco1``) and the sign-off checks
-above ran on layout C. DRC was not run on any eco1 layout.
+A second partial run on layout C took the remaining checks but DRC
+(``--only coverage,mutants,gatesim,rtl,power,ir,lvs``, 13 minutes), and all
+passed::
+
+    PASS  coverage     3 of 3 items passed, 195 s
+    PASS  power        4 of 4 items passed, 436 s
+    PASS  gatesim      18 of 18 items passed, 454 s
+    PASS  rtl          7 of 7 items passed, 501 s
+    PASS  ir           2 of 2 items passed, 620 s
+    PASS  mutants      2 of 2 items passed, 648 s
+    PASS  lvs          12 of 12 items passed, 768 s
+    figures: power_mw=70.466
+
+Coverage is 99.5% of lines and 98.5% of branches, the mutants check catches
+28 of 30 and 15 of 20 control mutants, and the IR drop is 0.066% on VDD and
+0.084% on VSS. The project's own checks (``make eco-checks-eco1``) and both
+partial runs used layout C. DRC was not run on any eco1 layout, and no whole
+sign-off run of eco1 was made, so the record check has no eco1 row yet.
 
 eco2
 ----
