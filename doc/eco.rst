@@ -55,8 +55,15 @@ Each ECO is a script on the previous revision's routed database:
 5. Connect each new flip-flop to an existing clock leaf of its clock (or the
    gated clock of its unit) within reach, to the reset tree and the scan
    enable tree, and splice it into the nearest scan chain of its clock.
-6. Route the changed nets incrementally, repair timing and antennas, fill,
-   merge the GDS and write the views, as for the base.
+6. Route the changed nets incrementally, repair timing (to a setup margin of
+   ``ECO_SETUP_MARGIN`` on global-route estimates) and antennas, fill, merge
+   the GDS and write the views, as for the base.
+
+Random patterns can miss a rare difference, so the stage runs in rounds
+(``tools/README.rst``): after each layout the equivalence checker compares the
+routed netlist with the revised one, and what it names joins the next
+round's patch. Registers that new registers reach are taken as changed
+unless they lie behind a net driven anew.
 
 Frozen items and targets
 ------------------------
@@ -75,7 +82,11 @@ clock-tree cells and the ``disparity_pipe`` flip-flops.
 Verification
 ------------
 
-Each patched bench keeps every base run and adds runs for the new rules. The
+Each patched bench keeps every base run and adds the new rules' checks to
+them: eco1 checks every fall of ``isp_*_tready`` against the row-residency
+rule in seven runs, with ``frames`` at the full input rate, and eco2 checks
+``REJECTED_COUNT`` after every fit, after skipped frames and around each
+reset. The
 eco1 bench must give the same records and results as the base, and an
 assertion in ``bank_arbiter`` checks both deferral limits. The final netlist
 of each revision is proved equal to the revised RTL, by the sign-off
