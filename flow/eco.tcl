@@ -193,10 +193,66 @@ global_connect
 global_route -end_incremental
 puts "ECO: [llength $::eco_cells] cells placed, $rerouted nets to reroute"
 
-# Repair timing where the change misses, moving only new and resized cells
+# Take the start's extracted parasitics for every net that the patch left alone, and
+# estimates for the rest. On estimates alone the repair buffered paths of the start that
+# met timing once extracted.
+proc eco_kept_parasitics {source target} {
+    set in [open $source r]
+    set out [open $target w]
+    set touched [dict create]
+    foreach name [dict keys $::eco_touched] {
+        dict set touched [string map {\\ {}} $name] 1
+    }
+    set skipped [dict create]
+    set skipping 0
+    set nets 0
+    while {[gets $in line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            set skipping [dict exists $skipped [lindex $line 1]]
+            if {$skipping} {
+                incr nets
+            }
+        } elseif {[regexp {^(\*[0-9]+) (.*)$} $line -> index name]} {
+            if {[dict exists $touched [string map {\\ {}} $name]]} {
+                dict set skipped $index 1
+            }
+        }
+        if {!$skipping} {
+            puts $out $line
+        }
+        if {$skipping && $line eq "*END"} {
+            set skipping 0
+        }
+    }
+    close $in
+    close $out
+    return $nets
+}
+
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-puts [format "ECO: global route setup %.3f ns, hold %.3f ns before repair" [worst_slack -max] [worst_slack -min]]
+foreach corner $timing_corners {
+    set kept $::env(RESULTS_DIR)/start_$corner.spef
+    set left_out [eco_kept_parasitics $::env(START_PARASITICS)_$corner.spef $kept]
+    read_spef -corner $corner $kept
+    file delete $kept
+    puts "ECO: start parasitics read for the $corner corner, $left_out changed nets estimated"
+}
+
+# Repair timing where the change misses, moving only new and resized cells. The setup margin
+# stays below the start's own worst slack, so that the repair leaves the start's paths alone.
+set start_setup {}
+set summary [open [file dirname $::env(START_DB)]/reports/summary.txt r]
+foreach line [split [read $summary] "\n"] {
+    if {[regexp {^setup_wns_[a-z]+_ns ([-0-9.]+)$} $line -> value]} {
+        lappend start_setup $value
+    }
+}
+close $summary
+set setup_margin [expr {min($::env(ECO_SETUP_MARGIN), [tcl::mathfunc::min {*}$start_setup] - 0.01)}]
+puts [format "ECO: setup %.3f ns, hold %.3f ns before repair, setup margin %.3f ns" \
+    [worst_slack -max] [worst_slack -min] $setup_margin]
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $reports/eco_setup_before.txt
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -206,8 +262,15 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Size cells on the new paths rather than buffer them: with buffering, three endpoints took
+# over a hundred buffers on the start's long nets (runs/11_eco.rst)
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
+
+# The hold repair pads every endpoint of the start that meets hold narrowly unless its
+# margin lies just below zero. The start's hold paths stay as they are, so only misses of
+# the new paths are repaired.
+repair_timing -hold -hold_margin -0.001
 set repaired {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -233,8 +296,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-estimate_parasitics -global_routing
-puts [format "ECO: global route setup %.3f ns, hold %.3f ns after repair, %d cells new or resized" \
+puts [format "ECO: setup %.3f ns, hold %.3f ns after repair, %d cells new or resized" \
     [worst_slack -max] [worst_slack -min] [llength $repaired]]
 set_case_analysis 0 [get_ports scan_en]
 

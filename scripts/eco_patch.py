@@ -198,6 +198,44 @@ def main():
     start_nets = [(net, start_values[net]) for net in fan_in
                   if net not in ("1'b0", "1'b1") and start_values.get(net) not in (None, 0, netlist_values.MASK)
                   and net not in clock_like and net not in no_cut]
+    # A driven net must leave every input behind it equal to the revised one, over every value
+    # of their sources where they are few, and over the random values elsewhere
+    start_cones = netlist_values.Cones(start, cells, held)
+    revised_cones = netlist_values.Cones(revised, cells, held)
+    common = [key for key in set(revised_observed) & set(start_observed)
+              if not (key[0] == "port" and key[1].startswith("scan_out"))]
+    observed_at = collections.defaultdict(list)
+    for key in common:
+        observed_at[start_observed[key]].append(key)
+
+    driven_verdicts = collections.Counter()
+
+    def exactly_mended(candidate, net, mended_keys):
+        drives = {start_net: (revised_cones, revised_net) for start_net, revised_net in substitutions.items()}
+        drives[candidate] = (revised_cones, net)
+        trial_cones = netlist_values.Cones(start, cells, held, overrides=drives)
+        reached = set(mended_keys)
+        seen = set()
+        stack = [candidate]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            reached.update(observed_at.get(current, []))
+            for name, _pin in start_loads.get(current, []):
+                cell_name, pins = start_cells[name]
+                cell = cells.get(cell_name)
+                if cell is None or cell["sequential"]:
+                    continue
+                stack.extend(pins[pin] for pin in pins if pin in cell["outputs"])
+        for key in sorted(reached)[:64]:
+            same = netlist_values.same_function(trial_cones, start_observed[key], revised_cones, revised_observed[key])
+            driven_verdicts[same] += 1
+            if same is False:
+                return False
+        return True
+
     limit = netlist_values.SIGNATURE_BITS // 20
     substitutions = {}
     trials = 0
@@ -218,6 +256,9 @@ def main():
         trial[candidate] = value
         trial_values, _ = netlist_values.simulate(start, cells, trial)
         left = mismatched(trial_values)
+        if len(left) < len(remaining) and not exactly_mended(candidate, net, [key for key in remaining if key not in left]):
+            say(f"  start net {candidate} driven with revised net {net} breaks an input in a rare case")
+            continue
         if len(left) < len(remaining):
             say(f"  drive start net {candidate} with revised net {net} ({distance} patterns differ): "
                 f"{len(remaining) - len(left)} changed inputs mended")
@@ -225,6 +266,8 @@ def main():
             override = trial
             remaining = left
     say(f"ECO {arguments.prefix}: {len(substitutions)} start nets driven anew, {len(remaining)} changed inputs left")
+    say(f"ECO {arguments.prefix}: inputs behind driven nets compared in full: {driven_verdicts[True]} equal, "
+        f"{driven_verdicts[False]} different, {driven_verdicts[None]} undecided")
     changed_left = list(remaining)
 
     # Random patterns can miss a rare difference, such as one register address that reads a
@@ -299,6 +342,22 @@ def main():
     for key in reached:
         say(f"  reached by new registers: {key[0]}/{key[1]}")
     changed_left += reached
+
+    # Every input behind a driven net must now equal the revised one; those that differ in a
+    # case that the random values missed are changed as well
+    if substitutions:
+        final_cones = netlist_values.Cones(start, cells, held, overrides={
+            start_net: (revised_cones, revised_net) for start_net, revised_net in substitutions.items()})
+        behind_keys = sorted({key for net in behind for key in observed_at.get(net, [])} - set(changed_left))
+        verdicts_behind = collections.Counter()
+        for key in behind_keys:
+            same = netlist_values.same_function(final_cones, start_observed[key], revised_cones, revised_observed[key])
+            verdicts_behind[same] += 1
+            if same is False:
+                say(f"  differs behind a driven net: {key[0]}/{key[1]}")
+                changed_left.append(key)
+        say(f"ECO {arguments.prefix}: {len(behind_keys)} inputs behind driven nets compared in full: "
+            f"{verdicts_behind[True]} equal, {verdicts_behind[False]} different, {verdicts_behind[None]} undecided")
     if arguments.extra_points:
         for line in open(arguments.extra_points):
             if not line.strip():
@@ -333,6 +392,23 @@ def main():
             places_net = net_place(net)
             split_place[split_name[net]] = places_net
 
+    # Random patterns can also make a start net look equal to a revised one that differs in
+    # a rare case, such as one register address. A start net is taken only where both cones
+    # are proved equal, or where the proof can't decide.
+    split_origin = {name: net for net, name in split_name.items()}
+    verdicts = collections.Counter()
+
+    def exact_candidates(net, value):
+        candidates = []
+        for candidate in by_value[value]:
+            if candidate in clock_like:
+                continue
+            same = netlist_values.same_function(revised_cones, net, start_cones, split_origin.get(candidate, candidate))
+            verdicts[same] += 1
+            if same is not False:
+                candidates.append(candidate)
+        return candidates
+
     # Collect the cones of the new drivers, changed inputs left and new inputs, ending at nets
     # that the start has
     roots = list(substitutions.values()) + [revised_observed[key] for key in changed_left + new_points]
@@ -340,6 +416,7 @@ def main():
     cone = []
     cone_set = set()
     cut = {}
+    cut_candidates = {}
     new_registers = set()
     stack = list(roots)
     while stack:
@@ -350,8 +427,11 @@ def main():
         # A value with few ones or few zeros may match by chance, so such a net is copied
         balanced = value is not None and min(value.bit_count(), netlist_values.SIGNATURE_BITS - value.bit_count()) >= SPARSE_LIMIT
         if net not in root_set and value in by_value and net not in tainted and balanced and net not in no_cut:
-            cut[net] = value
-            continue
+            candidates = exact_candidates(net, value)
+            if candidates:
+                cut[net] = value
+                cut_candidates[net] = candidates
+                continue
         driver = revised_driver.get(net)
         if driver is None:
             if net in ("1'b0", "1'b1"):
@@ -377,6 +457,8 @@ def main():
         for pin in cell["inputs"]:
             if pin in pins:
                 stack.append(pins[pin])
+    say(f"ECO {arguments.prefix}: start nets compared in full: {verdicts[True]} equal, {verdicts[False]} different, "
+        f"{verdicts[None]} undecided, taken by their random values")
     logic = [name for name in cone if name not in new_registers]
     say(f"ECO {arguments.prefix}: {len(logic)} logic cells and {len(new_registers)} registers to add, "
         f"{len(cut)} nets taken from the start")
@@ -479,7 +561,7 @@ def main():
             continue
         loads = cut_loads[net]
         point = (sum(position[n][0] for n in loads) / len(loads), sum(position[n][1] for n in loads) / len(loads))
-        choice = nearest([candidate for candidate in by_value[value] if candidate not in clock_like], point)
+        choice = nearest(cut_candidates[net], point)
         if choice is None:
             sys.exit(f"ECO: no start net found for {net}")
         chosen[net] = choice

@@ -2,6 +2,7 @@
 
 import random
 import re
+import subprocess
 
 RANDOM_BITS = 5120
 COUNT_BITS = 4096
@@ -114,9 +115,12 @@ def read_liberty(paths):
         cell["compiled"] = {}
         if cell["sequential"]:
             continue
+        cell["widened"] = {}
         for pin, function in cell["outputs"].items():
             if function is not None:
-                cell["compiled"][pin] = eval("lambda v: (" + _parse_function(function) + ") & MASK", {"MASK": MASK})
+                expression = _parse_function(function)
+                cell["compiled"][pin] = eval("lambda v: (" + expression + ") & MASK", {"MASK": MASK})
+                cell["widened"][pin] = eval("lambda v, MASK: (" + expression + ") & MASK")
     return cells
 
 
@@ -302,3 +306,234 @@ def simulate(netlist, cells, held=None, seed=1):
             net = aliases[net]
         values[left] = values.get(net, 0)
     return values, observed
+
+
+# Exact comparison of small cones
+
+class Cones:
+    """Nets of one netlist evaluated over every value of their sources.
+
+    Sources are keyed as in simulate(), so that cones of two netlists with the same
+    registers, ports and macros can be compared."""
+
+    def __init__(self, netlist, cells, held=None, overrides=None):
+        self.cells = cells
+        self.held = held or {}
+        # Nets driven by another netlist's net: {net: (cones, net)}
+        self.overrides = overrides or {}
+        self.inputs = set(netlist["inputs"])
+        self.aliases = dict(netlist["assigns"])
+        self.driver = {}
+        for name, cell_name, pins in netlist["instances"]:
+            cell = cells.get(cell_name)
+            for pin, net in pins.items():
+                if cell is None:
+                    if pin.startswith(("A_DOUT", "B_DOUT", "DOUT")):
+                        self.driver[net] = (name, None, pins, pin)
+                elif pin in cell["outputs"]:
+                    self.driver[net] = (name, cell, pins, pin)
+
+    def _resolve(self, net):
+        while net not in self.driver and net not in self.overrides and net in self.aliases:
+            net = self.aliases[net]
+        return net
+
+    def _source(self, net):
+        """(key, inverted) of a source net, ("const", level) of a constant, None for logic."""
+        if net in ("1'b0", "1'b1"):
+            return ("const", net == "1'b1")
+        driver = self.driver.get(net)
+        if driver is None:
+            if net in self.inputs and net in self.held:
+                return ("const", self.held[net] != 0)
+            if net in self.inputs:
+                return ("port:" + net, False)
+            return ("const", False)
+        name, cell, _pins, pin = driver
+        if cell is None:
+            return (f"{name}/{pin}", False)
+        if cell["sequential"]:
+            return (name, pin.endswith("N") and pin != "Q")
+        return None
+
+    def support(self, net, limit):
+        """Source keys of a net's cone, or None where there are more than limit."""
+        keys = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = self._resolve(stack.pop())
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in self.overrides:
+                other, other_net = self.overrides[current]
+                other_keys = other.support(other_net, limit)
+                if other_keys is None:
+                    return None
+                keys |= other_keys
+                if len(keys) > limit:
+                    return None
+                continue
+            source = self._source(current)
+            if source is not None:
+                if source[0] != "const":
+                    keys.add(source[0])
+                    if len(keys) > limit:
+                        return None
+                continue
+            _name, cell, pins, _pin = self.driver[current]
+            stack.extend(pins[pin] for pin in cell["inputs"] if pin in pins)
+        return keys
+
+    def evaluate(self, net, variables, mask):
+        """Truth table of a net, given the truth table of each source key."""
+        values = {}
+        stack = [(net, False)]
+        while stack:
+            current, ready = stack.pop()
+            current = self._resolve(current)
+            if current in values:
+                continue
+            if current in self.overrides:
+                other, other_net = self.overrides[current]
+                values[current] = other.evaluate(other_net, variables, mask)
+                continue
+            source = self._source(current)
+            if source is not None:
+                if source[0] == "const":
+                    values[current] = mask if source[1] else 0
+                else:
+                    value = variables[source[0]]
+                    values[current] = (~value & mask) if source[1] else value
+                continue
+            _name, cell, pins, pin = self.driver[current]
+            inputs = [pins[input_pin] for input_pin in cell["inputs"] if input_pin in pins]
+            if not ready:
+                stack.append((current, True))
+                stack.extend((input_net, False) for input_net in inputs if self._resolve(input_net) not in values)
+                continue
+            arguments = {input_pin: values[self._resolve(pins[input_pin])] if input_pin in pins else 0
+                         for input_pin in cell["inputs"]}
+            function = cell["widened"].get(pin)
+            values[current] = function(arguments, mask) if function else 0
+        return values[self._resolve(net)]
+
+
+def truth_tables(keys):
+    """A truth table over every value of the keys, one variable a key."""
+    keys = sorted(keys)
+    width = 1 << len(keys)
+    mask = (1 << width) - 1
+    variables = {}
+    for index, key in enumerate(keys):
+        period = 1 << index
+        value = ((1 << period) - 1) << period
+        span = 2 * period
+        while span < width:
+            value |= value << span
+            span *= 2
+        variables[key] = value & mask
+    return variables, mask
+
+
+class _Term:
+    """An SMT-LIB Boolean term, built by the same cell functions as the values."""
+
+    def __init__(self, text):
+        self.text = text
+
+    @staticmethod
+    def _of(other):
+        return other if isinstance(other, _Term) else _Term("true" if other else "false")
+
+    def __and__(self, other):
+        return _Term(f"(and {self.text} {self._of(other).text})")
+
+    def __or__(self, other):
+        return _Term(f"(or {self.text} {self._of(other).text})")
+
+    def __xor__(self, other):
+        return _Term(f"(xor {self.text} {self._of(other).text})")
+
+    def __invert__(self):
+        return _Term(f"(not {self.text})")
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+
+def _smt_cone(cones, net, prefix, lines, sources, size_limit):
+    """Define every net of a cone as an SMT-LIB function; returns the net's term name."""
+    names = {}
+    stack = [(net, False)]
+    while stack:
+        current, ready = stack.pop()
+        current = cones._resolve(current)
+        if current in names:
+            continue
+        if current in cones.overrides:
+            other, other_net = cones.overrides[current]
+            names[current] = _smt_cone(other, other_net, prefix + "o", lines, sources, size_limit)
+            if names[current] is None:
+                return None
+            continue
+        source = cones._source(current)
+        if source is not None:
+            if source[0] == "const":
+                names[current] = "true" if source[1] else "false"
+            else:
+                if source[0] not in sources:
+                    sources[source[0]] = f"s{len(sources)}"
+                    lines.append(f"(declare-const {sources[source[0]]} Bool)")
+                names[current] = f"(not {sources[source[0]]})" if source[1] else sources[source[0]]
+            continue
+        _name, cell, pins, pin = cones.driver[current]
+        if not ready:
+            stack.append((current, True))
+            stack.extend((pins[input_pin], False) for input_pin in cell["inputs"]
+                         if input_pin in pins and cones._resolve(pins[input_pin]) not in names)
+            continue
+        arguments = {input_pin: _Term(names[cones._resolve(pins[input_pin])]) if input_pin in pins else _Term("false")
+                     for input_pin in cell["inputs"]}
+        function = cell["widened"].get(pin)
+        term = function(arguments, _Term("true")).text if function else "false"
+        names[current] = f"{prefix}{len(lines)}"
+        lines.append(f"(define-fun {names[current]} () Bool {term})")
+        if len(lines) > size_limit:
+            return None
+    return names[cones._resolve(net)]
+
+
+def _solve_same(first, first_net, second, second_net, size_limit=20000, seconds=60):
+    """Prove two nets equal with an SMT solver: True, False, or None if it can't tell."""
+    lines = []
+    sources = {}
+    first_term = _smt_cone(first, first_net, "a", lines, sources, size_limit)
+    second_term = _smt_cone(second, second_net, "b", lines, sources, size_limit) if first_term else None
+    if first_term is None or second_term is None:
+        return None
+    lines.append(f"(assert (distinct {first_term} {second_term}))")
+    lines.append("(check-sat)")
+    try:
+        answer = subprocess.run(["z3", "-in", f"-T:{seconds}"], input="\n".join(lines) + "\n",
+                                capture_output=True, text=True, timeout=seconds + 30).stdout.strip()
+    except subprocess.TimeoutExpired:
+        return None
+    if answer == "unsat":
+        return True
+    if answer == "sat":
+        return False
+    return None
+
+
+def same_function(first, first_net, second, second_net, limit=20):
+    """True or False: over every value of the sources where they number at most limit,
+    else by the SMT solver. None where the solver can't tell."""
+    first_keys = first.support(first_net, limit)
+    second_keys = second.support(second_net, limit) if first_keys is not None else None
+    if first_keys is None or second_keys is None or len(first_keys | second_keys) > limit:
+        return _solve_same(first, first_net, second, second_net)
+    variables, mask = truth_tables(first_keys | second_keys)
+    return first.evaluate(first_net, variables, mask) == second.evaluate(second_net, variables, mask)

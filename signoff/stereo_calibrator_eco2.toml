@@ -13,7 +13,7 @@ gds = "build/eco2/flow/final/final.gds"
 [frozen]
 start = "build/eco1/flow/route/route.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = []
+except = ["u_fit_unit.rejected_records[0]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[1]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[2]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[3]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[4]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[5]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[6]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[7]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[8]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[9]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[0]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[1]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[2]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[3]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[4]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[5]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[6]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[7]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[8]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[9]$_SDFFE_PP0P_"]
 reason = "the clock tree gains the sinks of the working and published rejected-record counts, twenty new flip-flops on existing leaves of the fit unit's gated clock"
 
 # Size of the change: at most 300 added cells, and at most 2% of the start's 71,684 placed
