@@ -121,10 +121,26 @@ $(FINAL)/routed.png: $(ROUTE)/route.def flow/picture.tcl
 	@mkdir -p $(FINAL)
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2 $(PICTURE) flow/picture.tcl > $(FINAL)/picture.log 2>&1
 
-views: $(foreach corner,$(CORNERS),$(FINAL)/views/$(DESIGN_NAME)_$(corner).lib) $(FINAL)/views/$(DESIGN_NAME)_shift.sdc
+# Timing views at the kit's three corners, although the layout is repaired at slow and fast
+VIEW_CORNERS = slow typ fast
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
-$(FINAL)/views.sha: $(ROUTE)/route.def FORCE
-	$(call record_inputs,$(ROUTE)/route.odb flow/views.tcl flow/read_libraries.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
+views: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/views/$(DESIGN_NAME)_$(corner).lib) $(FINAL)/views/$(DESIGN_NAME)_shift.sdc
+
+# Parasitics as the sign-off command extracts them, for the views and for an ECO that starts here
+EXTRACT = openroad -exit -no_splash -threads $(THREADS)
+
+$(FINAL)/extract.sha: $(ROUTE)/route.def FORCE
+	$(call record_inputs,$(ROUTE)/route.def flow/extract.tcl flow/cut_resistance.tcl,$(LAYOUT_SETTINGS))
+
+$(FINAL)/extracted.spef: $(FINAL)/extract.sha
+	@echo "Extraction"
+	EXTRACT_DEF=$(ROUTE)/route.def EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl > $(FINAL)/extract.log 2>&1 \
+	    || { tail -20 $(FINAL)/extract.log; exit 1; }
+
+$(FINAL)/views.sha: $(ROUTE)/route.def $(FINAL)/extracted.spef FORCE
+	$(call record_inputs,$(ROUTE)/route.odb $(FINAL)/extracted.spef flow/views.tcl flow/read_libraries.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
 
 $(FINAL)/views.sdc: $(FINAL)/views.sha
 	grep -v "^set_driving_cell" $(SDC_FILE) > $@
@@ -136,15 +152,16 @@ $(FINAL)/views/$(DESIGN_NAME)_shift.sdc: $(FINAL)/views.sdc flow/mode_sdc.tcl $(
 
 $(FINAL)/views/$(DESIGN_NAME)_%.lib: $(FINAL)/views.sdc
 	@echo "Views: $*"
-	VIEW_CORNER=$* VIEW_SDC=$< ROUTED_DB=$(ROUTE)/route.odb VIEWS_DIR=$(FINAL)/views \
+	VIEW_CORNER=$* VIEW_SDC=$< VIEW_SPEF=$(FINAL)/extracted.spef ROUTED_DB=$(ROUTE)/route.odb VIEWS_DIR=$(FINAL)/views \
 	    $(LAYOUT) -log $(FINAL)/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(FINAL)/views_$*.log; exit 1; }
 
 # Rebuild the base and both ECO revisions to GDS and the views, run the project's own checks
-# of each, then the sign-off command on all three side by side. Every step runs, and any
-# failure fails the whole.
+# of each, then the sign-off command on each level in turn. Two runs side by side took 45 of
+# the machine's 47 GB during the rule decks, so the levels run one after another. Every step
+# runs, and any failure fails the whole.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_THREADS ?= 5
+SIGNOFF_THREADS ?= 8
 LEVELS = $(DESIGN_NAME) $(addprefix $(DESIGN_NAME)_,$(ECO_REVISIONS))
 
 signoff: gds views $(addprefix eco-,$(ECO_REVISIONS))
@@ -158,13 +175,10 @@ signoff: gds views $(addprefix eco-,$(ECO_REVISIONS))
 	for revision in $(ECO_REVISIONS); do \
 	    $(MAKE) --no-print-directory eco-checks-$$revision || failed="$$failed $$revision-checks"; \
 	done; \
-	echo "=== signoff: $(LEVELS)"; \
 	for level in $(LEVELS); do \
+	    echo "=== signoff: $$level"; \
 	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$level \
-	        > $(SIGNOFF_OUT).$$level.log 2>&1 & \
-	done; \
-	wait; \
-	for level in $(LEVELS); do \
+	        > $(SIGNOFF_OUT).$$level.log 2>&1; \
 	    tail -3 $(SIGNOFF_OUT).$$level.log; \
 	    grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).$$level.log || failed="$$failed $$level"; \
 	done; \

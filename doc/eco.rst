@@ -45,19 +45,32 @@ Each ECO is a script on the previous revision's routed database:
    compare the value patterns of register inputs, macro inputs and output
    ports. A register whose input differs, or that is new, is changed.
 3. Take the changed registers' fan-in cones from the revised netlist. A cone
-   ends at a net whose pattern equals that of a net of the database, which is
-   then used in its place. Boundary nets that keep their names (such as
-   ``write_grant``) are driven by the new logic in place of the old, so the
-   logic behind them is reused.
+   ends at a net whose pattern equals that of a net of the database and whose
+   function is proved equal to it, which is then used in its place. Boundary
+   nets that keep their names (such as ``write_grant``) are driven by the new
+   logic in place of the old, so the logic behind them is reused, and every
+   register input behind such a net is proved equal to the revised one.
+   Inputs that the proof finds different are changed as well.
 4. Create the cone's cells in the database, placed in free sites next to the
    cells that they connect to, and legalize only them. Old cells left without
    a load are removed.
 5. Connect each new flip-flop to an existing clock leaf of its clock (or the
    gated clock of its unit) within reach, to the reset tree and the scan
    enable tree, and splice it into the nearest scan chain of its clock.
-6. Route the changed nets incrementally, repair timing (to a setup margin of
-   ``ECO_SETUP_MARGIN`` on global-route estimates) and antennas, fill, merge
-   the GDS and write the views, as for the base.
+6. Route the changed nets incrementally, repair timing and antennas, fill,
+   merge the GDS and write the views, as for the base.
+
+The proofs compare two cones over every value of their sources where there
+are at most 20 of them, and otherwise with the SMT solver z3. A net that
+neither can decide is taken by its random values and reported.
+
+The timing repair of step 6 reads the start's extracted parasitics (its
+hand-off SPEF) for every net that the patch leaves alone, and global-route
+estimates for the changed nets, so that only the new paths can fall short.
+Setup is repaired by sizing alone, to a margin of ``ECO_SETUP_MARGIN`` but
+never above the start's own worst slack. Hold is repaired only where it
+fails, because the repair pads every narrow hold endpoint of the start at
+any margin of zero or more.
 
 Random patterns can miss a rare difference, so the stage runs in rounds
 (``tools/README.rst``): after each layout the equivalence checker compares the

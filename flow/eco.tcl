@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/cut_resistance.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -233,7 +234,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 foreach corner $timing_corners {
     set kept $::env(RESULTS_DIR)/start_$corner.spef
-    set left_out [eco_kept_parasitics $::env(START_PARASITICS)_$corner.spef $kept]
+    set left_out [eco_kept_parasitics $::env(START_PARASITICS) $kept]
     read_spef -corner $corner $kept
     file delete $kept
     puts "ECO: start parasitics read for the $corner corner, $left_out changed nets estimated"
@@ -253,18 +254,19 @@ set setup_margin [expr {min($::env(ECO_SETUP_MARGIN), [tcl::mathfunc::min {*}$st
 puts [format "ECO: setup %.3f ns, hold %.3f ns before repair, setup margin %.3f ns" \
     [worst_slack -max] [worst_slack -min] $setup_margin]
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $reports/eco_setup_before.txt
+# Only the new cells stay free, so that setup repair can size them
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::eco_cells $inst] < 0} {
         $inst setPlacementStatus LOCKED
     }
 }
 global_route -start_incremental
 repair_design
 
-# Size cells on the new paths rather than buffer them: with buffering, three endpoints took
-# over a hundred buffers on the start's long nets (runs/11_eco.rst)
+# Size the new cells rather than buffer: with buffering, three endpoints took over a hundred
+# buffers on the start's long nets (runs/11_eco.rst)
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 
 # The hold repair pads every endpoint of the start that meets hold narrowly unless its

@@ -6,7 +6,6 @@ set corner $::env(VIEW_CORNER)
 set timing_corners [list $corner]
 source flow/read_libraries.tcl
 read_db $::env(ROUTED_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
@@ -16,11 +15,10 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract and write this corner's parasitics and timing model.
-# Read the parasitics back, because the timer sees no extracted wires until it reads them.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/$::env(DESIGN_NAME)_$corner.spef
-read_spef $views/$::env(DESIGN_NAME)_$corner.spef
+# Take the parasitics of the sign-off style extraction (flow/extract.tcl), which the
+# router's own extraction underestimates on long nets, and write this corner's timing model
+read_spef $::env(VIEW_SPEF)
+file copy -force $::env(VIEW_SPEF) $views/$::env(DESIGN_NAME)_$corner.spef
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 puts "Views: $corner timing model and parasitics written"
 

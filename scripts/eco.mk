@@ -43,10 +43,6 @@ eco-bench: eco-sources
 # Synthesis of each revision's RTL, with the base's settings
 ECO_START_eco1 = build/flow/route
 ECO_START_eco2 = build/eco1/flow/route
-ECO_START_VIEWS_eco1 = views
-ECO_START_VIEWS_eco2 = eco-eco1
-ECO_START_PARASITICS_eco1 = build/flow/final/views/$(DESIGN_NAME)
-ECO_START_PARASITICS_eco2 = build/eco1/flow/final/views/$(DESIGN_NAME)
 ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: eco-synth eco-layout eco-prove $(addprefix eco-,$(ECO_REVISIONS)) $(addprefix eco-equivalence-,$(ECO_REVISIONS)) \
@@ -60,11 +56,19 @@ build/$(1)/flow/synth/synth.v: build/$(1)/src/patched FORCE
 	@$$(MAKE) --no-print-directory ECO_INNER=1 BUILD=build/$(1)/flow DESIGN_ROOT=build/$(1)/src synth
 
 # Patch the previous revision's routed database with the changed logic
-build/$(1)/flow/route/inputs.sha: build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def $(ECO_START_VIEWS_$(1)) FORCE
-	$$(call record_inputs,build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def $(foreach corner,$(CORNERS),$(ECO_START_PARASITICS_$(1))_$(corner).spef) scripts/eco_patch.py scripts/netlist_values.py flow/eco.tcl tools/eco_layout.sh tools/eqcheck.sh flow/read_libraries.tcl flow/report_timing.tcl $$(SDC_FILE),$$(LAYOUT_SETTINGS))
+# Parasitics of the start, extracted as sign-off extracts them
+build/$(1)/start/extract.sha: $(ECO_START_$(1))/route.def FORCE
+	$$(call record_inputs,$(ECO_START_$(1))/route.def flow/extract.tcl flow/cut_resistance.tcl,$(1))
+
+build/$(1)/start/start.spef: build/$(1)/start/extract.sha
+	EXTRACT_DEF=$(ECO_START_$(1))/route.def EXTRACT_SPEF=$$@ $$(EXTRACT) flow/extract.tcl > build/$(1)/start/extract.log 2>&1 \
+	    || { tail -20 build/$(1)/start/extract.log; exit 1; }
+
+build/$(1)/flow/route/inputs.sha: build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def build/$(1)/start/start.spef FORCE
+	$$(call record_inputs,build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def build/$(1)/start/start.spef flow/cut_resistance.tcl scripts/eco_patch.py scripts/netlist_values.py flow/eco.tcl tools/eco_layout.sh tools/eqcheck.sh flow/read_libraries.tcl flow/report_timing.tcl $$(SDC_FILE),$$(LAYOUT_SETTINGS))
 
 build/$(1)/flow/route/route.def: build/$(1)/flow/route/inputs.sha
-	START_PARASITICS=$(ECO_START_PARASITICS_$(1)) SYNTH_DIR=build/$(1)/flow/synth ECO_LIBERTY=$$(ECO_LIBERTY) \
+	START_PARASITICS=build/$(1)/start/start.spef SYNTH_DIR=build/$(1)/flow/synth ECO_LIBERTY=$$(ECO_LIBERTY) \
 	    $$(ECO_LAYOUT) $(1) $(ECO_START_$(1)) build/$(1)/flow/route
 	@cat build/$(1)/flow/route/reports/summary.txt
 

@@ -398,10 +398,14 @@ def main():
     split_origin = {name: net for net, name in split_name.items()}
     verdicts = collections.Counter()
 
+    # A port's own net is never taken: its input buffer's net carries the same value, and
+    # logic must not hang on a port ahead of its buffer
+    start_ports = set(start["inputs"]) | set(start["outputs"])
+
     def exact_candidates(net, value):
         candidates = []
         for candidate in by_value[value]:
-            if candidate in clock_like:
+            if candidate in clock_like or candidate in start_ports:
                 continue
             same = netlist_values.same_function(revised_cones, net, start_cones, split_origin.get(candidate, candidate))
             verdicts[same] += 1

@@ -16,7 +16,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_fit_unit.rejected_records[0]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[1]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[2]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[3]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[4]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[5]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[6]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[7]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[8]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[9]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[0]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[1]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[2]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[3]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[4]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[5]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[6]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[7]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[8]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[9]$_SDFFE_PP0P_"]
 reason = "the clock tree gains the sinks of the working and published rejected-record counts, twenty new flip-flops on existing leaves of the fit unit's gated clock"
 
-# Size of the change: at most 300 added cells, and at most 2% of the start's 71,684 placed
+# Size of the change: at most 300 added cells, and at most 2% of the start's 71,706 placed
 # instances other than fill cells (standard cells, antenna diodes and macros) moved
 [[goal]]
 figure = "cells_added"
@@ -24,7 +24,7 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 1433
+max = 1434
 
 [[mode]]
 name = "func"
