@@ -8,7 +8,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-source flow/cut_resistance.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -316,7 +315,8 @@ write_db $::env(RESULTS_DIR)/route.odb
 write_def $::env(RESULTS_DIR)/route.def
 write_verilog $::env(RESULTS_DIR)/route.v
 
-# Time the extracted layout
+# Time the extracted layout as the base's route step does, with the platform's cut
+# resistances, so that the reports of all revisions compare
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 source flow/report_timing.tcl
 set summary [open $reports/summary.txt a]
