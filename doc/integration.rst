@@ -2,8 +2,8 @@ Integration notes
 =================
 
 The calibrator is delivered as a hard block with its GDS, LEF, Liberty
-views at the slow, typical and fast corners, the netlist, SPEF and the
-constraints by mode, in three revisions: the base, eco1 (bank arbitration)
+views at the slow, typical and fast corners (each written in a session of
+its own), the netlist, SPEF and the constraints by mode, in three revisions: the base, eco1 (bank arbitration)
 and eco2 (the rejected-record count, on top of eco1). ``make signoff``
 builds all three, and each has the same ports, pins, outline, power grid
 and clock trees, so one floorplan serves all three. This page lists what the
@@ -62,9 +62,41 @@ the routed base (route step's extraction):
      - 0.881
      - 0.013
 
-The ECOs add sinks to existing leaves only. The revisions' figures are in
-``runs/10_eco.rst``. The SRAM macros are clocked 0.89 to 0.97 ns ahead of
-their registers by design, which is internal to the block.
+The ECOs add sinks to existing leaves only, so the revisions' arrivals stay
+within 2 ps of these (route step's extraction, ``runs/11_eco.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Revision and clock
+     - Slow mean (ns)
+     - Slow spread (ns)
+     - Fast mean (ns)
+     - Fast spread (ns)
+   * - eco1 ``clk``
+     - 1.961
+     - 0.245
+     - 0.880
+     - 0.120
+   * - eco1 ``cfg_clk``
+     - 2.071
+     - 0.016
+     - 0.880
+     - 0.013
+   * - eco2 ``clk``
+     - 1.961
+     - 0.245
+     - 0.881
+     - 0.120
+   * - eco2 ``cfg_clk``
+     - 2.072
+     - 0.017
+     - 0.881
+     - 0.013
+
+The SRAM macros are clocked 0.89 to 0.97 ns ahead of their registers by
+design, which is internal to the block.
 
 In scan shift both clock pins are driven with the same 25 MHz test clock.
 

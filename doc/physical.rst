@@ -412,9 +412,12 @@ again only when the content of its inputs or of ``flow/config.mk`` changes.
    * - ``make gds``
      - streams the routed layout and merges the macros' GDS
    * - ``make views``
-     - writes the hand-off views: abstract LEF, Liberty and SPEF for each
-       corner (one session a corner), netlist, and the constraints of both
-       modes
+     - writes the hand-off views: abstract LEF, Liberty at the slow, typical
+       and fast corners (one session a corner), SPEF from an OpenROAD
+       extraction with the technology LEF's cut resistances
+       (``flow/extract.tcl``, which matches the sign-off extraction where the
+       router's own reads up to 0.3 ns less delay), netlist, and the
+       constraints of both modes
    * - ``make check-constraints``
      - reads both modes' constraints on the placed design and stops at any
        line that matches nothing or any endpoint left untimed
