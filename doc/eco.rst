@@ -30,8 +30,8 @@ stay as they are and make still rebuilds the base.
      - ``fit_unit`` counts the records excluded in the first pass of solve 0 and publishes the count when the fit completes. ``control_registers`` returns it at ``REJECTED_COUNT``.
      - New: working and published counts (10 bits each). Changed: bits 9:0 of the read data register ``axil_rdata``.
 
-The estimate is below 40 cells for eco1 and about 150 for eco2, against the
-limit of 300 added cells for each.
+The estimate was below 40 cells for eco1 and about 150 for eco2, against the
+limit of 300 added cells for each. The measured sizes are below.
 
 Physical ECO
 ------------
@@ -64,13 +64,35 @@ The proofs compare two cones over every value of their sources where there
 are at most 20 of them, and otherwise with the SMT solver z3. A net that
 neither can decide is taken by its random values and reported.
 
-The timing repair of step 6 reads the start's extracted parasitics (its
-hand-off SPEF) for every net that the patch leaves alone, and global-route
-estimates for the changed nets, so that only the new paths can fall short.
-Setup is repaired by sizing alone, to a margin of ``ECO_SETUP_MARGIN`` but
-never above the start's own worst slack. Hold is repaired only where it
-fails, because the repair pads every narrow hold endpoint of the start at
-any margin of zero or more.
+The timing repair of step 6 reads the start's parasitics for every net
+that the patch leaves alone, from an OpenROAD extraction of the start's DEF
+with the technology LEF's cut resistances (``flow/extract.tcl``), and
+global-route estimates for the changed nets, so that only the new paths can
+fall short. The router's own extraction read eco1's grant path 0.3 ns faster
+than the sign-off extraction, which is why the start is not taken from it.
+Setup is repaired by sizing the new cells alone, to a margin of
+``ECO_SETUP_MARGIN`` but never above the start's own worst slack. Hold is
+repaired only where it fails, because the repair pads every narrow hold
+endpoint of the start at any margin of zero or more.
+
+The size of each change, as the sign-off command counts it (run 11):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Revision
+     - Cells added (goal 300)
+     - Cells removed
+     - Cells moved (goal 2%)
+   * - eco1
+     - 139: 131 logic cells, 3 flip-flops, 1 scan enable buffer, 4 fanout buffers
+     - 102
+     - 0 (limit 1,433)
+   * - eco2
+     - 219: 185 logic cells, 20 flip-flops, 3 scan enable buffers, 3 tie cells, 8 fanout buffers
+     - 12
+     - 0 (limit 1,434)
 
 Random patterns can miss a rare difference, so the stage runs in rounds
 (``tools/README.rst``): after each layout the equivalence checker compares the

@@ -134,6 +134,38 @@ standard cells, macros and fill excluded.
      - 0
      - 0 (router)
      - 1,261,900
+   * - 11 eco1 layout D, start parasitics, sizing-only repair (sign-off extraction)
+     - GDS, sign-off FAIL
+     - -0.157
+     - -0.281
+     - +0.079
+     - 0
+     - 0 (kit deck)
+     - 1,261,578
+   * - 11 eco2 on layout D (sign-off extraction)
+     - GDS, sign-off FAIL
+     - -0.158
+     - -0.284
+     - +0.079
+     - 0
+     - 0 (kit deck)
+     - 1,264,490
+   * - 11 eco1 layout F, start from OpenROAD extraction (sign-off slack check)
+     - detailed route, partial sign-off
+     - +0.151
+     - 0
+     - +0.079
+     - 0
+     - 0 (router)
+     - 1,261,583
+   * - 11 eco2 on layout F (sign-off slack check)
+     - detailed route, partial sign-off
+     - +0.150
+     - 0
+     - +0.079
+     - 0
+     - 0 (router)
+     - 1,264,495
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08 and 09
 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
