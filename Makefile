@@ -155,6 +155,9 @@ $(FINAL)/views/$(DESIGN_NAME)_%.lib: $(FINAL)/views.sdc
 	VIEW_CORNER=$* VIEW_SDC=$< VIEW_SPEF=$(FINAL)/extracted.spef ROUTED_DB=$(ROUTE)/route.odb VIEWS_DIR=$(FINAL)/views \
 	    $(LAYOUT) -log $(FINAL)/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(FINAL)/views_$*.log; exit 1; }
 
+# ECO revisions, ahead of the rules that name them
+include scripts/eco.mk
+
 # Rebuild the base and both ECO revisions to GDS and the views, run the project's own checks
 # of each, then the sign-off command on each level in turn. Two runs side by side took 45 of
 # the machine's 47 GB during the rule decks, so the levels run one after another. Every step
@@ -251,5 +254,3 @@ ci:
 # Scan shift and four-state simulations
 include scripts/checks.mk
 
-# ECO revisions
-include scripts/eco.mk
