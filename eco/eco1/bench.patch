@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-22 21:25:50.871047690 +0000
-+++ b/tb/README.rst	2026-12-22 21:25:51.033095422 +0000
+--- a/tb/README.rst	2026-12-23 03:24:50.335311947 +0000
++++ b/tb/README.rst	2026-12-23 03:24:50.337086645 +0000
 @@ -69,7 +69,7 @@
     * - ``workload``
       - Case ``basic_compact`` at the full line rate, with a line every 2,000 cycles, each line sent without gaps and the right stream 5 cycles behind. Lines 0 to 173 are sent. Records and result are checked, and ``isp_*_tready`` must stay high on every line (line 0 may be held for the pairing of the starts of frame). The run prints ``FIGURE grid_row_cycles N`` and fails above 16,000. It then waits for the result without reading a record and checks the cycle in which it is offered (see `Result cycle`_). Its activity is the power workload.
@@ -151,25 +151,38 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Grid row figure
  ---------------
+@@ -308,3 +350,12 @@
+ arbitration or the fit moves the count, so a revision that makes one on
+ purpose (such as eco1) must set its own value of the constant, taken from
+ the run's error message once its records and results match.
++
++The ``frames`` run checks its second result the same way. It counts from the
++first cycle of the run to the cycle in which the second result is offered,
++and expects exactly ``FRAMES_RESULT_CYCLES`` (551,576 with the bank
++arbitration of eco1). At the full input rate a deferred write lets the
++array read on, so the count moves when deferral is lost or runs past four
++cycles: without deferral the result comes 68 cycles later, and with a defer
++counter that never reaches four it comes 32 cycles earlier. The value was
++measured on the eco1 RTL once its records and results matched.
 diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
---- a/tb/stereo_calibrator_tb.sv	2026-12-22 21:25:50.870940760 +0000
-+++ b/tb/stereo_calibrator_tb.sv	2026-12-22 21:25:51.026089565 +0000
-@@ -12,9 +12,13 @@
+--- a/tb/stereo_calibrator_tb.sv	2026-12-23 03:24:50.335374204 +0000
++++ b/tb/stereo_calibrator_tb.sv	2026-12-23 03:24:50.337146737 +0000
+@@ -12,8 +12,13 @@
    localparam int PAIR_WINDOW = 4096;
    localparam int LATE_START_CYCLES = 4090;
    localparam int ABORT_LINE = 133;
 -  localparam int ABORT_LENGTH = 179;
 +  localparam int ABORT_LENGTH = 177;
    localparam int LAST_ROW_RESULT_CYCLES = 134279;
- 
++  localparam int FRAMES_RESULT_CYCLES = 551576;
++
 +  // Beats that a stream takes behind a held word: four buffered words, the three beats of the word being packed,
 +  // and the beats in the pack head and the skid register
 +  localparam int HOLD_REACH_BEATS = 21;
-+
+ 
    // Register map
    localparam logic [11:0] ADDR_ID = 12'h000;
-   localparam logic [11:0] ADDR_CONTROL = 12'h004;
-@@ -968,8 +972,14 @@
+@@ -968,8 +973,14 @@
    int     figure_row = -1;
    longint figure_cycle = -1;
  
@@ -184,7 +197,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
    int     stream_final [2] = '{0, 0};
    bit     stream_start [2] = '{1'b0, 1'b0};
    int     stream_error_line [2] = '{-1, -1};
-@@ -985,6 +995,32 @@
+@@ -985,6 +996,32 @@
      return side == 0 ? left_pixel(stream_image[0], x, y) : right_pixel(stream_image[1], x, y);
    endfunction
  
@@ -217,7 +230,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
    // A static process drives both streams, because it costs far less per cycle than a task that waits on edges
    always @(posedge clk) begin
      if (stream_running[0] || stream_running[1] || stream_valid[0] || stream_valid[1])
-@@ -1022,8 +1058,11 @@
+@@ -1022,8 +1059,11 @@
          // The hold of a start of frame can fall on any beat of line 0 behind a skid buffer
          if (stream_start[side] && stream_y[side] == stream_first[side])
            start_wait[side]++;
@@ -230,7 +243,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
          stream_waited[side]++;
          if (stream_waited[side] == 400_000)
            report_error($sformatf("%s stream beat stalled for 400000 cycles", side == 0 ? "left" : "right"));
-@@ -1075,6 +1114,8 @@
+@@ -1075,6 +1115,8 @@
      for (int side = 0; side < 2; side++)
        if (sides[side]) begin
          stream_image[side] = case_images[index];
@@ -239,7 +252,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
          stream_line[side] = first - 1;
          start_wait[side] = 0;
          start_release[side] = -1;
-@@ -1285,6 +1326,12 @@
+@@ -1285,10 +1327,18 @@
      check_clean_status();
    endtask
  
@@ -252,7 +265,13 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
    task automatic run_frames();
      int          first;
      int          second;
-@@ -1303,6 +1350,7 @@
+     logic [31:0] status;
++    longint      run_start;
++    run_start = cycle;
+     first = load_case("outliers_compact");
+     second = load_case("mid_frame_compact");
+     watchdog_cycle = cycle + 700_000;
+@@ -1303,6 +1353,7 @@
  
      // Frame 1 starts as soon as frame 0 is complete
      wait_readback_frame(0);
@@ -260,7 +279,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      start_frame_early(second);
      expect_result(second, 1);
      read_status(status);
-@@ -1311,6 +1359,9 @@
+@@ -1311,7 +1362,17 @@
      check_records(first, "frame 0 (outliers_compact)");
      wait_readback_frame(1);
      check_records(second, "frame 1 (mid_frame_compact)");
@@ -268,9 +287,17 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
 +    note($sformatf("row residency held the left stream %0d times and the right stream %0d times",
 +                   residency_holds[0], residency_holds[1]));
      wait_results();
++
++    // Deferred writes move the second result by a fixed number of cycles at this input rate
++    if (result_cycle - run_start != FRAMES_RESULT_CYCLES)
++      report_error($sformatf("second result offered %0d cycles after the run began, expected exactly %0d",
++                             result_cycle - run_start, FRAMES_RESULT_CYCLES));
++    else
++      note($sformatf("second result offered %0d cycles after the run began", result_cycle - run_start));
      check_clean_status();
    endtask
-@@ -1433,6 +1484,7 @@
+ 
+@@ -1433,6 +1494,7 @@
      first = load_case("below_image");
      skipped = load_case("outliers_compact");
      third = load_case("single_row_compact");
@@ -278,7 +305,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      watchdog_cycle = cycle + 500_000;
      write_settings(first);
      start_frame(first);
-@@ -1478,6 +1530,7 @@
+@@ -1478,6 +1540,7 @@
      first = load_case("below_image");
      second = load_case("outliers_compact");
      clean = load_case("sparse_rows");
@@ -286,7 +313,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      watchdog_cycle = cycle + 400_000;
      write_settings(first);
  
-@@ -1684,6 +1737,7 @@
+@@ -1684,6 +1747,7 @@
      basic = load_case("sparse_rows");
      clean = load_case("second_zero_compact");
      quick = load_case("below_image");
@@ -294,7 +321,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      watchdog_cycle = cycle + 700_000;
      write_settings(basic);
  
-@@ -1963,6 +2017,7 @@
+@@ -1963,6 +2027,7 @@
      logic [31:0] rw_mask [25];
      int          basic;
      basic = load_case("basic");
