@@ -166,9 +166,33 @@ standard cells, macros and fill excluded.
      - 0
      - 0 (router)
      - 1,264,495
+   * - 12 release 1.0, base (sign-off extraction)
+     - GDS, SIGNOFF PASS (release)
+     - +0.637
+     - 0
+     - +0.079
+     - 0
+     - 0 (kit deck)
+     - 1,261,108
+   * - 12 release 1.0, eco1 layout F (sign-off extraction)
+     - GDS, SIGNOFF PASS (release)
+     - +0.151
+     - 0
+     - +0.079
+     - 0
+     - 0 (kit deck)
+     - 1,261,583
+   * - 12 release 1.0, eco2 (sign-off extraction)
+     - GDS, SIGNOFF PASS (release)
+     - +0.150
+     - 0
+     - +0.079
+     - 0
+     - 0 (kit deck)
+     - 1,264,495
 
-Run 05 records the equivalence jobs on the run-04 netlist. Runs 08 and 09
-record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
+Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09 and
+12 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
 in ``runs/signoff.csv``, which the sign-off command writes (``--record``).
 
 Hold before run 06 is not repaired, because placement does not repair hold.
