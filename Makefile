@@ -188,10 +188,31 @@ signoff: gds views $(addprefix eco-,$(ECO_REVISIONS))
 	if [ -n "$$failed" ]; then echo "Signoff: failed:$$failed"; exit 1; fi; \
 	echo "Signoff: every level passed"
 
-# Clock targets that the sign-off command does not measure: SRAM clock advance and the
-# insertion delay of both trees
-check-clocks: $(ROUTE)/route.def
-	python3 scripts/check_clocks.py --self-test --reports $(ROUTE)/reports
+# Clock arrivals and SRAM pin slack on the parasitics of flow/extract.tcl, which the
+# sign-off command and the hand-off views use, one session for each mode and corner
+CLOCK_REPORTS := $(FINAL)/clocks
+CLOCK_RUNS = func_slow func_typ func_fast shift_slow shift_typ shift_fast
+
+$(CLOCK_REPORTS)/inputs.sha: $(ROUTE)/route.def $(FINAL)/extracted.spef FORCE
+	$(call record_inputs,$(ROUTE)/route.odb $(FINAL)/extracted.spef flow/clock_report.tcl flow/clock_arrival.tcl flow/read_libraries.tcl $(SDC_FILE) $(SHIFT_SDC_FILE),$(CLOCK_RUNS) $(LAYOUT_SETTINGS))
+
+$(CLOCK_REPORTS)/done: $(CLOCK_REPORTS)/inputs.sha
+	@echo "Clock reports: $(CLOCK_RUNS)"
+	@for run in $(CLOCK_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; \
+	    sdc=$$([ $$mode = func ] && echo $(SDC_FILE) || echo $(SHIFT_SDC_FILE)); \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=$$sdc CLOCK_SPEF=$(FINAL)/extracted.spef \
+	        ROUTED_DB=$(ROUTE)/route.odb REPORTS_DIR=$(CLOCK_REPORTS) \
+	        $(LAYOUT) -log $(CLOCK_REPORTS)/$$run.log flow/clock_report.tcl > /dev/null & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	if [ $$failed = 1 ]; then for run in $(CLOCK_RUNS); do tail -5 $(CLOCK_REPORTS)/$$run.log; done; exit 1; fi
+	@touch $@
+
+# Clock targets that the sign-off command does not measure: SRAM clock advance, the insertion
+# delay of both trees and the register gap at the ports, on the extracted parasitics
+check-clocks: $(CLOCK_REPORTS)/done
+	python3 scripts/check_clocks.py --self-test --reports $(CLOCK_REPORTS) --router-reports $(ROUTE)/reports
 
 picture: $(PLACE)/placed.png
 
