@@ -232,7 +232,7 @@ def main():
         for key in sorted(reached)[:64]:
             same = netlist_values.same_function(trial_cones, start_observed[key], revised_cones, revised_observed[key])
             driven_verdicts[same] += 1
-            if same is False:
+            if same is not True:
                 return False
         return True
 
@@ -353,8 +353,8 @@ def main():
         for key in behind_keys:
             same = netlist_values.same_function(final_cones, start_observed[key], revised_cones, revised_observed[key])
             verdicts_behind[same] += 1
-            if same is False:
-                say(f"  differs behind a driven net: {key[0]}/{key[1]}")
+            if same is not True:
+                say(f"  {'differs' if same is False else 'undecided'} behind a driven net: {key[0]}/{key[1]}")
                 changed_left.append(key)
         say(f"ECO {arguments.prefix}: {len(behind_keys)} inputs behind driven nets compared in full: "
             f"{verdicts_behind[True]} equal, {verdicts_behind[False]} different, {verdicts_behind[None]} undecided")
@@ -394,7 +394,8 @@ def main():
 
     # Random patterns can also make a start net look equal to a revised one that differs in
     # a rare case, such as one register address. A start net is taken only where both cones
-    # are proved equal, or where the proof can't decide.
+    # are proved equal. Where the proof can't decide, the cone goes on behind the net, which
+    # costs cells but never a wrong reuse.
     split_origin = {name: net for net, name in split_name.items()}
     verdicts = collections.Counter()
 
@@ -409,7 +410,7 @@ def main():
                 continue
             same = netlist_values.same_function(revised_cones, net, start_cones, split_origin.get(candidate, candidate))
             verdicts[same] += 1
-            if same is not False:
+            if same is True:
                 candidates.append(candidate)
         return candidates
 
@@ -462,7 +463,7 @@ def main():
             if pin in pins:
                 stack.append(pins[pin])
     say(f"ECO {arguments.prefix}: start nets compared in full: {verdicts[True]} equal, {verdicts[False]} different, "
-        f"{verdicts[None]} undecided, taken by their random values")
+        f"{verdicts[None]} undecided, not taken")
     logic = [name for name in cone if name not in new_registers]
     say(f"ECO {arguments.prefix}: {len(logic)} logic cells and {len(new_registers)} registers to add, "
         f"{len(cut)} nets taken from the start")

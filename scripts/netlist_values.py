@@ -1,5 +1,6 @@
 # Netlist reading and random-value simulation for ECOs
 
+import os
 import random
 import re
 import subprocess
@@ -506,8 +507,14 @@ def _smt_cone(cones, net, prefix, lines, sources, size_limit):
     return names[cones._resolve(net)]
 
 
-def _solve_same(first, first_net, second, second_net, size_limit=20000, seconds=60):
+# Largest SMT problem, in defined terms. ECO_SMT_TERMS lowers it to make proofs undecided on
+# purpose, which shows what the patch search does with a net that it cannot prove.
+SMT_TERMS = int(os.environ.get("ECO_SMT_TERMS", "20000"))
+
+
+def _solve_same(first, first_net, second, second_net, size_limit=None, seconds=60):
     """Prove two nets equal with an SMT solver: True, False, or None if it can't tell."""
+    size_limit = SMT_TERMS if size_limit is None else size_limit
     lines = []
     sources = {}
     first_term = _smt_cone(first, first_net, "a", lines, sources, size_limit)
