@@ -60,8 +60,8 @@ First review
    * - R8
      - SRAM input hold of 0.75 to 1.05 ns at the slow corner fails by about 0.6 ns on about 860 pins when the macros share their registers' clock.
      - serious
-     - Masks tied high, each macro's clock 0.6 to 1.0 ns ahead of its registers, hold repaired at slow and fast.
-     - the sign-off slack check on the routed, extracted layout, which times hold into every SRAM pin at the slow, typical and fast corners in both modes (run 08), and ``make check-clocks``, which holds every macro clock to 0.6 to 1.0 ns ahead of its registers (0.892 to 0.964 ns in run 08)
+     - Masks tied high, each macro's clock 0.6 to 1.1 ns ahead of its registers, hold repaired at slow and fast. The upper edge was 1.0 ns until run 13 measured the slack that it protects (setup into the SRAM inputs +2.511 ns, hold at the read-data registers +1.625 ns, worst of all levels and corners at 1.006 ns of advance).
+     - the sign-off slack check on the routed, extracted layout, which times hold into every SRAM pin at the slow, typical and fast corners in both modes (run 08), and ``make check-clocks``, which holds every macro clock to 0.6 to 1.1 ns ahead of its registers on the sign-off style parasitics (0.959 to 1.006 ns at slow on every level, run 13)
    * - R9
      - Fourteen accumulators with parallel products need about 19 multipliers and put the block near 43,000 cells.
      - serious
@@ -178,3 +178,50 @@ recorded here.
      - The specification now limits the claim to the same inputs with the same port timing, where the cycles of completion may move.
      - eco1 bench: every base run passes with the base's records and results, and the abort run's length moved from 179 to 177 cycles to stay sharp
 
+The plan as it stood after run 11 (proved reuse of start nets, start
+parasitics from the sign-off style extraction, setup repair by sizing, hold
+repair of misses only, no port nets) was reviewed again by a reviewer who had
+no part in it and was given only the requirements, the specification,
+:doc:`interface` and :doc:`eco`. The reviewer worked the cases of the first
+review again, a start net that the random values find equal but the proof
+refutes, a hold miss that needs a start cell, and an ECO flip-flop whose
+nearest clock leaf is full, and stopped at five faults (E5 to E9). Two
+further points were noted but not worked: :doc:`eco` did not state that port
+nets are never taken (it does now), and a start net that the incremental
+router reroutes is timed in the ECO stage with its old parasitics, which
+only the sign-off slack check of the revision measures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 9 24 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E5
+     - From the documents alone, nothing opens the fit's gated clock during a core reset, so an idle fit's published count (384) would survive ``rst_n`` and be read after the release, against the interface's 0. The plan also did not say that the clock leaf comes from the revised netlist's clock net.
+     - minor
+     - None in the design, which already has E1's fix (the gate is enabled by ``~rst_n``, ``fit_start`` and ``fit_busy``). The specification now states the fit gate's enable, and :doc:`eco` states that a new flip-flop takes a leaf of the clock net that its peers have in the revised netlist.
+     - eco2 bench ``reset_core`` (0 while ``rst_n`` is low and after the release), and the equivalence of the routed netlist with the revised netlist
+   * - E6
+     - ``REJECTED_COUNT`` cannot be paired with a frame over AXI4-Lite. After ``FIT_SKIPPED``, under backpressure or after ``RESULT_OVERRUN`` the count belongs to another frame than ``READBACK_FRAME`` and the records, and only ``result_data`` carries the fit's frame number.
+     - minor
+     - None, as for E2. A frame field in bits 31:16 would change the register that the late change fixed and the revision's locked testbench. :doc:`interface` gives the count's frame in each of these cases.
+     - eco2 bench ``backpressure`` (a skipped frame leaves 312) and ``frames``
+   * - E7
+     - The interface's row for a write and a read of one bank, and :doc:`eco`, still said that eco1's records and results equal the base's without the condition that the specification gives. A framing error between the base's and eco1's completion cycle has different outcomes in the two.
+     - minor
+     - Both now give the specification's condition: the same inputs at the same cycles, with the cycle in which a frame completes free to move.
+     - eco1 bench, whose runs keep their events away from a frame's completion, and ``frames``, which checks eco1's own result cycle (551,576)
+   * - E8
+     - A net that the proof can neither confirm nor refute was taken by its random values, and a net of more than 20 sources left undecided by z3 could thus be reused wrongly. Only the final equivalence check would catch it.
+     - serious
+     - A start net is now taken only where the proof confirms it. An undecided net is not taken and the cone goes on behind it, and an undecided input behind a driven net is changed. The rounds end after ``ECO_ROUNDS`` (4) or when the equivalence check names no point, and both end as a failure.
+     - run 13: both revisions' patches are byte for byte those of release 1.0 (no net was undecided there). With every SMT proof forced undecided (``ECO_SMT_TERMS=1``), eco2's patch grew from 211 to 234 cells and was proved equal to its revised netlist after one round, and eco1's grew to 913 cells, which its 300-cell goal would fail.
+   * - E9
+     - The plan gave no rule for a clock leaf at its load limit. Joining a full leaf breaks the fanout limit on a frozen buffer, the added load delays the start's flip-flops on that leaf, and a hold miss there would need a cell on a start net.
+     - minor
+     - The patch search already takes the nearest leaf with fewer than 8 loads among the leaves of the peers' clock net, and stops with an error when none is within reach. :doc:`eco` now says so, and that hold repair may add delay cells on any failing endpoint, the start's included, which count as added cells and move no start cell.
+     - the sign-off ``electrical`` check (fanout) and ``slack`` check (hold +0.079 ns fast on every level) of each revision (run 12), and ``cells_moved`` 0

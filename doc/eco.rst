@@ -50,19 +50,26 @@ Each ECO is a script on the previous revision's routed database:
    nets that keep their names (such as ``write_grant``) are driven by the new
    logic in place of the old, so the logic behind them is reused, and every
    register input behind such a net is proved equal to the revised one.
-   Inputs that the proof finds different are changed as well.
+   Inputs that the proof finds different, or cannot decide, are changed as
+   well. A port's own net is never taken, because logic must not hang on a
+   port ahead of its buffer.
 4. Create the cone's cells in the database, placed in free sites next to the
    cells that they connect to, and legalize only them. Old cells left without
    a load are removed.
-5. Connect each new flip-flop to an existing clock leaf of its clock (or the
-   gated clock of its unit) within reach, to the reset tree and the scan
-   enable tree, and splice it into the nearest scan chain of its clock.
+5. Connect each new flip-flop to an existing clock leaf, to the reset tree
+   and the scan enable tree, and splice it into the nearest scan chain of its
+   clock. The leaf is the nearest one with fewer than 8 loads among the leaves
+   of the start registers that share the new flip-flop's clock net and reset
+   in the revised netlist (for eco2, the fit unit's gated clock). Where no
+   such leaf is within reach, the patch stops with an error.
 6. Route the changed nets incrementally, repair timing and antennas, fill,
    merge the GDS and write the views, as for the base.
 
 The proofs compare two cones over every value of their sources where there
 are at most 20 of them, and otherwise with the SMT solver z3. A net that
-neither can decide is taken by its random values and reported.
+neither can decide is not taken, so the cone goes on behind it. This costs
+cells and never a wrong reuse. ``ECO_SMT_TERMS=1`` makes every SMT proof
+undecided, which shows the cost (run 13).
 
 The timing repair of step 6 reads the start's parasitics for every net
 that the patch leaves alone, from an OpenROAD extraction of the start's DEF
@@ -73,7 +80,14 @@ than the sign-off extraction, which is why the start is not taken from it.
 Setup is repaired by sizing the new cells alone, to a margin of
 ``ECO_SETUP_MARGIN`` but never above the start's own worst slack. Hold is
 repaired only where it fails, because the repair pads every narrow hold
-endpoint of the start at any margin of zero or more.
+endpoint of the start at any margin of zero or more. A failing endpoint of
+the start, such as a flip-flop on a leaf that a new flip-flop joined, is
+repaired by delay cells on its data net, which count as added cells and move
+no start cell.
+
+The rounds of ``tools/eco_layout.sh`` end when the routed netlist is proved
+equal to the revised one. They fail after ``ECO_ROUNDS`` rounds, and when the
+equivalence check fails without naming a register input to add.
 
 The size of each change, as the sign-off command counts it (run 11):
 
@@ -105,7 +119,10 @@ Frozen items and targets
 
 Each revision has its own sign-off configuration
 (``signoff/stereo_calibrator_eco1.toml`` and ``_eco2.toml``) with the same
-limits as the base, files for its own netlist and layout, and a ``[frozen]``
+limits as the base. The modes, port budgets, macros, inserted ports,
+crossings and allowed ports that all three levels share stand once in
+``signoff/stereo_calibrator.common.toml``, which each configuration includes.
+A revision's own file gives its netlist and layout, and a ``[frozen]``
 table whose start is the previous revision's routed layout. The table keeps
 the ports, pins, pin order, outline and clock tree, with the new flip-flops'
 clock sinks listed as exceptions. Two goals of each configuration hold the
@@ -121,9 +138,10 @@ Each patched bench keeps every base run and adds the new rules' checks to
 them: eco1 checks every fall of ``isp_*_tready`` against the row-residency
 rule in seven runs, with ``frames`` at the full input rate, and eco2 checks
 ``REJECTED_COUNT`` after every fit, after skipped frames and around each
-reset. The
-eco1 bench must give the same records and results as the base, and an
-assertion in ``bank_arbiter`` checks both deferral limits. The final netlist
+reset. For the same inputs at the same cycles the eco1 bench must give the same
+records and results as the base. The cycle in which a frame completes can
+move, so the runs keep their events away from a frame's completion. An assertion in
+``bank_arbiter`` checks both deferral limits. The final netlist
 of each revision is proved equal to the revised RTL, by the sign-off
 command's ``rtl`` and ``equiv`` checks (with the resynthesized revised RTL as
 ``files.synth``) and by the project's own equivalence step. The scan shift

@@ -428,7 +428,7 @@ Where requests meet
    * - Row write and array read of one band bank in one cycle (base)
      - The write goes first. The read is issued in a later cycle, and the array stalls for a cycle if a pixel window is not full at its patch-row boundary.
    * - Row write and array read of one band bank in one cycle (from eco1 on)
-     - The read goes first and the write waits, while the right input buffer holds two words or fewer and for at most four cycles of the same word. Otherwise the write goes first and the read is retried as in the base. Records and results are those of the base, and ``isp_right_tready`` never falls at the full input rate because of a waiting write.
+     - The read goes first and the write waits, while the right input buffer holds two words or fewer and for at most four cycles of the same word. Otherwise the write goes first and the read is retried as in the base. For the same inputs at the same cycles, records and results are those of the base. The cycle in which a frame completes can move, so an outcome that depends on it (``RESULT_OVERRUN``, ``FIT_SKIPPED``, a framing error close to a frame's end) can differ. ``isp_right_tready`` never falls at the full input rate because of a waiting write.
    * - Read of ``REJECTED_COUNT`` at the ``cfg_clk`` edge at which the fit completes (from eco2 on)
      - The read returns the previous fit's count, and the next read the new one.
    * - Record write and read-back of one record store

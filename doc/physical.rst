@@ -253,26 +253,60 @@ delayed at its root until its mean arrival matches that of ``clk``. Both loops
 judge arrivals on a global route, because the leaf wires route on Metal2 and
 Metal3 and the placement estimate left them 0.14 ns short.
 
-The project's own check (``make check-clocks``) holds the routed layout to an
-SRAM clock advance of 0.6 to 1.0 ns at the slow corner and to a gap of at most
-0.15 ns between the mean insertion delays of the two trees at each corner.
+The project's own check (``make check-clocks``) reads the routed layout with
+the parasitics of ``flow/extract.tcl``, which the sign-off command and the
+hand-off views also use, one corner at a time (``flow/clock_report.tcl``). It
+holds every SRAM clock to an advance of 0.6 to 1.1 ns over the mean of its
+registers at the slow corner, and the mean insertion delays of the two trees
+to within 0.15 ns of each other at every corner. It also reports the worst
+slack of the paths that the advance trades against each other, at every
+corner and in both modes. In shift mode the SRAMs are disabled under
+``test_mode``, so no path into their pins is timed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 18 18
 
-   * - Routed figure (layout of run 08)
+   * - Figure (run 13, release 1.0 layouts)
      - Slow
+     - Typical
      - Fast
-   * - ``clk`` mean arrival, spread (ns)
-     - 1.960, 0.244
-     - 0.880, 0.120
-   * - ``cfg_clk`` mean arrival, spread (ns)
-     - 2.071, 0.016
-     - 0.881, 0.013
-   * - SRAM clock advance (ns)
-     - 0.892 to 0.964
-     -
+   * - ``clk`` mean arrival (ns)
+     - 2.067
+     - 1.404
+     - 1.016
+   * - ``cfg_clk`` mean arrival (ns)
+     - 2.092
+     - 1.329
+     - 0.915
+   * - SRAM clock advance, all levels (ns)
+     - 0.959 to 1.006
+     - 0.641 to 0.699
+     - 0.441 to 0.524
+   * - Setup into SRAM address, data, enable pins (ns)
+     - +3.836, +2.511, +4.520
+     - +5.328, +4.473, +5.761
+     - +6.200, +5.626, +6.503
+   * - Hold at SRAM address, data, enable pins (ns)
+     - +0.379, +0.292, +0.754
+     - +0.277, +0.228, +0.500
+     - +0.210, +0.175, +0.349
+   * - Setup, hold at the read-data registers (ns)
+     - +1.642, +4.919
+     - +4.311, +2.820
+     - +5.770, +1.625
+
+The slack figures are the worst of the three levels, which differ by at most
+15 ps. A larger advance takes its increase off setup into the SRAM inputs and
+off hold at the read-data registers, and gives it to the other two. At the
+largest advance measured (1.006 ns, the cost store, on every level) the first
+two keep at least 2.5 ns and 1.6 ns. The upper edge of the window is therefore
+1.1 ns, which leaves both above 2.4 ns and 1.5 ns. The route step's own
+extraction reads the advance 40 to 70 ps lower (0.891 to 0.964 ns), which is
+why the check does not use it. The lower edge of 0.6 ns is the plan's. Note
+that SRAM input hold was repaired at the advance that the layout has, so a
+tree built nearer that edge relies on the hold repair of the route step, and
+the sign-off slack check, not this window, decides hold.
 
 Power grid
 ----------

@@ -288,7 +288,9 @@ second edge, for registers that the other domain samples. With
 
 Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
 ``scan_en`` on the test enable) stop each shift row of the SAD array, the
-minimum search and the fit while they are idle. Every flip-flop is a scan
+minimum search and the fit while they are idle. The fit's gate is also open
+while a core reset is asserted and in the cycle of ``fit_start``, so that
+registers with a synchronous clear behind it see the reset. Every flip-flop is a scan
 flip-flop. Chains 0 to 6 are on ``clk`` and chain 7 on ``cfg_clk``. With
 ``test_mode`` at 1 every SRAM is disabled.
 

@@ -32,9 +32,11 @@ scan check, the clock check, the frozen-item check of each revision with
 its self-test, and the equivalence of each revision's routed netlist with
 its revised synthesis and RTL.
 
-Each level took about 20 minutes with 8 threads, the rule decks 16 of them.
-With 5 threads and two levels side by side (run 11) the decks took 49 to 58
-minutes.
+Each level took about 20 minutes with 8 threads on this run's machine, the
+rule decks 16 of them. The time depends on the machine: with 5 threads and
+two levels side by side (run 11) the decks took 49 to 58 minutes, and a
+later ``make signoff`` of the same commit with 8 threads took 2 h 43 min for
+the three levels, most of it in the rule decks.
 
 Timing by mode and corner
 -------------------------
@@ -152,9 +154,11 @@ start of each revision, and moved cells of the start (none). Two control
 mutants of eco1's bank arbiter that survived in run 11 (no deferral, and a
 defer counter with bit 1 stuck at 0) are caught since commit 0616317 by the
 ``frames`` run's exact result cycle, so the revisions catch 16 of 20
-control mutants where the base catches 14. The five survivors left in each
-revision lie in logic that the revisions do not change, and the base's are
-discussed in ``tb/README.rst``.
+control mutants where the base catches 14. The mutants reports give seven
+survivors in the base (``sad_row``'s inverted sum bit among the 30, and six
+control mutants) and five in each revision (the same ``sad_row`` mutant and
+four control mutants). All lie in logic that the revisions do not change,
+and ``tb/README.rst`` discusses each.
 
 Layout pictures of the released revisions, drawn by ``flow/picture.tcl`` at
 4 um a pixel, are ``runs/routed.png`` (base), ``runs/routed_eco1.png`` and

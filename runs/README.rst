@@ -190,6 +190,14 @@ standard cells, macros and fill excluded.
      - 0
      - 0 (kit deck)
      - 1,264,495
+   * - 13 clock check on the release 1.0 layouts (sign-off style extraction)
+     - check-clocks, no new layout
+     - +0.637
+     - 0
+     - +0.079
+     - 0
+     - 0 (kit deck)
+     - 1,261,108
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09 and
 12 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
