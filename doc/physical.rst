@@ -308,6 +308,96 @@ that SRAM input hold was repaired at the advance that the layout has, so a
 tree built nearer that edge relies on the hold repair of the route step, and
 the sign-off slack check, not this window, decides hold.
 
+Register clock gating
+---------------------
+
+Release 1.0 gates clocks only at unit level: 11 ``clock_gate`` instances stop
+each shift row of the SAD array, the minimum search and the fit while they
+are idle. About 7,000 of its 11,077 flip-flops hold their value through a
+recirculating multiplexer and are clocked whenever their unit's clock runs,
+and flip-flops and clock-tree buffers take about three quarters of the
+power at the workload. Release 1.1 gates the clocks of the enable register
+groups as well. The plan below is what the layout of that release is built
+to.
+
+Registers and gates
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis infers the gates (``tools/README.rst`` names its options). A set of
+registers of one module that load under the same enable gets one
+``sg13g2_slgcp_1`` for every 8 of them or fewer (the fanout limit of 8 binds
+here too), and the enable goes to the gate's ``GATE`` pin in place of the
+multiplexer. A set of fewer than 4 registers keeps its multiplexer, since its
+gate would cost nearly what it saves. Inference is used rather than the
+``clock_gate`` wrapper because the enables are many (about 800 sets) and
+synthesis sees each of them as written. The wrapper is kept for the 11 unit
+gates, and a gate inferred inside a unit gated by it sits behind that gate,
+so those registers stop both while the unit is idle and while their own
+enable is low.
+
+Synthesis reads the constraints of the functional mode, with one change: the
+4.0 ns bound on the reset ports is left out, because synthesis follows that
+exception through the clear pin and output of every register with an
+asynchronous reset, and keeps every enable that reads such a register as
+an exception path. The layout and the sign-off command time the bound as
+before. An enable that arrives late in the cycle keeps its multiplexer, as
+synthesis decides by its timing estimate.
+
+These registers are not gated:
+
+- the pass-through stages of ``disparity_pipe``, which have no enable and
+  stay as they are for the ECOs,
+- the read-data registers of ``band_read``, which load every cycle,
+- the reset synchronizers,
+- registers whose enable synthesis cannot reach. These are listed with the
+  first gated synthesis, and a set among them gets the ``clock_gate``
+  wrapper in the RTL only where the power figures show that it is needed.
+
+Test
+~~~~
+
+Synthesis ties each inferred gate's test enable (``SCE``) low. The scan swap
+after the floorplan connects it to ``scan_en``, as for the unit gates, and
+the ``scan_en`` buffer tree is then built over the gates and the flip-flops
+together. In shift mode ``scan_en`` at 1 holds every gate open, so each chain
+shifts through its gated registers on every clock. In capture the gates
+follow their enables. The scan shift simulation runs through all eight
+chains of every level with the gates in place.
+
+Clock trees
+~~~~~~~~~~~
+
+The placer places each gate with the registers that it drives, since they
+are the loads of its output net. The tree builder then builds the register
+tree of ``clk`` from the port through the unit gates to the inferred gates,
+and treats each gate with its registers as one leaf (at most 8 loads, as for
+a buffer). The SRAM tree is not gated, because each macro stops itself by
+its enables. The tree step's loop still delays the register tree until every
+macro's clock leads the mean of its registers by at least 0.7 ns, with the
+gates' delay in those registers' arrivals, and ``make check-clocks`` holds
+the routed layout to 0.6 to 1.1 ns on the sign-off style parasitics. The
+registers at the ports are balanced against the rest by the tree builder's
+skew target (``CTS_MAX_SKEW``), and the sign-off port skew check judges
+them. With most registers behind gates, the tree report of the first gated
+layout decides whether the tree's levels, its buffer sizes and the SRAM leaf
+buffers can be lighter.
+
+The gating check at each gate (the enable must settle before the rising edge
+of the gate's clock, and hold after it) is timed by the router and by the
+sign-off command like any setup and hold check, at every corner.
+
+ECOs on a gated base
+~~~~~~~~~~~~~~~~~~~~
+
+The start's clock tree is frozen, so an ECO adds no gate and no clock-tree
+cell. The revised RTL is synthesized with the base's settings, except that
+the registers that the revision adds are kept out of gating, so each of them
+holds by a multiplexer. A new register may instead join an existing gate's
+leaf where that gate's enable is the same signal. A register of the start
+stays on its gate. Where a revision changes the enable of a gated set, the
+patch changes the logic ahead of the gate's ``GATE`` pin, which is compared
+between the start and the revised netlist like a register input.
+
 Power grid
 ----------
 
