@@ -33,6 +33,14 @@ set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
 
 read_sdc -read_dir /opt/signoff -read_dir rtl $::env(SDC_FILE)
 
+# Leave the reset ports' bound to the layout. Synthesis follows that exception through the
+# clear pin of every register with an asynchronous reset, and would keep every enable that
+# reads such a register on its multiplexer.
+unset_path_exceptions -setup -from [get_ports {rst_n cfg_rst_n}]
+
+# Gate the enable register sets, at most 8 registers behind one gate and none below 4
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+
 # Keep the instantiated clock gates, also those that are always enabled
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
