@@ -41,11 +41,15 @@ proc worst_path_slack {pins delay} {
 }
 
 # Group each macro's timed input pins by function, and find its read-data registers
-set groups {address data enable read_registers}
+set groups {address data enable read_registers gate_enables}
 foreach group $groups {
     set group_pins($group) {}
 }
 foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend group_pins(gate_enables) [get_pins [$inst getName]/GATE]
+        continue
+    }
     if {![$inst isBlock]} continue
     set name [$inst getName]
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
@@ -66,7 +70,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Setup into the SRAM inputs and hold at the read-data registers, which the upper edge of the
-# SRAM clock advance protects, and the other check of each group, which the lower edge protects
+# SRAM clock advance protects, and the other check of each group, which the lower edge protects. The enables
+# of the clock gates are checked at the gate's clock.
 set slack_file [open $reports/sram_slack.txt w]
 puts $slack_file [format "%-16s %-6s %-6s %6s %9s  %s" group mode corner pins slack_ns worst_pin]
 foreach group $groups {

@@ -49,3 +49,54 @@ foreach inst [$block getInsts] {
 if {$plain > 0} {
     error "Scan swap: $plain plain flip-flops left"
 }
+
+# Open every clock gate in shift mode. Synthesis ties the test enable of the gates that it
+# infers low, through buffers, so each is moved to scan_en, and the buffers and tie cells left
+# without a load are removed.
+set gates_moved 0
+set left [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set test_pin [$inst findITerm SCE]
+    set net [$test_pin getNet]
+    if {$net eq $scan_enable} continue
+    set path {}
+    set driver [$net getFirstOutput]
+    set source $net
+    while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        lappend path [$driver getInst]
+        set source [[[$driver getInst] findITerm A] getNet]
+        set driver [expr {$source eq "NULL" ? "NULL" : [$source getFirstOutput]}]
+    }
+    if {$source eq $scan_enable} continue
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+        error "Scan swap: test enable of [$inst getName] is on [$net getName], neither scan_en nor tied low"
+    }
+    lappend path [$driver getInst]
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    foreach cell $path {
+        dict set left [$cell getName] 1
+    }
+    incr gates_moved
+}
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach name [dict keys $left] {
+        set cell [$block findInst $name]
+        set output [$cell getFirstOutput]
+        set net [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+        odb::dbInst_destroy $cell
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        dict unset left $name
+        incr removed
+        set again 1
+    }
+}
+puts "Scan swap: $gates_moved clock gates take their test enable from scan_en, $removed buffers and tie cells removed"
+

@@ -18,7 +18,7 @@ INSERTION_GAP_NS = 0.15
 
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift")
-SLACK_GROUPS = ("address", "data", "enable", "read_registers")
+SLACK_GROUPS = ("address", "data", "enable", "read_registers", "gate_enables")
 
 
 def read_table(path):
