@@ -45,7 +45,7 @@ synth: $(SYNTH)/synth.v
 	@cat $(SYNTH)/unit_counts.txt
 
 $(SYNTH)/inputs.sha: FORCE
-	$(call record_inputs,$(DESIGN_FILES) tools/synth.tcl $(SDC_FILE),TOP=$(DESIGN_TOP) PE_COLUMNS=$(PE_COLUMNS) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES))
+	$(call record_inputs,$(DESIGN_FILES) tools/synth.tcl $(SDC_FILE),TOP=$(DESIGN_TOP) PE_COLUMNS=$(PE_COLUMNS) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES) UNGATED=$(SYNTH_UNGATED))
 
 $(SYNTH)/synth.v: $(SYNTH)/inputs.sha scripts/unit_counts.py
 	@echo "Synthesis: PE_COLUMNS=$(PE_COLUMNS), $(words $(DESIGN_FILES)) files"

@@ -52,8 +52,14 @@ eco-synth: $(foreach revision,$(ECO_REVISIONS),build/$(revision)/flow/synth/synt
 eco-layout: $(foreach revision,$(ECO_REVISIONS),build/$(revision)/flow/route/route.def)
 
 define eco_layout
-build/$(1)/flow/synth/synth.v: build/$(1)/src/patched FORCE
-	@$$(MAKE) --no-print-directory ECO_INNER=1 BUILD=build/$(1)/flow DESIGN_ROOT=build/$(1)/src synth
+# A first synthesis finds the registers that the revision adds, and the second keeps them out
+# of clock gating, since the start's clock tree is frozen and no gate may be added
+build/$(1)/flow/synth/synth.v: build/$(1)/src/patched $(ECO_START_$(1))/route.def FORCE
+	@$$(MAKE) --no-print-directory ECO_INNER=1 BUILD=build/$(1)/probe DESIGN_ROOT=build/$(1)/src synth > /dev/null
+	python3 scripts/new_registers.py --start $(ECO_START_$(1))/route.v --revised build/$(1)/probe/synth/synth.v \
+	    > build/$(1)/new_registers.txt
+	@$$(MAKE) --no-print-directory ECO_INNER=1 BUILD=build/$(1)/flow DESIGN_ROOT=build/$(1)/src \
+	    SYNTH_UNGATED="$$$$(cat build/$(1)/new_registers.txt)" synth
 
 # Patch the previous revision's routed database with the changed logic
 # Parasitics of the start, extracted as sign-off extracts them

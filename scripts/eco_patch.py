@@ -42,6 +42,32 @@ def tcl_name(name):
     return "{" + name + "}"
 
 
+def gate_registers(netlist):
+    """Registers behind each clock gate, through clock buffers but not through other gates"""
+    loads = collections.defaultdict(list)
+    output = {}
+    for name, cell_name, pins in netlist["instances"]:
+        for pin, net in pins.items():
+            if pin in ("X", "Y", "GCLK"):
+                output[name] = net
+            else:
+                loads[net].append((name, cell_name, pin))
+    gates = {}
+    for name, cell_name, pins in netlist["instances"]:
+        if cell_name != "sg13g2_slgcp_1":
+            continue
+        registers = set()
+        stack = [pins["GCLK"]]
+        while stack:
+            for load, load_cell, pin in loads.get(stack.pop(), []):
+                if load_cell.startswith(("sg13g2_buf", "sg13g2_inv")) and load in output:
+                    stack.append(output[load])
+                elif pin == "CLK" and load_cell != "sg13g2_slgcp_1":
+                    registers.add(load)
+        gates[name] = frozenset(registers)
+    return gates
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start-netlist", required=True)
@@ -71,6 +97,26 @@ def main():
         held[port] = netlist_values.MASK if value == "1" else 0
     start = netlist_values.read_netlist(arguments.start_netlist)
     revised = netlist_values.read_netlist(arguments.revised)
+
+    # Pair each clock gate of the revised netlist with the start's gate that clocks the same
+    # registers, since synthesis numbers its gates afresh. A revised gate without a partner
+    # would be a new clock-tree cell, which the frozen tree does not allow.
+    # Registers that only one netlist has (new or removed) take no part in the pairing.
+    start_gates = gate_registers(start)
+    revised_gates = gate_registers(revised)
+    common = set().union(*start_gates.values()) & set().union(*revised_gates.values())
+    start_by_registers = {registers & common: name for name, registers in start_gates.items()}
+    renamed = {}
+    for name, registers in revised_gates.items():
+        partner = start_by_registers.get(registers & common)
+        if partner is None:
+            sys.exit(f"ECO: clock gate {name} of the revised netlist clocks registers that no gate "
+                     f"of the start clocks alone: {sorted(registers)[:4]}")
+        renamed[name] = partner
+    revised["instances"] = [(renamed.get(name, name), cell_name, pins)
+                            for name, cell_name, pins in revised["instances"]]
+    say(f"ECO {arguments.prefix}: {len(renamed)} clock gates paired with the start's by their registers, "
+        f"{sum(1 for name in renamed if renamed[name] != name)} of them renamed")
     start_values, start_observed = netlist_values.simulate(start, cells, held)
     revised_values, revised_observed = netlist_values.simulate(revised, cells, held)
     places = read_places(arguments.start_def)
