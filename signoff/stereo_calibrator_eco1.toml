@@ -13,7 +13,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_matcher.u_band_writer.u_bank_arbiter.defer_count[2]$_DFF_PN0_", "u_matcher.u_band_writer.u_bank_arbiter.defer_count[1]$_DFF_PN0_", "u_matcher.u_band_writer.u_bank_arbiter.defer_count[0]$_DFF_PN0_"]
 reason = "the clock tree gains the sinks of the bank arbiter's defer counter, three new flip-flops on an existing clk leaf"
 
-# Size of the change: at most 300 added cells, and at most 2% of the start's 71,669 placed
+# Size of the change: at most 300 added cells, and at most 2% of the start's 61,641 placed
 # instances other than fill cells (standard cells, antenna diodes and macros) moved
 [[goal]]
 figure = "cells_added"
@@ -21,4 +21,9 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 1433
+max = 1232
+
+# Workload power at the typical corner, 15% below release 1.0's 70.4 mW
+[[goal]]
+figure = "power_mw"
+max = 59.8

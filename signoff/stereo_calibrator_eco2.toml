@@ -13,7 +13,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_fit_unit.rejected_records[0]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[1]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[2]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[3]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[4]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[5]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[6]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[7]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[8]$_SDFFE_PP0P_", "u_fit_unit.rejected_records[9]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[0]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[1]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[2]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[3]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[4]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[5]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[6]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[7]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[8]$_SDFFE_PP0P_", "u_fit_unit.rejected_count[9]$_SDFFE_PP0P_"]
 reason = "the clock tree gains the sinks of the working and published rejected-record counts, twenty new flip-flops on existing leaves of the fit unit's gated clock"
 
-# Size of the change: at most 300 added cells, and at most 2% of the start's 71,706 placed
+# Size of the change: at most 300 added cells, and at most 2% of the start's 61,663 placed
 # instances other than fill cells (standard cells, antenna diodes and macros) moved
 [[goal]]
 figure = "cells_added"
@@ -21,4 +21,9 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 1434
+max = 1232
+
+# Workload power at the typical corner, 15% below release 1.0's 70.4 mW
+[[goal]]
+figure = "power_mw"
+max = 59.8
