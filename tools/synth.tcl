@@ -38,8 +38,14 @@ read_sdc -read_dir /opt/signoff -read_dir rtl $::env(SDC_FILE)
 # reads such a register on its multiplexer.
 unset_path_exceptions -setup -from [get_ports {rst_n cfg_rst_n}]
 
-# Gate the enable register sets, at most 8 registers behind one gate and none below 4
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+# Gate the enable register sets, at most 8 registers behind one gate and none below 4. An
+# ECO revision keeps the registers that it adds out of gating (SYNTH_UNGATED), because the
+# start's clock tree is frozen.
+set gating_exceptions {}
+if {[info exists ::env(SYNTH_UNGATED)] && $::env(SYNTH_UNGATED) ne ""} {
+    set gating_exceptions [list -except $::env(SYNTH_UNGATED)]
+}
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 {*}$gating_exceptions
 
 # Keep the instantiated clock gates, also those that are always enabled
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
