@@ -225,3 +225,50 @@ only the sign-off slack check of the revision measures.
      - minor
      - The patch search already takes the nearest leaf with fewer than 8 loads among the leaves of the peers' clock net, and stops with an error when none is within reach. :doc:`eco` now says so, and that hold repair may add delay cells on any failing endpoint, the start's included, which count as added cells and move no start cell.
      - the sign-off ``electrical`` check (fanout) and ``slack`` check (hold +0.079 ns fast on every level) of each revision (run 12), and ``cells_moved`` 0
+
+Clock gating review
+-------------------
+
+The plan of register clock gating (:doc:`physical`, section Register clock
+gating) was reviewed before its first layout by a reviewer who had no part
+in it and was given only the requirements, the specification,
+:doc:`physical` and :doc:`eco`. The reviewer worked an enable that is late
+at the slow corner, a scan shift through a gated register, the eco2
+counters, a register set across two units' regions, and its own cases, and
+stopped at five faults. The figures in the last column come from the gated
+layouts of run 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 9 24 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The placer keeps every cell out of a fenced pair channel, so the gate of fenced bank pin registers would stand at the channel's mouth, up to about 800 um from its registers, on an unbuffered leaf.
+     - serious
+     - None in the design. A step that fenced each gate with its registers was tried and found no gate whose registers all stand in one fence. Half the gates lie within 32 um of their farthest register, nine tenths within 78 um, and the worst (``u_right_input.clockgate$_39``, a set across several channels) is 718 um away behind a buffer that the tree builder added.
+     - the sign-off ``clocks`` and ``electrical`` checks (slew, skew, fanout) and ``make check-clocks`` (SRAM advance 0.854 to 0.983 ns at slow) on the gated base
+   * - G2
+     - The ECO's revised synthesis decides gating anew. A start gate comes back under another name or with other registers, and a new register gets a gate of its own, which the frozen tree cannot take.
+     - serious
+     - A first synthesis of the revision finds its new registers, and the second keeps them out of gating. The patch search pairs each revised gate with the start's gate that clocks the same registers, compares the ``GATE`` pins like register inputs, and stops where a revised gate has no partner.
+     - eco1 and eco2 on the gated base, each proved equal to its revised netlist after one round, with 8 of eco2's gates renamed to the start's, and the sign-off ``frozen`` check (clock tree)
+   * - G3
+     - A gate's clock arrives ahead of its registers' clocks, so an enable gets less than a multiplexer select did, and the plan gave no step for a gate that misses its check after the tree is built.
+     - serious
+     - Synthesis keeps a late enable on its multiplexer. ``make check-clocks`` reports the worst gating check at every corner and mode, and a gate that misses would be named to synthesis to become a multiplexer again.
+     - gating checks in the sign-off ``slack`` check and ``make check-clocks``: setup +1.789 ns at slow, hold +0.164 ns at fast on the base
+   * - G4
+     - If a gate were driven by the load enable alone, a register with a synchronous clear behind it would keep a stale value through a core reset in mid-fit.
+     - minor
+     - None in the design. Synthesis derives each gate's enable from the register's whole load term, clears included, and the plan now says so.
+     - ``make equivalence`` of the gated netlist with the RTL from reset, and the sign-off ``rtl`` and ``equiv`` checks of every level
+   * - G5
+     - :doc:`physical` let a new register join a gate whose enable is the same signal, while :doc:`eco` chooses only among leaves of the new register's own clock net, and "the same signal" was not defined.
+     - minor
+     - One rule, that of :doc:`eco`: a new register stays out of gating and takes a leaf of its unit's clock with fewer than 8 loads. Joining a gate's leaf is not done.
+     - eco2 on the gated base (20 flip-flops on leaves of the fit's clock), the sign-off ``frozen`` and ``electrical`` checks

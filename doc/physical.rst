@@ -313,35 +313,99 @@ Register clock gating
 
 Release 1.0 gates clocks only at unit level: 11 ``clock_gate`` instances stop
 each shift row of the SAD array, the minimum search and the fit while they
-are idle. About 7,000 of its 11,077 flip-flops hold their value through a
-recirculating multiplexer and are clocked whenever their unit's clock runs,
-and flip-flops and clock-tree buffers take about three quarters of the
-power at the workload. Release 1.1 gates the clocks of the enable register
-groups as well. The plan below is what the layout of that release is built
-to.
+are idle. 7,049 of its 11,077 flip-flops held their value through a
+recirculating multiplexer and were clocked whenever their unit's clock ran,
+and flip-flops and clock-tree cells took 53.8 of its 70.4 mW at the
+workload. From release 1.1 on, the enable register sets are gated as well.
 
 Registers and gates
 ~~~~~~~~~~~~~~~~~~~
 
 Synthesis infers the gates (``tools/README.rst`` names its options). A set of
-registers of one module that load under the same enable gets one
-``sg13g2_slgcp_1`` for every 8 of them or fewer (the fanout limit of 8 binds
-here too), and the enable goes to the gate's ``GATE`` pin in place of the
-multiplexer. A set of fewer than 4 registers keeps its multiplexer, since its
-gate would cost nearly what it saves. Inference is used rather than the
-``clock_gate`` wrapper because the enables are many (about 800 sets) and
-synthesis sees each of them as written. The wrapper is kept for the 11 unit
-gates, and a gate inferred inside a unit gated by it sits behind that gate,
-so those registers stop both while the unit is idle and while their own
+registers of one module that load under the same condition gets one
+``sg13g2_slgcp_1`` for every 8 of them or fewer, and that condition goes to
+the gate's ``GATE`` pin in place of the multiplexer. The condition is the
+register's whole load term, synchronous clears included, so a clear always
+opens the gate. A set of fewer than 4 registers keeps its multiplexer, since
+its gate would cost nearly what it saves. Inference is used rather than the
+``clock_gate`` wrapper because the sets are many (798) and synthesis derives
+each enable from the RTL as written. The wrapper is kept for the 11 unit
+gates, and a gate inferred inside a unit behind one of them sits behind that
+gate, so its registers stop both while the unit is idle and while their own
 enable is low.
 
-Synthesis reads the constraints of the functional mode, with one change: the
-4.0 ns bound on the reset ports is left out, because synthesis follows that
-exception through the clear pin and output of every register with an
-asynchronous reset, and keeps every enable that reads such a register as
-an exception path. The layout and the sign-off command time the bound as
-before. An enable that arrives late in the cycle keeps its multiplexer, as
-synthesis decides by its timing estimate.
+Synthesis reads the constraints of the functional mode with one change: the
+4.0 ns bound on the reset ports is left out. Synthesis follows that exception
+through the clear pin and the output of every register with an asynchronous
+reset, and would keep every enable that reads such a register as an
+exception path (only 50 bits were gated with it in place). The layout and
+the sign-off command time the bound as before. An enable that arrives late
+in the cycle keeps its multiplexer, as synthesis judges by its estimate.
+
+.. list-table:: Registers by unit, base (run 14)
+   :header-rows: 1
+   :widths: 34 14 12 14 14
+
+   * - Unit
+     - Registers
+     - Gates
+     - Behind them
+     - On a multiplexer
+   * - ``u_matcher.u_sad_array``
+     - 4,972
+     - 518
+     - 4,090
+     - 0
+   * - ``u_matcher.u_band_read``
+     - 1,476
+     - 0
+     - 0
+     - 0
+   * - ``u_fit_unit``
+     - 1,431
+     - 51
+     - 361
+     - 210
+   * - ``u_matcher.u_band_scheduler``
+     - 511
+     - 65
+     - 458
+     - 47
+   * - ``u_left_input``, ``u_right_input``
+     - 780
+     - 96
+     - 722
+     - 46
+   * - ``u_frame_control``
+     - 342
+     - 7
+     - 45
+     - 271
+   * - ``u_control_registers``
+     - 291
+     - 0
+     - 0
+     - 282
+   * - ``u_result_port``
+     - 260
+     - 32
+     - 255
+     - 3
+   * - ``u_minimum_search``
+     - 264
+     - 17
+     - 114
+     - 31
+   * - other units
+     - 750
+     - 12
+     - 71
+     - 43
+   * - Total
+     - 11,077
+     - 798
+     - 6,116
+     - 933
 
 These registers are not gated:
 
@@ -349,54 +413,76 @@ These registers are not gated:
   stay as they are for the ECOs,
 - the read-data registers of ``band_read``, which load every cycle,
 - the reset synchronizers,
-- registers whose enable synthesis cannot reach. These are listed with the
-  first gated synthesis, and a set among them gets the ``clock_gate``
-  wrapper in the RTL only where the power figures show that it is needed.
+- 933 enable registers that synthesis leaves on their multiplexer. Most are
+  the settings copies of ``frame_control`` and the register file of
+  ``control_registers``. The register file's enables read the configuration
+  reset, whose ``test_mode`` path synthesis times against ``clk``, and the
+  cause for the settings copies was not found. They load about once a frame
+  or on a register write, and took 2.4 mW in release 1.0. They would need
+  the ``clock_gate`` wrapper in the RTL, which the power of release 1.1 does
+  not call for.
 
 Test
 ~~~~
 
 Synthesis ties each inferred gate's test enable (``SCE``) low. The scan swap
 after the floorplan connects it to ``scan_en``, as for the unit gates, and
-the ``scan_en`` buffer tree is then built over the gates and the flip-flops
-together. In shift mode ``scan_en`` at 1 holds every gate open, so each chain
-shifts through its gated registers on every clock. In capture the gates
-follow their enables. The scan shift simulation runs through all eight
-chains of every level with the gates in place.
+removes the tie cells and buffers left without a load. The ``scan_en``
+buffer tree is then built over the gates and the flip-flops together. In
+shift mode ``scan_en`` at 1 holds every gate open, so each chain shifts
+through its gated registers on every clock of ``clk`` and ``cfg_clk``. In
+capture the gates follow their enables. The scan shift simulation runs
+through all eight chains of every level with the gates in place.
 
 Clock trees
 ~~~~~~~~~~~
 
-The placer places each gate with the registers that it drives, since they
+The placer places each gate among the registers that it drives, since they
 are the loads of its output net. The tree builder then builds the register
 tree of ``clk`` from the port through the unit gates to the inferred gates,
-and treats each gate with its registers as one leaf (at most 8 loads, as for
-a buffer). The SRAM tree is not gated, because each macro stops itself by
-its enables. The tree step's loop still delays the register tree until every
-macro's clock leads the mean of its registers by at least 0.7 ns, with the
-gates' delay in those registers' arrivals, and ``make check-clocks`` holds
-the routed layout to 0.6 to 1.1 ns on the sign-off style parasitics. The
+and the ``cfg_clk`` tree the same way. Because ``sg13g2_slgcp_1`` is the
+kit's only gate with a test enable and has a weak output, the tree builder
+puts a buffer behind most gates (1,371 buffers in run 14). Half the gates lie
+within 32 um of their farthest register and nine tenths within 78 um. A few sets span several pair channels or units, and their gate stands
+up to 718 um from a register (``u_right_input.clockgate$_39``), which the
+buffers behind it serve.
+
+The SRAM tree is not gated, because each macro stops itself by its enables.
+The tree step's loop still delays the register tree until every macro's
+clock leads the mean of its registers by at least 0.7 ns, with the gates'
+delay in those registers' arrivals, and ``make check-clocks`` holds the
+routed layout to 0.6 to 1.1 ns on the sign-off style parasitics. The
 registers at the ports are balanced against the rest by the tree builder's
 skew target (``CTS_MAX_SKEW``), and the sign-off port skew check judges
-them. With most registers behind gates, the tree report of the first gated
-layout decides whether the tree's levels, its buffer sizes and the SRAM leaf
-buffers can be lighter.
+them.
 
 The gating check at each gate (the enable must settle before the rising edge
 of the gate's clock, and hold after it) is timed by the router and by the
-sign-off command like any setup and hold check, at every corner.
+sign-off command like any setup and hold check, at every corner, and ``make
+check-clocks`` reports its worst slack. A gate whose check cannot be met
+would be turned back into a multiplexer by naming its registers to
+synthesis. None needed it in run 14.
+
+With most registers behind gates the tree has 1,981 buffers against 2,033
+in release 1.0, and its power fell from 16.6 to 14.0 mW with the gates
+included. The remaining buffers serve the ungated registers (1,476 read-data
+registers and the pass-through among them), the gates' outputs and the SRAM
+tree, whose leaf buffers drive the macro clocks. A lighter tree, with fewer
+levels or smaller buffers, was not tried in run 14.
 
 ECOs on a gated base
 ~~~~~~~~~~~~~~~~~~~~
 
 The start's clock tree is frozen, so an ECO adds no gate and no clock-tree
-cell. The revised RTL is synthesized with the base's settings, except that
-the registers that the revision adds are kept out of gating, so each of them
-holds by a multiplexer. A new register may instead join an existing gate's
-leaf where that gate's enable is the same signal. A register of the start
-stays on its gate. Where a revision changes the enable of a gated set, the
-patch changes the logic ahead of the gate's ``GATE`` pin, which is compared
-between the start and the revised netlist like a register input.
+cell. A first synthesis of the revised RTL finds the registers that the
+revision adds, and a second keeps them out of gating, so each of them holds
+by a multiplexer and joins a leaf of its unit's clock as :doc:`eco`
+describes. Every other register stays on its start gate. Synthesis numbers
+its gates afresh, so the patch search pairs each revised gate with the
+start's gate that clocks the same registers and uses the start's name. The
+``GATE`` pins are then compared like register inputs, and a revision that
+changes an enable changes the logic ahead of that pin. A revised gate
+without a partner stops the patch with an error.
 
 Power grid
 ----------
