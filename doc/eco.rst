@@ -39,7 +39,13 @@ Physical ECO
 Each ECO is a script on the previous revision's routed database:
 
 1. Synthesize the revised RTL with the base's synthesis settings. Register
-   names follow the RTL, so they match the database's.
+   names follow the RTL, so they match the database's. On a gated base a
+   first synthesis finds the registers that the revision adds, and a second
+   keeps them out of clock gating (``SYNTH_UNGATED``), because the frozen
+   tree can take no new gate. Each clock gate of the revised netlist is then
+   paired with the start's gate that clocks the same registers and takes its
+   name, and its ``GATE`` pin is compared like a register input. A revised
+   gate without a partner stops the patch.
 2. Simulate the database's netlist and the revised netlist with the same
    random values on every register output, port and macro output, and
    compare the value patterns of register inputs, macro inputs and output
