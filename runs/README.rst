@@ -198,6 +198,14 @@ standard cells, macros and fill excluded.
      - 0
      - 0 (kit deck)
      - 1,261,108
+   * - 14 gated base (sign-off extraction, slack, electrical, power and clocks)
+     - GDS, partial sign-off
+     - +0.948
+     - 0
+     - +0.047
+     - 0
+     - not run
+     - 1,190,624
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09 and
 12 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
