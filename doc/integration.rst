@@ -175,8 +175,8 @@ Pins are on the edges that :doc:`physical` gives.
 
 The static IR-drop limit of 3% per rail is shared with the SoC's grid,
 since the two drops add. With ideal supplies on its TopMetal1 pins, the
-block's own drop at the workload's power (70.4 mW at the typical corner) is
-0.066% on VDD and 0.084% on VSS (run 09). The block takes 0.3% of the 3% as
+block's own drop at release 1.0's workload power (70.4 mW at the typical
+corner) is 0.066% on VDD and 0.084% on VSS (run 09). The block takes 0.3% of the 3% as
 its share, and the SoC's grid may drop up to 2.7% at the block's straps.
 
 Test
@@ -184,5 +184,6 @@ Test
 
 ``test_mode`` at 1 bypasses the reset synchronizers and disables the SRAMs.
 ``scan_en`` at 1 shifts chains 0 to 6 on ``clk`` and chain 7 on ``cfg_clk``,
-between ``scan_in[n]`` and ``scan_out[n]``. In functional mode both are 0.
+between ``scan_in[n]`` and ``scan_out[n]``, and holds every clock gate open,
+so each chain shifts on every clock. In functional mode both are 0.
 The SRAMs' built-in test ports are tied off.
