@@ -86,8 +86,9 @@ export RESET_ROOT_BUFFER = sg13g2_buf_16
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
 # The ECO stage repairs on global-route estimates, which read 0.33 ns better than the sign-off
-# extraction on the first ECO's changed paths (runs/10_eco.rst)
-export ECO_SETUP_MARGIN = 0.4
+# extraction on the first ECO's changed paths (runs/10_eco.rst), and 0.55 ns better on eco1's
+# grant path on the gated base (runs/14_clock_gating.rst)
+export ECO_SETUP_MARGIN = 0.8
 
 # Routing
 export METAL2_ADJUSTMENT = 0.65

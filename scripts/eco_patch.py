@@ -612,10 +612,18 @@ def main():
             continue
         loads = cut_loads[net]
         point = (sum(position[n][0] for n in loads) / len(loads), sum(position[n][1] for n in loads) / len(loads))
-        choice = nearest(cut_candidates[net], point)
+
+        # Take the nearest equal net that can drive the new loads within the fanout limit, such
+        # as a reset tree leaf with room, and the nearest of all only where none can
+        roomy = [candidate for candidate in cut_candidates[net]
+                 if len(start_loads.get(candidate, [])) + len(loads) <= MAX_FANOUT]
+        choice = nearest(roomy, point) or nearest(cut_candidates[net], point)
         if choice is None:
             sys.exit(f"ECO: no start net found for {net}")
+        if choice not in roomy:
+            say(f"  {choice} takes {len(loads)} new loads beyond the fanout limit")
         chosen[net] = choice
+        start_loads[choice] = start_loads.get(choice, []) + [(name, "") for name in loads]
 
     # Clock, reset, scan enable and scan chain of each new register, from the start register
     # nearest to it that shares its clock and reset in the revised netlist
