@@ -52,7 +52,9 @@ Each ECO is a script on the previous revision's routed database:
    ports. A register whose input differs, or that is new, is changed.
 3. Take the changed registers' fan-in cones from the revised netlist. A cone
    ends at a net whose pattern equals that of a net of the database and whose
-   function is proved equal to it, which is then used in its place. Boundary
+   function is proved equal to it, which is then used in its place. Of the
+   equal nets, the nearest that can take the new loads within the fanout
+   limit of 8 is used (a reset tree leaf with room, say). Boundary
    nets that keep their names (such as ``write_grant``) are driven by the new
    logic in place of the old, so the logic behind them is reused, and every
    register input behind such a net is proved equal to the revised one.
@@ -84,7 +86,9 @@ global-route estimates for the changed nets, so that only the new paths can
 fall short. The router's own extraction read eco1's grant path 0.3 ns faster
 than the sign-off extraction, which is why the start is not taken from it.
 Setup is repaired by sizing the new cells alone, to a margin of
-``ECO_SETUP_MARGIN`` but never above the start's own worst slack. Hold is
+``ECO_SETUP_MARGIN`` (0.8 ns) but never above the start's own worst slack.
+The margin covers the estimate's error on the changed nets, which was
+0.33 ns on release 1.0's eco1 and 0.55 ns on the gated base's (run 14). Hold is
 repaired only where it fails, because the repair pads every narrow hold
 endpoint of the start at any margin of zero or more. A failing endpoint of
 the start, such as a flip-flop on a leaf that a new flip-flop joined, is

@@ -114,8 +114,8 @@ that clocks the same registers (design review G2)::
     ECO eco2: 229 logic cells and 20 registers to add, 202 nets taken from the start
     ECO eco2: equivalent to the revised netlist after round 1
 
-eco1 added 25 cells in the ECO stage (139 in release 1.0, whose start had
-the hold multiplexers that the arbiter's change reached) and eco2 255 (211).
+The ECO stage added 25 cells for eco1 (131 logic cells in release 1.0) and
+255 for eco2 (211).
 Both were proved equal to their revised netlists after one round.
 
 Not run in this record: the whole sign-off command on any level, the
