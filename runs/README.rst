@@ -206,6 +206,30 @@ standard cells, macros and fill excluded.
      - 0
      - not run
      - 1,190,624
+   * - 15 gated base, record run (sign-off extraction)
+     - GDS, SIGNOFF PASS (record)
+     - +0.948
+     - 0
+     - +0.047
+     - 0
+     - 0 (kit deck)
+     - 1,190,624
+   * - 15 gated eco1 (sign-off extraction)
+     - GDS, SIGNOFF PASS (record)
+     - +0.358
+     - 0
+     - +0.047
+     - 0
+     - 0 (kit deck)
+     - 1,191,000
+   * - 15 gated eco2 (sign-off extraction)
+     - GDS, SIGNOFF PASS (record)
+     - +0.358
+     - 0
+     - +0.047
+     - 0
+     - 0 (kit deck)
+     - 1,193,900
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09 and
 12 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
