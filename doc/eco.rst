@@ -99,7 +99,8 @@ The rounds of ``tools/eco_layout.sh`` end when the routed netlist is proved
 equal to the revised one. They fail after ``ECO_ROUNDS`` rounds, and when the
 equivalence check fails without naming a register input to add.
 
-The size of each change, as the sign-off command counts it (run 11):
+The size of each change, as the sign-off command counts it, on release 1.0's
+base (run 11) and on the gated base of release 1.1 (run 15):
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +118,14 @@ The size of each change, as the sign-off command counts it (run 11):
      - 219: 185 logic cells, 20 flip-flops, 3 scan enable buffers, 3 tie cells, 8 fanout buffers
      - 12
      - 0 (limit 1,434)
+   * - eco1, gated base
+     - 26
+     - 1
+     - 0 (limit 1,232)
+   * - eco2, gated base
+     - 264
+     - 65
+     - 0 (limit 1,232)
 
 Random patterns can miss a rare difference, so the stage runs in rounds
 (``tools/README.rst``): after each layout the equivalence checker compares the
