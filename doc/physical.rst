@@ -467,8 +467,18 @@ With most registers behind gates the tree has 1,981 buffers against 2,033
 in release 1.0, and its power fell from 16.6 to 14.0 mW with the gates
 included. The remaining buffers serve the ungated registers (1,476 read-data
 registers and the pass-through among them), the gates' outputs and the SRAM
-tree, whose leaf buffers drive the macro clocks. A lighter tree, with fewer
-levels or smaller buffers, was not tried in run 14.
+tree, whose leaf buffers drive the macro clocks.
+
+The tree is not made lighter, because the figures of run 17 do not support
+it. The leaf buffer behind each of 797 inferred gates costs 1.62 mW, and
+without it the gate itself would drive up to 8 registers. Removed from the
+460 gates whose registers lie within 80 um, it saved 0.52 mW and left 680
+clock pins over the 150 ps slew limit at the typical corner, since
+``sg13g2_slgcp_1`` reaches 167 ps at 39 fF. Smaller tree buffers
+(``sg13g2_buf_2`` and ``sg13g2_buf_4`` only) doubled the ``clk`` tree to 3,840
+buffers in 20 to 25 levels and 4.0 ns of latency, and missed setup. The
+buffers that switch on every cycle (510 on ``clk``, 7.56 mW) serve the gates
+and the ungated registers at the kit's fanout limit of 8.
 
 ECOs on a gated base
 ~~~~~~~~~~~~~~~~~~~~

@@ -230,6 +230,22 @@ standard cells, macros and fill excluded.
      - 0
      - 0 (kit deck)
      - 1,193,900
+   * - 17 A: gates without leaf buffers (sign-off extraction, partial)
+     - GDS, clocks failed
+     - +0.909
+     - 0
+     - +0.075
+     - 0
+     - not run
+     - 1,179,932
+   * - 17 B: tree of ``buf_2`` and ``buf_4`` only
+     - global route, stopped
+     - -0.659
+     - not run
+     - +0.101
+     - 0
+     - not run
+     - 1,196,143
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09 and
 12 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
