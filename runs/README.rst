@@ -230,6 +230,30 @@ standard cells, macros and fill excluded.
      - 0
      - 0 (kit deck)
      - 1,193,900
+   * - 16 release 1.1, base (sign-off extraction)
+     - GDS, SIGNOFF PASS (release)
+     - +0.948
+     - 0
+     - +0.047
+     - 0
+     - 0 (kit deck)
+     - 1,190,624
+   * - 16 release 1.1, eco1 (sign-off extraction)
+     - GDS, SIGNOFF PASS (release)
+     - +0.358
+     - 0
+     - +0.047
+     - 0
+     - 0 (kit deck)
+     - 1,191,027
+   * - 16 release 1.1, eco2 (sign-off extraction)
+     - GDS, SIGNOFF PASS (release)
+     - +0.358
+     - 0
+     - +0.047
+     - 0
+     - 0 (kit deck)
+     - 1,193,859
    * - 17 A: gates without leaf buffers (sign-off extraction, partial)
      - GDS, clocks failed
      - +0.909
@@ -247,8 +271,8 @@ standard cells, macros and fill excluded.
      - not run
      - 1,196,143
 
-Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09 and
-12 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
+Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09, 12,
+15 and 16 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
 in ``runs/signoff.csv``, which the sign-off command writes (``--record``).
 
 Hold before run 06 is not repaired, because placement does not repair hold.
