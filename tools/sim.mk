@@ -8,3 +8,6 @@ SCAN_SIMULATE = $(SIMULATE) -nospecify $(SIMULATION_THREADS) --seed 1 --top scan
 
 # RTL in four states
 FOUR_STATE_SIMULATE = $(SIMULATE) $(SIMULATION_THREADS) --seed 1 --top four_state_tb -f
+
+# Layout netlist in four states, with the kit's cell models and timing off
+FOUR_STATE_NETLIST_SIMULATE = $(SIMULATE) -nospecify $(SIMULATION_THREADS) --seed 1 --top four_state_tb -f
