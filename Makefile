@@ -170,7 +170,7 @@ LEVELS = $(DESIGN_NAME) $(addprefix $(DESIGN_NAME)_,$(ECO_REVISIONS))
 signoff: gds views $(addprefix eco-,$(ECO_REVISIONS))
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
-	for step in scan-shift four-state check-floorplan check-clocks; do \
+	for step in scan-shift four-state four-state-netlist check-floorplan check-clocks; do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then echo "Signoff: $$step passed"; \
 	    else echo "Signoff: $$step failed"; failed="$$failed $$step"; fi; \

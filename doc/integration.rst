@@ -186,5 +186,9 @@ Test
 ``test_mode`` at 1 bypasses the reset synchronizers and disables the SRAMs.
 ``scan_en`` at 1 shifts chains 0 to 6 on ``clk`` and chain 7 on ``cfg_clk``,
 between ``scan_in[n]`` and ``scan_out[n]``, and holds every clock gate open,
-so each chain shifts on every clock. In functional mode both are 0.
+so each chain shifts on every clock. In functional mode both are 0, and
+``scan_out[n]`` then follows the last flip-flop of chain n. Chains 1 to 3
+end on flip-flops without a reset, so those outputs stay unknown in a
+simulation of the netlist until their flip-flops are written. Use
+``scan_out`` in test only.
 The SRAMs' built-in test ports are tied off.

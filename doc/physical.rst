@@ -652,6 +652,9 @@ again only when the content of its inputs or of ``flow/config.mk`` changes.
    * - ``make four-state``
      - runs the RTL in four states through both resets and fails on an
        unknown control output, then checks that an unknown input is caught
+   * - ``make four-state-netlist``
+     - runs the same testbench on the routed netlist, clock gates and trees
+       included, with ``scan_out`` left unchecked in functional mode
    * - ``make equivalence``
      - proves the placed, stitched netlist equal to the RTL
    * - ``make early``

@@ -270,6 +270,14 @@ standard cells, macros and fill excluded.
      - 0
      - not run
      - 1,196,143
+   * - 18 four-state runs of the run-16 netlists
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09, 12,
 15 and 16 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and

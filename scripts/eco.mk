@@ -91,12 +91,12 @@ eco-equivalence-$(1):
 	    DESIGN_ROOT=build/$(1)/src -o build/$(1)/flow/synth/synth.v eco-prove ECO_NETLIST=build/$(1)/flow/route/route.v
 
 # The project's own checks of the revision's built layout (make eco-NAME first): scan shift
-# on its netlist, with the chains traced from it, frozen items, clocks, four-state RTL run and
-# equivalence
+# on its netlist, with the chains traced from it, frozen items, clocks, four-state runs of the
+# RTL and the netlist, and equivalence
 eco-checks-$(1):
 	@failed=""; \
 	for step in "scan-shift SCAN_ORDER=" "check-frozen FROZEN_START=$(ECO_START_$(1))/route.def FROZEN_FINAL=build/$(1)/flow/route/route.def" \
-	        check-clocks four-state; do \
+	        check-clocks four-state four-state-netlist; do \
 	    echo "=== $(1): $$$$step"; \
 	    if $$(MAKE) --no-print-directory ECO_INNER=1 BUILD=build/$(1)/flow DESIGN_ROOT=build/$(1)/src \
 	        CHECKS_WORK=build/$(1)/checks -o build/$(1)/flow/route/route.def -o build/$(1)/flow/route/inputs.sha $$$$step; \

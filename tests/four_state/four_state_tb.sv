@@ -89,6 +89,11 @@ module four_state_tb;
     errors++;
   endtask
 
+  // On a layout netlist each scan_out follows the last flip-flop of its chain, which may
+  // have no reset, so in functional mode it is data and is not checked there.
+  bit netlist = 1'b0;
+  initial netlist = $test$plusargs("netlist");
+
   always @(sample) begin
     if (disparity_known_cycle >= 0 && cycle >= disparity_known_cycle && $isunknown(disparity_out_valid))
       report_unknown("disparity_out_valid", $sformatf("%b", disparity_out_valid));
@@ -101,7 +106,7 @@ module four_state_tb;
       if ($isunknown(axil_bvalid))      report_unknown("axil_bvalid", $sformatf("%b", axil_bvalid));
       if ($isunknown(axil_arready))     report_unknown("axil_arready", $sformatf("%b", axil_arready));
       if ($isunknown(axil_rvalid))      report_unknown("axil_rvalid", $sformatf("%b", axil_rvalid));
-      if ($isunknown(scan_out))         report_unknown("scan_out", $sformatf("%b", scan_out));
+      if (!netlist && $isunknown(scan_out)) report_unknown("scan_out", $sformatf("%b", scan_out));
       checked++;
     end
     cycle++;
@@ -128,6 +133,8 @@ module four_state_tb;
   initial begin
     $timeformat(-9, 3, " ns", 0);
     $display("Four-state: both resets asserted for %0d cycles", RESET_CYCLES);
+    if (netlist)
+      $display("Four-state: layout netlist, scan_out not checked in functional mode");
 
     // Drive the pass-through at once, so its output is known from the third cycle
     @(posedge clk);
