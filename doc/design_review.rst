@@ -113,27 +113,27 @@ held for the plan as it then stood.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - B1
      - New settings written during frame f load at the start of frame f + 1 while the fit of f, or its last grid row, still runs, so one frame uses two sets.
      - serious
      - Three copies: the frame control at frame acceptance, the matcher at the frame's first grid row, the fit at its start.
      - bench ``frames`` (settings written while frame 0 is matched, frame 1 accepted while the fit of frame 0 runs, both results match), ``reset_cfg`` (a frame finishes on its copy across ``cfg_rst_n``). ``tests/units/matcher/run.sh`` checks the matcher's copy on every cost, also for a frame that starts behind the previous one.
-   * - S2
+   * - B2
      - The streams have separate handshakes, so a reset released between their starts of frame pairs right frame N with left frame N + 1.
      - serious
      - A frame starts only when both starts of frame are present. The first is held for up to 4,096 cycles, then both frames are discarded. Every framing error applies to both streams.
      - bench ``framing`` (a pairing time-out, starts of frame 3,000 cycles apart, an error on one stream), ``registers`` (a lone start of frame). ``tests/units/input/run.sh`` (pairing test). A reset released between the two starts of frame is not tested.
-   * - S3
+   * - B3
      - After a skipped frame the next frame writes the store of the last completed frame while it is read back.
      - serious
      - The write store changes only when a frame completes.
      - bench ``skipped_store``, ``tests/units/input/run.sh`` (records test)
-   * - S4
+   * - B4
      - An asynchronous reset of one domain clears registers between the other domain's clock edges, so a frame can take a mixture of old and default settings.
      - serious
      - Registers that the other domain samples are cleared synchronously, two cycles after the reset port falls.
      - bench ``reset_cfg`` (frames finish on their copy across ``cfg_rst_n``, the next frame takes the reset values) and ``reset_core`` (the register file keeps its settings). ``tests/units/control/run.sh`` (first cycle after each reset, both resets together). The clearing two cycles after the reset port falls is not observed at any port, and no check reads the structure of ``reset_synchronizer``.
-   * - S5
+   * - B5
      - The plan gave no rule for a result that completes while the previous one is still offered.
      - serious
      - The offered result is held, the newest waits behind it and replaces an older waiting one, ``RESULT_OVERRUN`` is set, the fit never waits.

@@ -414,13 +414,21 @@ These registers are not gated:
 - the read-data registers of ``band_read``, which load every cycle,
 - the reset synchronizers,
 - 933 enable registers that synthesis leaves on their multiplexer. Most are
-  the settings copies of ``frame_control`` and the register file of
-  ``control_registers``. The register file's enables read the configuration
-  reset, whose ``test_mode`` path synthesis times against ``clk``, and the
-  cause for the settings copies was not found. They load about once a frame
-  or on a register write, and took 2.4 mW in release 1.0. They would need
-  the ``clock_gate`` wrapper in the RTL, which the power of release 1.1 does
-  not call for.
+  the settings copy of ``frame_control`` and the register file of
+  ``control_registers``, which synthesis leaves out of its count of small
+  sets and late enables (``tools/gating_log.rst``). The settings copy (236
+  registers) and the frame number (16) load on ``frame_start``, which comes
+  from the stream inputs through the unit's ports. Synthesis therefore can't
+  tell its value while ``core_arst_n`` is asserted, and keeps the
+  multiplexer of such an enable. The register file (236 registers) keeps its
+  multiplexer because of its synchronous reset ``cfg_srst_n``, not because
+  of the ``test_mode`` select in the synchronizer, whose removal changed
+  nothing. Trial runs of synthesis on a copy of the RTL gated all 252 once
+  a register of ``frame_control`` held ``frame_start`` low in reset, and 227
+  of the 236 once the register file took its reset from ``cfg_rst_n`` or as
+  the asynchronous ``cfg_arst_n``. The RTL is left as it is, because these
+  registers load about once a frame or on a register write, took 2.4 mW in
+  release 1.0, and release 1.1 meets its power goal without them.
 
 Test
 ~~~~
@@ -589,18 +597,218 @@ ideal clocks, in the functional mode. The repairs run with ``scan_en`` free,
 so that its load and the shift paths are seen, and the report holds it at 0
 again. The runs are recorded in ``runs/``.
 
-ECOs and spare cells
---------------------
+Spare cells
+-----------
 
-The base carries no spare cells. Both late changes are placement ECOs: the
-patch's cells are created in the routed database and placed in free sites
-next to the cells they connect to, and about 54% of the core is free, with
-no region above 42%. Spare gates would only serve a metal-only change, which
-neither ECO needs, and every cell of the block must serve its function. The
-ECO stage (``flow/eco.tcl``) takes the fill out, creates the patch, legalizes
-only the new cells with every other instance locked, repairs timing with the
-same restriction, and routes the changed nets again. :doc:`eco` describes the
-method, and ``runs/10_eco.rst`` the revisions' layouts.
+From release 1.2 the base carries spare cells, so that a change after the
+base layers are made can be made in metal alone. The spares serve later
+fixes only. The synthesized netlist stays as it is, and the spares are
+added to the layout after the first global placement by
+``flow/spares.tcl``.
+
+Mix
+~~~
+
+Every island holds the same set, chosen so that the logic of a small change
+maps onto it with no other cell. The gates are a complete set at drive 1,
+and a 4x buffer serves as a repeater for a long new net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, or a pair as a hold delay
+   * - ``sg13g2_buf_4``
+     - 1
+     - repeater, up to about 1.5 mm of new wire
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - logic
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - logic
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - set and clear terms of a sticky bit, enables
+   * - ``sg13g2_mux2_1``
+     - 1
+     - hold multiplexer of a new enable register
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold repair, since a metal-only change can add no delay cell
+   * - ``sg13g2_antennanp``
+     - 1
+     - antenna repair, since a metal-only change can add no diode
+   * - ``sg13g2_sdfrbpq_1`` on ``clk``
+     - 2
+     - new registers of the core domain
+   * - ``sg13g2_sdfrbpq_1`` on ``cfg_clk``
+     - 2, in the ``east`` region only
+     - new registers of the configuration domain, at the register file
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - the island's tied inputs, at most 8 loads a tie cell
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+The spacing follows from the reach of a new net at the slow corner. With
+the wire capacitance of the platform's RC settings (0.173 fF/um) and three
+loads, a drive-1 gate (``nand2_1``, ``inv_1``, ``mux2_1``) drives 400 um of
+new wire in 0.56 ns with a 0.53 ns slew, a spare flip-flop's clock-to-output
+is 0.77 ns over the same wire, and the weakest gate, ``a21oi_1``, takes
+0.94 ns with a 1.05 ns slew. ``buf_4`` drives 1.5 mm in 0.57 ns. Islands
+therefore lie on a 400 um grid (``SPARE_PITCH``) in every logic region, so
+that every point of a region is within 400 um (Manhattan) of an island. A
+new path of a spare flip-flop and four spare gates, each with 400 um of new
+wire, then takes about 3.2 ns of the 7.6 ns that ``clk`` leaves after
+uncertainty and derate, so the rest of the period stays for the start
+logic that the new path joins. Each pair channel gets one island in its
+middle, since a channel is only 100 um wide and its registers serve the
+bank pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region
+     - Islands
+     - ``clk`` flip-flops
+     - ``cfg_clk`` flip-flops
+   * - ``input``
+     - 6
+     - 12
+     - 0
+   * - ``writer``
+     - 3
+     - 6
+     - 0
+   * - ``cost``
+     - 6
+     - 12
+     - 0
+   * - ``records``
+     - 9
+     - 18
+     - 0
+   * - ``fit``
+     - 9
+     - 18
+     - 0
+   * - ``center``
+     - 8
+     - 16
+     - 0
+   * - ``east``
+     - 12
+     - 24
+     - 24
+   * - pair channels
+     - 1 each, 4
+     - 8
+     - 0
+   * - Total
+     - 57
+     - 114
+     - 24
+
+The base holds 1,278 spare cells, 2.2% of its 58,484 placed standard cells,
+with 19,106 um2 or 1.7% of the standard-cell area (run 19). The pass-through
+stages' fences hold no spares, because those stages are frozen.
+
+The late changes so far set the size. eco1 added 26 cells on the gated base
+(3 flip-flops of ``clk`` in the bank arbiter, 23 gates, of which 4
+``a22oi_1`` and 1 ``a221oi_1`` map onto two or three spare gates each), so it
+needs about 30 gates and 3 flip-flops within reach of the band writer. The
+``writer`` region and its neighbours ``input`` and ``cost`` hold 15 islands
+with 225 gates and 30 flip-flops, so eco1 could have been taken in metal.
+eco2 added 264 cells, among them 20 flip-flops and about 230 gates in the
+fit unit, which become about 400 spare gates once the complex gates are
+split. The 9 ``fit`` islands hold 135 gates and 18 flip-flops, so eco2 could
+not have been taken in metal, and a change of that size needs a placement
+ECO and a new base mask set. A metal-only change is planned for changes of
+up to about 3 flip-flops and 40 gates at one place, which the largest share
+of the late changes so far is.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate and the data input of every spare flip-flop is
+tied low by the island's own ``tielo`` cells, and each spare flip-flop's
+``RESET_B`` is tied high by the island's ``tiehi``, so that spare outputs
+are constant and nothing toggles but the flip-flops' clock pins. A spare
+that is used keeps the tied inputs that its new function does not need.
+
+Each spare flip-flop's clock pin is connected to the ``clk`` or ``cfg_clk``
+port net before the clock trees are built, so the tree builder takes it as
+a sink of the ungated tree of its clock and puts it on the leaf of its
+nearest cluster, at most 8 sinks a leaf. No spare is behind a clock gate. A
+new register that the RTL would gate holds by a spare multiplexer instead,
+as the registers of the placement ECOs do (section ECOs on a gated base).
+Its reset pin is tied high. A new register with the domain's asynchronous
+reset is connected to a reset tree leaf that has fewer than 8 loads, and
+the leaves near each island are listed with their loads by the ECO's patch
+report. A new register with a synchronous reset keeps the tie, as the
+event registers of the result port do.
+
+Spare flip-flops have a scan data input and a scan enable like every other
+flip-flop, and they are stitched into the eight chains by location, in the
+chain of their clock (chains 0 to 6 for ``clk``, chain 7 for ``cfg_clk``).
+A used spare keeps its place in its chain. In shift it passes the previous
+flip-flop's value on as before, and in capture it takes its new function.
+The shift simulation traces the chains from each level's netlist, so it
+covers the spares in every revision.
+
+Power and protection
+~~~~~~~~~~~~~~~~~~~~
+
+The spares' inputs are constant, so they draw leakage and the clock power of
+138 flip-flop clock pins. The difference in the base's workload power is
+given in run 19.
+
+The spares are placed ``FIRM`` (``FIXED`` in the DEF), so no legalization
+or ECO placement moves them, and the fill is placed around them. The spare
+gates, tie cells and tie nets are ``dont_touch`` from their creation, and the
+spare flip-flops from the moment their trees are built, because the tree
+builder stops at a ``dont_touch`` sink. No repair then sizes, buffers or
+removes them. The placement ECOs' patch search (``scripts/eco_patch.py``)
+never takes a spare's net as a source, never removes a spare and splices no
+new register next to a spare flip-flop. ``scripts/check_floorplan.py``
+holds the placed spares to this plan, and ``scripts/check_frozen.py`` checks
+that the placement ECOs leave every spare as the base placed it.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change (revision eco3) keeps every base layer: every cell,
+fill included, keeps its master, place and orientation. It may change only
+Metal1 to Metal4 and Via1 to Via3. Metal5, Via4, TopVia1 and TopMetal1 carry
+the power grid and the long routes through the channels and are held too.
+Within these masks the change may:
+
+- connect spare cells and rewire existing pins, including the move of a
+  spare input from its tie to a new net,
+- repair an antenna by a layer change within Metal1 to Metal4 or by wiring
+  an island's spare diode to the net, but not by a new diode,
+- repair hold by a spare ``dlygate4sd3_1``, an inverter pair or a detour of
+  the new wire, but not by a new delay cell.
+
+It may not add, remove, move or resize any cell, add fill, change the clock
+trees, or route a changed net on Metal5. A start cell whose output loses its
+loads stays in place. :doc:`eco` describes the stage.
+
+Placement ECOs
+~~~~~~~~~~~~~~
+
+eco1 and eco2 remain placement ECOs. The stage (``flow/eco.tcl``) takes
+the fill out, creates the patch, legalizes only the new cells with every
+other instance locked, repairs timing with the same restriction, and routes
+the changed nets again. :doc:`eco` describes the method.
 
 Building the layout
 -------------------

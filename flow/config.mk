@@ -64,6 +64,18 @@ export SCAN_ENABLE_BUFFER = sg13g2_buf_8
 export PLACE_SEED = 1
 export TIE_FANOUT = 8
 
+# Spare cells, one island for each SPARE_PITCH square of the logic regions and one in each
+# pair channel (doc/physical.rst, section Spare cells)
+export SPARE_PITCH = 400
+export SPARE_REGIONS = input writer cost records fit center east
+export SPARE_GATES = sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nand2_1 \
+                     sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_a21oi_1 \
+                     sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_CLK_FLOPS = 2
+export SPARE_CFG_REGIONS = east
+export SPARE_CFG_FLOPS = 2
+
 # Clock tree and timing repair
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -307,6 +307,13 @@ puts [format "Clock tree: %d delay buffers at the cfg_clk root, mean arrival %.3
 # Keep the hand-built parts of the trees from the repairs
 set_dont_touch [get_cells [concat sram_clock_root $leaf_buffers $delay_buffers]]
 
+# Keep the spare flip-flops, now sinks of the trees, from the repairs as well
+set spare_flops [get_cells -quiet -filter "is_sequential == true" spare_*]
+if {[llength $spare_flops] == 0} {
+    error "Clock tree: no spare flip-flops found"
+}
+set_dont_touch $spare_flops
+
 # Port budgets now count from the tree's mean arrival: read the constraints again
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -16,6 +16,9 @@ unset_case_analysis [get_ports scan_en]
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) -skip_io
 write_def $::env(RESULTS_DIR)/first_placement.def
 
+# Fix the spare islands, whose flip-flops then join the chains
+source flow/spares.tcl
+
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
