@@ -6,6 +6,7 @@ revision=$1
 start=$2
 out=$3
 rounds=${ECO_ROUNDS:-4}
+stage=${ECO_STAGE:-flow/eco.tcl}
 extra=$out/extra_points.txt
 no_cut=$out/no_cut.txt
 mkdir -p "$out"
@@ -16,11 +17,11 @@ for round in $(seq 1 "$rounds"); do
     echo "ECO $revision: round $round, patch from the revised netlist"
     python3 scripts/eco_patch.py --prefix "$revision" --start-netlist "$start/route.v" --start-def "$start/route.def" \
         --revised "$SYNTH_DIR/synth.v" --liberty "$ECO_LIBERTY" --extra-points "$extra" --no-cut "$no_cut" \
-        --tcl "$out/patch.tcl" --report "$out/patch.txt" | grep -v "^  \(changed\|kept\|reached\)"
+        --tcl "$out/patch.tcl" --report "$out/patch.txt" $ECO_PATCH_FLAGS | grep -v "^  \(changed\|kept\|reached\)"
 
     echo "ECO $revision: round $round, placement, routing and timing"
     START_DB=$start/route.odb ECO_PATCH=$out/patch.tcl RESULTS_DIR=$out REPORTS_DIR=$out/reports \
-        laypnr -exit -no_splash -threads "$THREADS" -log "$out/eco.log" flow/eco.tcl > /dev/null \
+        laypnr -exit -no_splash -threads "$THREADS" -log "$out/eco.log" "$stage" > /dev/null \
         || { tail -30 "$out/eco.log"; exit 1; }
     grep -E "^ECO:" "$out/eco.log"
 
@@ -40,6 +41,7 @@ for round in $(seq 1 "$rounds"); do
     if [ -z "$found" ]; then
         tail -20 "$out/equivalence.log"
         echo "ECO $revision: the equivalence check failed without a register input to add"
+        rm -f "$out/route.def"
         exit 1
     fi
     echo "$found" | sed "s/^/ECO $revision: differs at /"
@@ -47,4 +49,5 @@ for round in $(seq 1 "$rounds"); do
     sort -u -o "$no_cut" "$no_cut"
 done
 echo "ECO $revision: still not equivalent after $rounds rounds"
+rm -f "$out/route.def"
 exit 1

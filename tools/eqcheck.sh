@@ -33,9 +33,15 @@ write_job() {
     sed -e "s|@TOP@|$DESIGN_TOP|g" -e "s|@LIBRARIES@|$library_list|" -e "s|@THREADS@|$THREADS|" \
         -e "s|@BUDGET@|$EQUIVALENCE_WALL_SECONDS|" -e "s|@GOLDEN_X@|$golden_x|" \
         -e "s|@REGISTERS@|${EQUIVALENCE_REGISTERS:-paired}|" "$tools/eqcheck_$1.yaml" > "$out/$1.yaml"
-    # Free registers may be merged or dropped where unused, as an ECO's resynthesis may do
+    # Free registers may be merged or dropped where unused, as an ECO's resynthesis may do.
+    # A metal-only change keeps the start's logic outside the changed units, which can differ
+    # from the resynthesis in states that no reset reaches, so it is compared from reset.
     if [ "${EQUIVALENCE_REGISTERS:-paired}" = free ] && [ "$1" = layout ]; then
-        echo "mode: settled" >> "$out/$1.yaml"
+        if [ "${EQUIVALENCE_LAYOUT_MODE:-settled}" = reset ]; then
+            printf "mode: reset\nreset: {rst_n: 0, cfg_rst_n: 0}\nreset_cycles: 8\n" >> "$out/$1.yaml"
+        else
+            echo "mode: settled" >> "$out/$1.yaml"
+        fi
     fi
 }
 
