@@ -301,6 +301,10 @@ Status bits
      - ``FIT_SKIPPED``
      - W1C
      - A frame completed while the fit of the previous one was still running
+   * - 6
+     - ``FIT_FAILED``
+     - W1C
+     - Base, eco1 and eco2: reserved, reads 0. From eco3 on: a fit completed with its Valid bit (result bit 124) at 0, see `Failed-fit flag`_
    * - 8
      - ``FIT_BUSY``
      - RO
@@ -416,6 +420,33 @@ has 384 records, so the count never exceeds 384.
 A read returns the count as it stood just before the ``cfg_clk`` edge at
 which the address is taken.
 
+Failed-fit flag
+---------------
+
+From revision eco3 on, ``FIT_FAILED`` (``STATUS`` bit 6) is set by every fit
+that completes with result bit 124 at 0, whatever the result's status field
+holds. It is set at the ``cfg_clk`` edge that comes two or three ``clk``
+cycles after the cycle in which the result is passed to the result port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event
+     - ``FIT_FAILED``
+   * - Fit completes with a valid result
+     - Unchanged.
+   * - Fit completes with status 1, 2 or 3 (pivot below its fraction, too few records, too few grid rows or patch columns)
+     - Set.
+   * - Frame with ``FIT_SKIPPED``, or abandoned by a framing error
+     - Unchanged, since no fit completes for it.
+   * - Write of 1 to ``STATUS`` bit 6
+     - Cleared, unless an event is sampled at the same ``cfg_clk`` edge.
+   * - ``rst_n`` alone
+     - Unchanged. A fit that completes in the two ``clk`` cycles before the core's registers clear sets no bit. A read in the first cycle after the release returns the bit as it was.
+   * - ``cfg_rst_n`` alone
+     - Cleared and held at 0 until the release. An event sampled during the reset is lost. A read in the first cycle after the release returns 0.
+
 Where requests meet
 -------------------
 
@@ -440,7 +471,9 @@ Where requests meet
    * - Register write and read of one register in one cycle
      - The read returns the old value.
    * - W1C write and a status event in one cycle
-     - The bit stays set.
+     - The bit stays set. This holds for ``FIT_FAILED`` from eco3 on.
+   * - ``FIT_FAILED`` event while ``rst_n`` or ``cfg_rst_n`` is asserted (from eco3 on)
+     - The event is lost, as stated in `Failed-fit flag`_.
    * - New fit result while a result is offered
      - The offered result stays. The newest result waits behind it and replaces an older waiting one.
    * - Frame completes while the fit is running

@@ -432,12 +432,15 @@ frozen RTL.
 Revisions
 ---------
 
-The block is delivered in three revisions from one routed database. The
-base is the frozen RTL. Revision eco1 changes the bank arbitration, and
-revision eco2 adds the rejected-record count on top of eco1, so eco2 carries
-both changes. Each is made as an ECO on the previous revision's routed
-database, with its RTL change as a patch in ``eco/``. Everything not stated
-below holds in every revision.
+The block is delivered in four revisions from one routed database. The
+base is the frozen RTL. Revision eco1 changes the bank arbitration,
+revision eco2 adds the rejected-record count on top of eco1, and revision
+eco3 adds the ``FIT_FAILED`` status bit on top of eco2, so each revision
+carries the changes before it. Each is made as an ECO on the previous
+revision's routed database, with its RTL change as a patch in ``eco/``.
+Revision eco3 is a metal-only change that uses only the spare cells of the
+base (:doc:`physical`, section Spare cells). Everything not stated below
+holds in every revision.
 
 Bank arbitration (eco1)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,3 +495,28 @@ the last completed fit. A core reset clears the count two cycles after
 ``rst_n`` falls, together with the other core registers that the
 configuration domain samples, and it reads 0 until a fit completes after the
 reset. A configuration reset alone leaves the count as it is.
+
+Failed-fit flag (eco3)
+~~~~~~~~~~~~~~~~~~~~~~
+
+From eco3 on, ``STATUS`` bit 6, ``FIT_FAILED``, tells software that a fit
+has completed without a valid result, so the calibration has stopped
+converging, without reading every result. Every fit that completes with its
+Valid bit (result bit 124) at 0 sets the bit, whatever the result's status
+field holds: a pivot below its fraction, too few records, too few grid rows
+or patch columns, or any other reason for an invalid result. A valid result
+leaves it as it is. A frame that gets no fit (``FIT_SKIPPED``) or is
+abandoned by a framing error produces no result and never sets it.
+
+The result port makes the event in the ``clk`` domain. In the cycle in which
+``fit_done`` carries a result with bit 124 at 0 to the port, a pulse is
+registered and held for two ``clk`` cycles, so that exactly one ``cfg_clk``
+edge samples it, as for the other W1C bits. The bit is therefore set at the
+second or the third ``clk`` edge after the cycle in which ``fit_done`` is
+high, whichever is a ``cfg_clk`` edge. Writing 1 to bit 6 of ``STATUS``
+clears it, and an event sampled at the edge of the clearing write sets it
+again. The two event registers are cleared by a core reset two cycles after
+``rst_n`` falls, with the other core registers that the configuration domain
+samples, so a fit that completes in those two cycles sets no bit. A core
+reset alone leaves the bit as it is. A configuration reset clears it, and an
+event sampled while the configuration domain is in reset is lost.
