@@ -28,7 +28,7 @@ foreach region [$block getRegions] {
             for {set row 0} {$row < $rows} {incr row} {
                 set x [expr {$x0 + round(($column + 0.5) * $width / $columns)}]
                 set y [expr {$y0 + round(($row + 0.5) * $height / $rows)}]
-                lappend islands [list $name [llength $islands] $x $y]
+                lappend islands [list $name [llength $islands] $x $y [list $x0 $y0 [$box xMax] [$box yMax]]]
             }
         }
     }
@@ -73,8 +73,7 @@ proc row_free {row x width} {
     return 1
 }
 
-# Find two rows that hold the island's first and second halves, one above the other,
-# searching outwards from the island's point
+# Find two free rows, one above the other, inside the island's region and nearest its point
 set rows_at [dict create]
 foreach row [$block getRows] {
     dict lappend rows_at [[$row getBBox] yMin] $row
@@ -92,27 +91,35 @@ proc row_at {y x width} {
     return ""
 }
 
-proc island_rows {x y widths} {
+proc island_rows {x y widths box} {
+    lassign $box low_x low_y high_x high_y
     set half [expr {([llength $widths] + 1) / 2}]
     set first [tcl::mathop::+ {*}[lrange $widths 0 $half-1]]
     set second [tcl::mathop::+ 0 {*}[lrange $widths $half end]]
     set span [expr {max($first, $second)}]
-    set heights [lsort -integer -index 0 [lmap height [dict keys $::rows_at] {
-        list [expr {abs($height - $y)}] $height
-    }]]
-    foreach step {0 1 -1 2 -2 4 -4 8 -8 16 -16} {
-        set start [expr {$x - $span / 2 + $step * $span}]
-        set start [expr {$start - $start % $::site_width}]
-        foreach item [lrange $heights 0 40] {
-            set height [lindex $item 1]
+    set step [expr {20 * $::dbu}]
+    set best ""
+    set best_distance 0
+    foreach height [lsort -integer [dict keys $::rows_at]] {
+        if {$height < $low_y || $height + 2 * $::row_height > $high_y} continue
+        set rise [expr {abs($height - $y)}]
+        if {$best ne "" && $rise >= $best_distance} continue
+        for {set start $low_x} {$start + $span <= $high_x} {incr start $step} {
+            set start [expr {$start - $start % $::site_width}]
+            set distance [expr {$rise + abs($start + $span / 2 - $x)}]
+            if {$best ne "" && $distance >= $best_distance} continue
             set lower [row_at $height $start $first]
+            if {$lower eq ""} continue
             set upper [row_at [expr {$height + $::row_height}] $start $second]
-            if {$lower ne "" && $upper ne ""} {
-                return [list $lower $upper $start $half]
-            }
+            if {$upper eq ""} continue
+            set best [list $lower $upper $start $half]
+            set best_distance $distance
         }
     }
-    error "Spares: no free rows near ([expr {$x / $::dbu}], [expr {$y / $::dbu}])"
+    if {$best eq ""} {
+        error "Spares: no free rows in the region near ([expr {$x / $::dbu}], [expr {$y / $::dbu}])"
+    }
+    return $best
 }
 
 # Tie one net of loads, at most TIE_FANOUT a cell
@@ -140,7 +147,7 @@ set spare_count 0
 set spare_area 0
 set flop_count [dict create clk 0 cfg_clk 0]
 foreach island $islands {
-    lassign $island region index x y
+    lassign $island region index x y box
     set prefix spare_${region}_$index
     set cells {}
     set low_loads {}
@@ -182,7 +189,7 @@ foreach island $islands {
 
     # Fix the cells in place, half in each row
     set widths [lmap inst $cells {expr {[[$inst getMaster] getWidth]}}]
-    lassign [island_rows $x $y $widths] lower upper start half
+    lassign [island_rows $x $y $widths $box] lower upper start half
     set position 0
     foreach inst $cells width $widths {
         set row [expr {$position < $half ? $lower : $upper}]

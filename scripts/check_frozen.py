@@ -21,6 +21,7 @@ OUTPUT_PINS = {"X", "Y", "Z", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 MACRO_MASTER = re.compile(r"^RM_IHPSG13_")
 FLOP_MASTER = re.compile(r"^sg13g2_s?df")
 PASS_THROUGH = "u_disparity_pipe."
+SPARE_PREFIX = "spare_"
 
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 SEGMENT_START = {"ROUTED", "FIXED", "COVER", "SHIELD"}
@@ -55,6 +56,7 @@ class Layout:
         self.grid = {}
         self.clock_drivers = {}
         self.clock_nets = 0
+        self.spare_nets = {}
 
 
 def read_vias(layout, lines):
@@ -174,20 +176,27 @@ def read_special_nets(layout, lines):
 
 
 def read_nets(layout, lines):
-    """Record the driver of every clock net, reading only each net's head"""
+    """Record the driver of every clock net and the members of every net on a spare, reading
+    only each net's head"""
     head = []
     clock = False
 
     def finish():
         if not head:
             return
+        text = " ".join(head)
+        if not clock and SPARE_PREFIX not in text:
+            return
+        name = plain_name(text.split()[1])
+        members = [(plain_name(instance), pin)
+                   for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split(" + ")[0])]
         if clock:
             layout.clock_nets += 1
-            text = " ".join(head)
-            name = plain_name(text.split()[1])
-            for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split(" + ")[0]):
+            for instance, pin in members:
                 if instance != "PIN" and pin in OUTPUT_PINS:
-                    layout.clock_drivers[plain_name(instance)] = name
+                    layout.clock_drivers[instance] = name
+        if any(instance.startswith(SPARE_PREFIX) for instance, pin in members):
+            layout.spare_nets[name] = members
 
     for line in lines:
         text = line.strip()
@@ -204,11 +213,10 @@ def read_nets(layout, lines):
     finish()
 
 
-def read_def(path, with_nets=True):
+def read_def(path):
     layout = Layout()
-    sections = {"VIAS": read_vias, "COMPONENTS": read_components, "SPECIALNETS": read_special_nets}
-    if with_nets:
-        sections["NETS"] = read_nets
+    sections = {"VIAS": read_vias, "COMPONENTS": read_components, "SPECIALNETS": read_special_nets,
+                "NETS": read_nets}
     with open(path) as lines:
         for line in lines:
             words = line.split(None, 1)
@@ -242,7 +250,22 @@ def describe(component):
     return f"{master} at ({place[0]}, {place[1]}) {place[2]}"
 
 
-def check(start, final):
+def spare_pins(layout):
+    """Net and other net members of each spare pin: (instance, pin) -> (net, set of (instance, pin))"""
+    pins = {}
+    for net, members in layout.spare_nets.items():
+        for member in members:
+            if member[0].startswith(SPARE_PREFIX):
+                pins[member] = (net, set(members) - {member})
+    return pins
+
+
+def list_members(members):
+    names = [f"{instance} {pin}" for instance, pin in sorted(members)]
+    return ", ".join(names[:2]) + (f" and {len(names) - 2} more" if len(names) > 2 else "")
+
+
+def check(start, final, spares="kept"):
     """Return the failed group names, printing one line a group"""
     failed = []
 
@@ -298,10 +321,48 @@ def check(start, final):
     differences = [f"{name} added" for name in sorted(final_flops - flops)]
     differences += compare_places(start, final, flops)
     report("pass-through flops", len(flops), "disparity_pipe flops", differences)
+
+    # Compare the spare cells and the nets on their pins
+    def spare_cells(layout):
+        return {name for name in layout.components if name.startswith(SPARE_PREFIX)}
+
+    cells = spare_cells(start)
+    differences = [f"{name} added" for name in sorted(spare_cells(final) - cells)]
+    differences += compare_places(start, final, cells)
+    before = spare_pins(start)
+    after = spare_pins(final)
+    moved = []
+    changed = []
+    for member in sorted(set(before) | set(after)):
+        old_net, old_members = before.get(member, ("nothing", set()))
+        new_net, new_members = after.get(member, ("nothing", set()))
+        label = f"{member[0]} {member[1]}"
+        if old_net != new_net:
+            moved.append((member, f"{label} moved from {old_net} to {new_net}"))
+        elif old_members != new_members and member[1] in OUTPUT_PINS:
+            # A net that a spare drives must keep its loads; a tree or chain net that a spare
+            # only loads may gain the loads of a placement ECO
+            line = f"{label} on {old_net}"
+            if old_members - new_members:
+                line += f" lost {list_members(old_members - new_members)}"
+            if new_members - old_members:
+                line += f" gained {list_members(new_members - old_members)}"
+            changed.append((member, line))
+    if spares == "used":
+        # Count the rewired spares of a metal-only revision without failing on them
+        print(f"Frozen: spare connections: {len({member[0] for member, line in moved})} spares with "
+              f"{len(moved)} pins moved to another net, {len({member[0] for member, line in changed})} more "
+              f"on nets whose other members changed, not compared")
+        report("spares in place", len(cells), f"spare cells, {len(before)} connected spare pins", differences)
+    else:
+        differences += [line for member, line in moved + changed]
+        if cells and not before:
+            differences.append("no net on a spare pin in the start")
+        report("spares untouched", len(cells), f"spare cells, {len(before)} connected spare pins", differences)
     return failed
 
 
-def run(start_path, final_path, start=None):
+def run(start_path, final_path, start=None, spares="kept"):
     for path in (start_path, final_path):
         if not os.path.isfile(path):
             print(f"Frozen: {path} not found: FAIL")
@@ -311,18 +372,18 @@ def run(start_path, final_path, start=None):
         print(f"Frozen: reading start {start_path}", flush=True)
         start = read_def(start_path)
     print(f"Frozen: reading final {final_path}", flush=True)
-    final = read_def(final_path, with_nets=False)
+    final = read_def(final_path)
     print(f"Frozen: read in {time.time() - began:.1f} s, {len(start.components)} and "
           f"{len(final.components)} instances", flush=True)
-    return check(start, final)
+    return check(start, final, spares)
 
 
-def damaged_copy(source, target, edit):
-    """Copy a DEF line by line, letting edit change or drop lines; edit must hit exactly once"""
+def damaged_copy(source, target, edit, count=1):
+    """Copy a DEF line by line, letting edit change or drop lines until it has hit count lines"""
     hits = 0
     with open(source) as reader, open(target, "w") as writer:
         for line in reader:
-            changed = edit(line) if hits == 0 else line
+            changed = edit(line) if hits < count else line
             if changed is not line:
                 hits += 1
             if changed is not None:
@@ -358,6 +419,27 @@ def drop_grid_wire():
     return edit
 
 
+def move_pin(instance, pin, net):
+    """Edit that takes the pin off its net and puts it on the named net, in two lines"""
+    member = f"( {instance} {pin} )"
+    target = re.compile(rf"^(\s*-\s+{re.escape(net)}\s)")
+    inside = False
+
+    def edit(line):
+        nonlocal inside
+        if line.startswith(("NETS", "END NETS")):
+            inside = line.startswith("NETS")
+        if not inside:
+            return line
+        if f" {member}" in line:
+            return line.replace(f" {member}", "", 1)
+        match = target.match(line)
+        if match:
+            return line[:match.end()] + member + " " + line[match.end():]
+        return line
+    return edit
+
+
 def self_test(start_path):
     if not os.path.isfile(start_path):
         print(f"Frozen self-test: {start_path} not found: FAIL")
@@ -378,32 +460,46 @@ def self_test(start_path):
     buffer = next((name for name in sorted(start.clock_drivers) if name in start.components), None)
     flop = next((name for name, (master, _) in sorted(start.components.items())
                  if name.startswith(PASS_THROUGH) and FLOP_MASTER.match(master)), None)
-    if None in (site, macro, buffer, flop):
-        print("Frozen self-test: the start lacks rows, a macro, a clock buffer or a pass-through flop: FAIL")
+    # Pick a tied spare input and a net away from the ties to move it to
+    tied = next(((instance, pin) for net, members in sorted(start.spare_nets.items()) if "_tie_low_" in net
+                 for instance, pin in members if instance.startswith(SPARE_PREFIX) and pin != "L_LO"), None)
+    signal = next((net for net, members in sorted(start.spare_nets.items()) if "_tie_" not in net
+                   and any(instance.startswith(SPARE_PREFIX) and pin == "Q" for instance, pin in members)), None)
+    if None in (site, macro, buffer, flop, tied, signal):
+        print("Frozen self-test: the start lacks rows, a macro, a clock buffer, a pass-through flop or "
+              "spares on tie and signal nets: FAIL")
         return 1
+    spare = tied[0]
 
+    # Each case: label, damage, lines it changes, expected failures and spare mode
     cases = [
-        ("unchanged copy", None, []),
-        (f"macro {macro} moved by one site", move_component(macro, site), ["macros"]),
-        ("one Metal5 strap removed", drop_grid_wire(), ["supply grid"]),
-        (f"clock buffer {buffer} moved by one site", move_component(buffer, site), ["clock tree"]),
-        (f"pass-through flop {flop} moved by one site", move_component(flop, site), ["pass-through flops"]),
+        ("unchanged copy", None, 0, [], "kept"),
+        (f"macro {macro} moved by one site", move_component(macro, site), 1, ["macros"], "kept"),
+        ("one Metal5 strap removed", drop_grid_wire(), 1, ["supply grid"], "kept"),
+        (f"clock buffer {buffer} moved by one site", move_component(buffer, site), 1, ["clock tree"], "kept"),
+        (f"pass-through flop {flop} moved by one site", move_component(flop, site), 1, ["pass-through flops"],
+         "kept"),
+        (f"spare input {spare} {tied[1]} moved to net {signal}", move_pin(*tied, signal), 2, ["spares untouched"],
+         "kept"),
+        ("the same with --spares used", move_pin(*tied, signal), 2, [], "used"),
+        (f"spare {spare} moved by one site with --spares used", move_component(spare, site), 1,
+         ["spares in place"], "used"),
     ]
     wrong = []
     with tempfile.TemporaryDirectory(prefix="check_frozen_") as work:
-        for index, (label, edit, expected) in enumerate(cases):
+        for index, (label, edit, count, expected, spares) in enumerate(cases):
             print(f"Frozen self-test: {label}, expecting {'a pass' if not expected else 'FAIL of ' + expected[0]}",
                   flush=True)
             target = os.path.join(work, f"case{index}.def")
             if edit:
-                hits = damaged_copy(start_path, target, edit)
-                if hits != 1:
-                    print(f"Frozen self-test: the damage hit {hits} lines instead of one: FAIL")
+                hits = damaged_copy(start_path, target, edit, count)
+                if hits != count:
+                    print(f"Frozen self-test: the damage hit {hits} lines instead of {count}: FAIL")
                     wrong.append(label)
                     continue
             else:
                 shutil.copyfile(start_path, target)
-            failed = run(start_path, target, start)
+            failed = run(start_path, target, start, spares)
             os.remove(target)
             if failed != expected:
                 print(f"Frozen self-test: {label} failed {failed or 'nothing'}, expected {expected or 'nothing'}")
@@ -420,13 +516,15 @@ def main():
     parser.add_argument("--start", required=True, help="routed DEF the ECO starts from")
     parser.add_argument("--final", help="final routed DEF of the ECO")
     parser.add_argument("--self-test", action="store_true", help="check damaged copies of the start")
+    parser.add_argument("--spares", choices=["kept", "used"], default="kept",
+                        help="used for a metal-only revision, whose spares may be rewired but not moved")
     args = parser.parse_args()
     if args.self_test:
         return self_test(args.start)
     if not args.final:
         parser.error("--final is needed unless --self-test is given")
     began = time.time()
-    failed = run(args.start, args.final)
+    failed = run(args.start, args.final, spares=args.spares)
     if failed:
         print(f"Frozen: FAIL in {', '.join(failed)} ({time.time() - began:.0f} s)")
         return 1
