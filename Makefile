@@ -70,7 +70,7 @@ $(FLOORPLAN)/floorplan.odb: $(FLOORPLAN)/inputs.sha
 place: $(PLACE)/placed.def
 
 $(PLACE)/inputs.sha: $(FLOORPLAN)/floorplan.odb FORCE
-	$(call record_inputs,$(FLOORPLAN)/floorplan.odb flow/place.tcl flow/read_libraries.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/report_placement.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
+	$(call record_inputs,$(FLOORPLAN)/floorplan.odb flow/place.tcl flow/spares.tcl flow/read_libraries.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/report_placement.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
 
 $(PLACE)/placed.def: $(PLACE)/inputs.sha
 	@echo "Placement"
@@ -165,9 +165,9 @@ include scripts/eco.mk
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_THREADS ?= 8
-LEVELS = $(DESIGN_NAME) $(addprefix $(DESIGN_NAME)_,$(ECO_REVISIONS))
+LEVELS = $(DESIGN_NAME) $(addprefix $(DESIGN_NAME)_,$(ECO_SOURCES))
 
-signoff: gds views $(addprefix eco-,$(ECO_REVISIONS))
+signoff: gds views $(addprefix eco-,$(ECO_SOURCES))
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
 	for step in scan-shift four-state four-state-netlist check-floorplan check-clocks; do \
@@ -175,7 +175,7 @@ signoff: gds views $(addprefix eco-,$(ECO_REVISIONS))
 	    if $(MAKE) --no-print-directory $$step; then echo "Signoff: $$step passed"; \
 	    else echo "Signoff: $$step failed"; failed="$$failed $$step"; fi; \
 	done; \
-	for revision in $(ECO_REVISIONS); do \
+	for revision in $(ECO_SOURCES); do \
 	    $(MAKE) --no-print-directory eco-checks-$$revision || failed="$$failed $$revision-checks"; \
 	done; \
 	for level in $(LEVELS); do \

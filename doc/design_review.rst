@@ -272,3 +272,59 @@ layouts of run 14.
      - minor
      - One rule, that of :doc:`eco`: a new register stays out of gating and takes a leaf of its unit's clock with fewer than 8 loads. Joining a gate's leaf is not done.
      - eco2 on the gated base (20 flip-flops on leaves of the fit's clock), the sign-off ``frozen`` and ``electrical`` checks
+
+Spare cell review
+-----------------
+
+The plan of spare cells and of the metal-only revision (:doc:`physical`,
+section Spare cells, and :doc:`eco`, section Metal-only revision eco3) was
+reviewed before the spares' first routed layout by a reviewer who had no
+part in it and was given the requirements, the specification,
+:doc:`interface`, :doc:`physical` and :doc:`eco`, with read access to the
+first placed DEF. The reviewer worked eco3 through the spares, a used spare
+flip-flop in shift and capture, an antenna and a hold miss with no cell to
+add, a spare of ``cfg_clk`` at the register file and one of ``clk`` at the
+frame control, and a spare that needs its domain's asynchronous reset. Four
+faults were found. The cases that held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 9 24 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Where an island's grid point falls on the cost store or a record store, the island slid sideways out of its region: 8 islands moved by 230 to 923 um, 48 spare cells stood in the pass-through corridor and its stage 1 fence, and 277 cells of the ``records`` region were more than 400 um from any island (531 um at worst).
+     - serious
+     - ``flow/spares.tcl`` takes the nearest pair of free rows inside the island's own region. The reach is measured over the rows of each region, where cells can stand.
+     - ``make check-floorplan`` (spares inside regions, spare reach), whose self-test fails a copy with an island out of reach and one outside its box. Run 19: 0 cells outside, farthest point 337 um.
+   * - S2
+     - The reach of 400 um and the 3.2 ns path budget were taken from ``inv_1``. With slews carried from stage to stage, ``o21ai_1`` over 400 um takes 1.12 ns, and a spare flip-flop with four gates of 400 um each takes 5.83 ns with setup, which leaves 1.85 ns of the 7.68 ns for the start logic that the new path joins.
+     - serious
+     - :doc:`physical` now derives the reach from the slowest spare gate: a new net of up to about 200 um per gate, with the island's ``buf_4`` beyond that. The 400 um pitch is kept, because no point of a region is farther than 337 um from an island, so a new cell is always within 200 um of some island's cells along each axis or one repeater away.
+     - eco3's new paths in run 20 and the release run, timed at slow and fast on the extracted layout
+   * - S3
+     - The capacity was counted by the floorplan's region table, but the units do not stand in their nominal regions: the bank arbiter and the frame control lie in ``east``, so only two islands (24 gates, 4 flip-flops) are within 400 um of the bank arbiter, fewer than eco1's gates, and "eco1 could have been taken in metal" was wrong.
+     - serious
+     - :doc:`physical` now states the capacity from the spares within reach of each unit's placed cells, and says that eco1 would have needed a placement ECO or a detour of about 600 um.
+     - The count in :doc:`physical` from run 19's placed DEF
+   * - S4
+     - Step 1 of eco3 synthesized the revision on the spare masters alone. Synthesis then infers fewer gates on the slower cells, so the start's gates have no partners, and every gated register shows a changed input.
+     - serious
+     - eco3 is synthesized with the base's settings, with the registers of eco1, eco2 and eco3 kept out of gating. Only the changed cones are mapped onto the spare mix, the complex gates split into spare gates, and a changed input whose new function is the old one with a term added keeps its old logic and gets only that term.
+     - Run 20: 21 spares, proved equal to the revised netlist from reset by the equivalence step, and the sign-off ``rtl`` and ``equiv`` checks of eco3
+
+The cases that held: eco3 needs 9 gates and 3 flip-flops by the reviewer's
+own mapping, with setup slacks of about 6.2 to 14.8 ns and hold slacks of
+0.27 ns or more at the fast corner. A used spare flip-flop keeps its scan
+data input and enable, so shift is unchanged and capture takes the new
+function. An antenna miss can only arise below the net's top layer, so a
+layer change within Metal4 or the island's diode mends it. A spare
+``dlygate4sd3_1`` gives 0.28 ns of hold at fast. The ``cfg_clk`` spares lie
+290 to 363 um from the status bits. A 400 um stub on a ``clk`` reset leaf
+raises its delay from 0.32 to 0.47 ns at slow, which fits the period. Not
+checked by the reviewer: whether the 7-load ``cfg_clk`` reset has a leaf
+with room after the reset trees are built.

@@ -150,6 +150,64 @@ size of the change: ``cells_added`` at most 300 and ``cells_moved`` at most
 table does not cover: the macros' places, the Metal5 and TopMetal1 grid, the
 clock-tree cells and the ``disparity_pipe`` flip-flops.
 
+Metal-only revision eco3
+------------------------
+
+Revision eco3 adds ``FIT_FAILED`` (:doc:`specification`, section
+Failed-fit flag) on eco2's routed database and changes only Metal1 to
+Metal4 and Via1 to Via3, using the spare cells of the base
+(:doc:`physical`, section Spare cells). Its RTL adds two event registers to
+``result_port`` on ``clk`` (synchronous reset, like the overrun event) and
+bit 6 of the status register in ``control_registers`` on ``cfg_clk``, with
+its set, clear and read terms. The stage, ``flow/eco_metal.tcl``, runs
+these steps:
+
+1. Synthesize the revised RTL with the base's settings. The registers that
+   eco1, eco2 and eco3 add are kept out of gating, because the start's tree
+   has no gate for them.
+2. Find the changed register inputs and their cones as for eco1 and eco2
+   (steps 2 and 3 above), in the units that the RTL change touches
+   (``u_control_registers`` and ``u_result_port``). Elsewhere the start's
+   logic stays as it is, and where it differs from the new synthesis only in
+   states that no reset reaches (the input stage's beat counter), the
+   equivalence rounds compare from reset.
+3. Where a changed input's new function is its old one with a term ORed or
+   ANDed in, as for bit 6 of the read data register, keep the old logic and
+   build only the term: a product of up to three nets of the revised netlist
+   (here ``status_sticky[6]``, the status decode and the read strobe), ORed
+   into the old input by a spare ``or2_1``.
+4. Map each new gate onto the nearest free spare of its master, splitting a
+   gate that the islands lack into spare gates (an ``a21o_1`` becomes an
+   ``a21oi_1`` and an inverter, a ``nand4_1`` two ``and2_1`` and a
+   ``nand2_1``), and each new register onto the nearest free spare
+   flip-flop of its clock. A spare input that the new function ties keeps
+   its tie. A spare flip-flop keeps its clock leaf, scan chain and scan
+   enable, and its output net keeps the next chain stage and takes the new
+   loads. It takes the domain's reset from a reset tree leaf with fewer than
+   8 loads only where the new register has an asynchronous reset, and
+   eco3's registers have synchronous resets.
+5. Destroy the wires of every net whose pins changed, and route those nets
+   again. Nothing is placed, repaired or filled. The stage checks that every
+   cell keeps its master, place and orientation.
+6. Report setup and hold at both corners on the extracted layout, and
+   antennas. A hold miss would be repaired by the nearest spare
+   ``dlygate4sd3_1`` and an antenna miss by the island's spare diode, each
+   wired in by the same stage. eco3 had neither.
+
+Equivalence rounds end as for the placement ECOs. The global route of the
+changed nets is held to Metal2 to Metal4, but the router in detail must keep
+the full stack: with its top layer at Metal4 it counts the start's own
+Metal5 wires as 19,355 violations. It then puts 25 Via4 cuts and Metal5
+segments on the rerouted nets, and closing Metal5 to the global router by
+its capacity changed none of them (run 20). Metal5 and Via4 are therefore
+not held, and eco3 stands in ``signoff/pending`` for them with its base
+layers held. The sign-off
+configuration ``signoff/stereo_calibrator_eco3.toml`` starts from eco2's
+routed layout and keeps the ports, pins, pin order, outline, clock tree and
+base layers, holds Metal5, Via4, TopVia1 and TopMetal1 as ``layers``, and
+has the goals ``cells_added`` and ``cells_moved`` at most 0 and the
+workload power at most 59.8 mW.
+
 Verification
 ------------
 

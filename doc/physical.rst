@@ -658,17 +658,19 @@ Count and spread
 ~~~~~~~~~~~~~~~~
 
 The spacing follows from the reach of a new net at the slow corner. With
-the wire capacitance of the platform's RC settings (0.173 fF/um) and three
-loads, a drive-1 gate (``nand2_1``, ``inv_1``, ``mux2_1``) drives 400 um of
-new wire in 0.56 ns with a 0.53 ns slew, a spare flip-flop's clock-to-output
-is 0.77 ns over the same wire, and the weakest gate, ``a21oi_1``, takes
-0.94 ns with a 1.05 ns slew. ``buf_4`` drives 1.5 mm in 0.57 ns. Islands
-therefore lie on a 400 um grid (``SPARE_PITCH``) in every logic region, so
-that every point of a region is within 400 um (Manhattan) of an island. A
-new path of a spare flip-flop and four spare gates, each with 400 um of new
-wire, then takes about 3.2 ns of the 7.6 ns that ``clk`` leaves after
-uncertainty and derate, so the rest of the period stays for the start
-logic that the new path joins. Each pair channel gets one island in its
+the wire capacitance of the platform's RC settings (0.173 fF/um), three
+loads and the slew of each stage carried into the next, a spare flip-flop
+followed by ``nand2_1``, ``nor2_1``, ``a21oi_1`` and ``o21ai_1``, the slowest
+spare gate, takes 3.43 ns with 200 um of new wire on every net, 4.46 ns with
+300 um and 5.50 ns with 400 um. Of the 7.68 ns that ``clk`` leaves after
+uncertainty and derate, about 0.3 ns of setup and the start logic that the
+new path joins must also fit, so a new net is planned at up to 200 um, and
+the island's ``buf_4`` (1.5 mm of wire in about 1.1 ns including the wire's
+own delay) serves a longer one. Islands lie on a 400 um grid
+(``SPARE_PITCH``) in every logic region, so that a new cell finds an island
+within 200 um along each axis of a grid point. Where the grid point falls on
+a macro, the island takes the nearest free rows inside its own region.
+Each pair channel gets one island in its
 middle, since a channel is only 100 um wide and its registers serve the
 bank pins.
 
@@ -718,22 +720,50 @@ bank pins.
      - 24
 
 The base holds 1,278 spare cells, 2.2% of its 58,484 placed standard cells,
-with 19,106 um2 or 1.7% of the standard-cell area (run 19). The pass-through
-stages' fences hold no spares, because those stages are frozen.
+with 19,106 um2 or 1.7% of the standard-cell area (run 19). No point of the
+rows of a logic region is farther than 337 um from an island. The
+pass-through stages' fences hold no spares, because those stages are
+frozen.
 
-The late changes so far set the size. eco1 added 26 cells on the gated base
-(3 flip-flops of ``clk`` in the bank arbiter, 23 gates, of which 4
-``a22oi_1`` and 1 ``a221oi_1`` map onto two or three spare gates each), so it
-needs about 30 gates and 3 flip-flops within reach of the band writer. The
-``writer`` region and its neighbours ``input`` and ``cost`` hold 15 islands
-with 225 gates and 30 flip-flops, so eco1 could have been taken in metal.
-eco2 added 264 cells, among them 20 flip-flops and about 230 gates in the
-fit unit, which become about 400 spare gates once the complex gates are
-split. The 9 ``fit`` islands hold 135 gates and 18 flip-flops, so eco2 could
-not have been taken in metal, and a change of that size needs a placement
-ECO and a new base mask set. A metal-only change is planned for changes of
-up to about 3 flip-flops and 40 gates at one place, which the largest share
-of the late changes so far is.
+The units do not stand in the regions of the floorplan table, so the
+capacity at each unit is counted from the placed cells of run 19, as the
+spare cells within 400 um of the median of the unit's cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit (median of its cells, um)
+     - Spare gates
+     - Spare flip-flops
+   * - bank arbiter and band writer (2,193, 1,459)
+     - 30
+     - 7
+   * - frame control (2,628, 1,531)
+     - 30
+     - 8
+   * - register file (2,725, 1,588)
+     - 45
+     - 10
+   * - result port (3,144, 1,228)
+     - 30
+     - 8
+   * - fit unit (2,930, 979)
+     - 45
+     - 10
+
+The gate counts include each island's delay cell and diode. The late
+changes so far set the size. eco1 added 26 cells on the gated base (3
+flip-flops of ``clk`` in the bank arbiter and 23 gates, of which 4
+``a22oi_1`` and 1 ``a221oi_1`` each become two to four spare gates), so it
+needs about 32 spare gates and 3 flip-flops. The 26 logic gates within
+400 um of the bank arbiter do not hold it, so eco1 could have been taken in
+metal only with islands up to about 600 um away and repeaters on the longer
+nets. eco2 added 264 cells, among them 20 flip-flops and about 230 gates in
+the fit unit, which become about 400 spare gates, against 45 within reach,
+so eco2 could not have been taken in metal, and a change of that size needs
+a placement ECO and a new base mask set. A metal-only change is planned for
+up to about 3 flip-flops and 25 gates at one place.
 
 Ties, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -799,7 +829,9 @@ Within these masks the change may:
   the new wire, but not by a new delay cell.
 
 It may not add, remove, move or resize any cell, add fill, change the clock
-trees, or route a changed net on Metal5. A start cell whose output loses its
+trees, or route a changed net on Metal5. The router could not keep the last
+rule in eco3 (:doc:`eco`, section Metal-only revision eco3), which is listed
+as open. A start cell whose output loses its
 loads stays in place. :doc:`eco` describes the stage.
 
 Placement ECOs

@@ -85,4 +85,4 @@ check-frozen:
 	@if [ -z "$(FROZEN_START)" ] || [ -z "$(FROZEN_FINAL)" ]; then \
 	    echo "check-frozen: give the routed DEFs as FROZEN_START=start.def FROZEN_FINAL=final.def"; exit 1; fi
 	python3 scripts/check_frozen.py --self-test --start $(FROZEN_START)
-	python3 scripts/check_frozen.py --start $(FROZEN_START) --final $(FROZEN_FINAL)
+	python3 scripts/check_frozen.py --start $(FROZEN_START) --final $(FROZEN_FINAL) $(FROZEN_FLAGS)

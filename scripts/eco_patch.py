@@ -18,6 +18,58 @@ SCAN_CELLS = {
 MAX_FANOUT = 8
 SPARSE_LIMIT = 16
 MAX_TRIALS = 40
+SPARE_PREFIX = "spare_"
+
+# Cells that the spare islands lack, written as spare cells: each piece is a master, its
+# inputs (pins of the cell or earlier pieces' outputs) and its output
+SPARE_PIECES = {
+    "sg13g2_inv_2": [("sg13g2_inv_1", {"A": "A"}, "Y")],
+    "sg13g2_inv_4": [("sg13g2_inv_1", {"A": "A"}, "Y")],
+    "sg13g2_buf_1": [("sg13g2_buf_4", {"A": "A"}, "X")],
+    "sg13g2_buf_2": [("sg13g2_buf_4", {"A": "A"}, "X")],
+    "sg13g2_nand2_2": [("sg13g2_nand2_1", {"A": "A", "B": "B"}, "Y")],
+    "sg13g2_nor2_2": [("sg13g2_nor2_1", {"A": "A", "B": "B"}, "Y")],
+    "sg13g2_and2_2": [("sg13g2_and2_1", {"A": "A", "B": "B"}, "X")],
+    "sg13g2_nand2b_1": [("sg13g2_inv_1", {"A": "A_N"}, "inverted"), ("sg13g2_nand2_1", {"A": "inverted", "B": "B"}, "Y")],
+    "sg13g2_nor2b_1": [("sg13g2_inv_1", {"A": "B_N"}, "inverted"), ("sg13g2_nor2_1", {"A": "A", "B": "inverted"}, "Y")],
+    "sg13g2_nor2b_2": [("sg13g2_inv_1", {"A": "B_N"}, "inverted"), ("sg13g2_nor2_1", {"A": "A", "B": "inverted"}, "Y")],
+    "sg13g2_xnor2_1": [("sg13g2_xor2_1", {"A": "A", "B": "B"}, "sum"), ("sg13g2_inv_1", {"A": "sum"}, "Y")],
+    "sg13g2_a21o_1": [("sg13g2_a21oi_1", {"A1": "A1", "A2": "A2", "B1": "B1"}, "inverted"),
+                      ("sg13g2_inv_1", {"A": "inverted"}, "X")],
+    "sg13g2_o21a_1": [("sg13g2_o21ai_1", {"A1": "A1", "A2": "A2", "B1": "B1"}, "inverted"),
+                      ("sg13g2_inv_1", {"A": "inverted"}, "X")],
+    "sg13g2_a22oi_1": [("sg13g2_and2_1", {"A": "A1", "B": "A2"}, "first"),
+                       ("sg13g2_a21oi_1", {"A1": "B1", "A2": "B2", "B1": "first"}, "Y")],
+    "sg13g2_and3_1": [("sg13g2_and2_1", {"A": "A", "B": "B"}, "first"), ("sg13g2_and2_1", {"A": "first", "B": "C"}, "X")],
+    "sg13g2_or3_1": [("sg13g2_or2_1", {"A": "A", "B": "B"}, "first"), ("sg13g2_or2_1", {"A": "first", "B": "C"}, "X")],
+    "sg13g2_nand3_1": [("sg13g2_and2_1", {"A": "A", "B": "B"}, "first"), ("sg13g2_nand2_1", {"A": "first", "B": "C"}, "Y")],
+    "sg13g2_nor3_1": [("sg13g2_or2_1", {"A": "A", "B": "B"}, "first"), ("sg13g2_nor2_1", {"A": "first", "B": "C"}, "Y")],
+    "sg13g2_nand4_1": [("sg13g2_and2_1", {"A": "A", "B": "B"}, "first"), ("sg13g2_and2_1", {"A": "C", "B": "D"}, "second"),
+                       ("sg13g2_nand2_1", {"A": "first", "B": "second"}, "Y")],
+    "sg13g2_nor4_1": [("sg13g2_or2_1", {"A": "A", "B": "B"}, "first"), ("sg13g2_or2_1", {"A": "C", "B": "D"}, "second"),
+                      ("sg13g2_nor2_1", {"A": "first", "B": "second"}, "Y")],
+    "sg13g2_and4_1": [("sg13g2_and2_1", {"A": "A", "B": "B"}, "first"), ("sg13g2_and2_1", {"A": "C", "B": "D"}, "second"),
+                      ("sg13g2_and2_1", {"A": "first", "B": "second"}, "X")],
+    "sg13g2_or4_1": [("sg13g2_or2_1", {"A": "A", "B": "B"}, "first"), ("sg13g2_or2_1", {"A": "C", "B": "D"}, "second"),
+                     ("sg13g2_or2_1", {"A": "first", "B": "second"}, "X")],
+    "sg13g2_a22o_1": [("sg13g2_and2_1", {"A": "A1", "B": "A2"}, "first"), ("sg13g2_and2_1", {"A": "B1", "B": "B2"}, "second"),
+                      ("sg13g2_or2_1", {"A": "first", "B": "second"}, "X")],
+    "sg13g2_o22ai_1": [("sg13g2_or2_1", {"A": "A1", "B": "A2"}, "first"), ("sg13g2_or2_1", {"A": "B1", "B": "B2"}, "second"),
+                       ("sg13g2_nand2_1", {"A": "first", "B": "second"}, "Y")],
+    "sg13g2_a221oi_1": [("sg13g2_and2_1", {"A": "A1", "B": "A2"}, "first"), ("sg13g2_and2_1", {"A": "B1", "B": "B2"}, "second"),
+                        ("sg13g2_or2_1", {"A": "first", "B": "second"}, "both"), ("sg13g2_nor2_1", {"A": "both", "B": "C1"}, "Y")],
+}
+
+# Input pairs that form a product term of an AND-OR gate
+PRODUCT_PINS = {
+    "sg13g2_a22oi_1": [("A1", "A2"), ("B1", "B2")],
+    "sg13g2_a22o_1": [("A1", "A2"), ("B1", "B2")],
+    "sg13g2_a21oi_1": [("A1", "A2")],
+    "sg13g2_a21o_1": [("A1", "A2")],
+    "sg13g2_a221oi_1": [("A1", "A2"), ("B1", "B2")],
+    "sg13g2_nand2_1": [("A", "B")],
+    "sg13g2_and2_1": [("A", "B")],
+}
 
 
 def read_places(def_path):
@@ -79,6 +131,10 @@ def main():
     parser.add_argument("--enable-buffer", default="sg13g2_buf_2")
     parser.add_argument("--extra-points", help="file of register inputs, INSTANCE PIN, that equivalence found changed")
     parser.add_argument("--no-cut", help="file of revised nets that equivalence found to differ from the start net taken")
+    parser.add_argument("--spares", action="store_true",
+                        help="map the patch onto the base's spare cells, for a metal-only change")
+    parser.add_argument("--units", nargs="*", default=[],
+                        help="with --spares, the units that the revision changes; differences elsewhere are left")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -134,6 +190,12 @@ def main():
     say(f"ECO {arguments.prefix}: {len(changed)} changed inputs, {len(new_points)} new, {len(removed_points)} removed")
     for key in changed:
         say(f"  changed {key[0]}/{key[1]}")
+    if arguments.spares and arguments.units:
+        prefixes = tuple(unit + "." for unit in arguments.units)
+        outside = [key for key in changed if key[0] != "port" and not key[0].startswith(prefixes)]
+        for key in outside:
+            say(f"  left alone, outside the changed units: {key[0]}/{key[1]}")
+        changed = [key for key in changed if key not in outside]
     # Registers that synthesis merged into an equal one stay in the layout, unchanged, since the
     # equivalence checks take merged registers as equal
     for key in removed_points:
@@ -174,6 +236,9 @@ def main():
         if net in ("1'b0", "1'b1") or value in (0, netlist_values.MASK):
             continue
         driver = start_driver.get(net)
+        # A spare's output serves only a later metal fix
+        if driver and driver[0].startswith(SPARE_PREFIX):
+            continue
         if driver and start_cells[driver[0]][0].startswith(("sg13g2_buf", "sg13g2_inv")) and "clk" in net:
             clock_like.add(net)
         by_value[value].append(net)
@@ -189,6 +254,94 @@ def main():
         for pin, net in pins.items():
             if pin in cell["outputs"]:
                 revised_driver[net] = name
+
+    # A metal-only change keeps a changed input's old logic where the new function is the old
+    # one with a term ORed or ANDed in, and builds only that term
+    rectified = []
+    if arguments.spares:
+        def term_cost(net, limit=40):
+            seen = set()
+            stack = [net]
+            while stack and len(seen) <= limit:
+                current = stack.pop()
+                value = revised_values.get(current)
+                if current in seen or value in by_value or value in (0, netlist_values.MASK):
+                    continue
+                driver = revised_driver.get(current)
+                if driver is None or cells[revised_cells[driver][0]]["sequential"]:
+                    continue
+                seen.add(current)
+                cell = cells[revised_cells[driver][0]]
+                stack.extend(revised_cells[driver][1][pin] for pin in cell["inputs"] if pin in revised_cells[driver][1])
+            return len(seen)
+
+        for key in list(changed):
+            if key[0] == "port":
+                continue
+            old = start_values.get(start_observed[key])
+            new = revised_values.get(revised_observed[key])
+            if old is None or new is None:
+                continue
+            if old & ~new == 0:
+                operation, low, high = "or", new & ~old, new
+            elif new & ~old == 0:
+                operation, low, high = "and", new, new | (~old & netlist_values.MASK)
+            else:
+                continue
+            best = None
+            seen = set()
+            products = []
+            singles = []
+            queue = collections.deque([(revised_observed[key], 0)])
+            while queue:
+                net, depth = queue.popleft()
+                if net in seen or depth > 8:
+                    continue
+                seen.add(net)
+                value = revised_values.get(net)
+                if value is not None and net != revised_observed[key]:
+                    for inverted, term in ((False, value), (True, ~value & netlist_values.MASK)):
+                        singles.append((term_cost(net) + inverted, [(net, inverted)], term))
+                        if term & ~high == 0 and low & ~term == 0:
+                            cost = term_cost(net) + inverted
+                            if best is None or cost < best[0]:
+                                best = (cost, [(net, inverted)])
+                driver = revised_driver.get(net)
+                if driver is None or cells[revised_cells[driver][0]]["sequential"]:
+                    continue
+                pins = revised_cells[driver][1]
+                # A product term of an AND-OR gate can carry the new term where no net does
+                for first, second in PRODUCT_PINS.get(revised_cells[driver][0], []):
+                    if first not in pins or second not in pins:
+                        continue
+                    for first_inverted in (False, True):
+                        for second_inverted in (False, True):
+                            values = []
+                            for pin, inverted in ((first, first_inverted), (second, second_inverted)):
+                                value = revised_values.get(pins[pin], 0)
+                                values.append(~value & netlist_values.MASK if inverted else value)
+                            term = values[0] & values[1]
+                            cost = term_cost(pins[first]) + term_cost(pins[second]) + 1 + first_inverted + second_inverted
+                            members = [(pins[first], first_inverted), (pins[second], second_inverted)]
+                            if low & ~term == 0:
+                                products.append((cost, members, term))
+                            if term & ~high == 0 and low & ~term == 0:
+                                if best is None or cost < best[0]:
+                                    best = (cost, members)
+                for pin in cells[revised_cells[driver][0]]["inputs"]:
+                    if pin in pins:
+                        queue.append((pins[pin], depth + 1))
+            # A product term qualified by one more net, such as the read strobe
+            for cost, members, term in products:
+                for single_cost, single, value in singles:
+                    qualified = term & value
+                    if qualified & ~high == 0 and low & ~qualified == 0 and (best is None or cost + single_cost + 1 < best[0]):
+                        best = (cost + single_cost + 1, members + single)
+            if best is not None:
+                term_text = " AND ".join(("NOT " if inverted else "") + net for net, inverted in best[1])
+                say(f"  {key[0]}/{key[1]}: old function {operation.upper()} ({term_text}), about {best[0]} cells")
+                rectified.append((key, operation, best[1]))
+                changed.remove(key)
 
     # Drive a start net with a new function where that mends changed inputs downstream, so
     # that the start's logic behind the net is reused. Candidates are new functions in the
@@ -384,7 +537,8 @@ def main():
         return True
 
     reached = [key for key in sorted(set(revised_observed) & set(start_observed))
-               if revised_observed[key] in tainted and key not in changed_left and not mended(start_observed[key])]
+               if revised_observed[key] in tainted and key not in changed_left and not mended(start_observed[key])
+               and key not in [item[0] for item in rectified]]
     for key in reached:
         say(f"  reached by new registers: {key[0]}/{key[1]}")
     changed_left += reached
@@ -469,7 +623,7 @@ def main():
     cut = {}
     cut_candidates = {}
     new_registers = set()
-    stack = list(roots)
+    stack = list(roots) + [net for _key, _operation, terms in rectified for net, _inverted in terms]
     while stack:
         net = stack.pop()
         if net in cut:
@@ -549,6 +703,9 @@ def main():
     root_sinks = collections.defaultdict(list)
     for key in changed_left:
         root_sinks[revised_observed[key]].append(key)
+    for key, _operation, terms in rectified:
+        for net, _inverted in terms:
+            root_sinks[net].append(key)
 
     # Place the new cells between their known neighbours. A new driver of a start net sits at
     # the old driver, which is where the net's loads were served from.
@@ -611,7 +768,14 @@ def main():
         if value in ("1'b0", "1'b1"):
             continue
         loads = cut_loads[net]
-        point = (sum(position[n][0] for n in loads) / len(loads), sum(position[n][1] for n in loads) / len(loads))
+        if not loads:
+            owners = [places[key[0]][:2] for key, _operation, terms in rectified
+                      if net in [term for term, _inverted in terms] and key[0] in places]
+            if not owners:
+                sys.exit(f"ECO: start net for {net} has no load to be placed by")
+            point = owners[0]
+        else:
+            point = (sum(position[n][0] for n in loads) / len(loads), sum(position[n][1] for n in loads) / len(loads))
 
         # Take the nearest equal net that can drive the new loads within the fanout limit, such
         # as a reset tree leaf with room, and the nearest of all only where none can
@@ -638,8 +802,28 @@ def main():
         cell_name, pins = revised_cells[name]
         point = position[name]
         peers = revised_registers_by_clock.get((pins.get("CLK"), pins.get("RESET_B")), [])
-        peers = [peer for peer in peers if peer in places and start_cells[peer][0] in SCAN_CELLS.values()]
+        peers = [peer for peer in peers if peer in places and start_cells[peer][0] in SCAN_CELLS.values()
+                 and not peer.startswith(SPARE_PREFIX)
+                 and not start_driver.get(start_cells[peer][1].get("SCD"), ("",))[0].startswith(SPARE_PREFIX)]
         peers.sort(key=lambda peer: math.hypot(places[peer][0] - point[0], places[peer][1] - point[1]))
+
+        # A spare flip-flop keeps its leaf of the ungated tree, its chain and its scan enable,
+        # and takes a reset leaf with a free load only where the register has an asynchronous reset
+        if arguments.spares:
+            if pins.get("CLK") not in ("clk", "cfg_clk"):
+                sys.exit(f"ECO: new register {name} is clocked from {pins.get('CLK')}, which no spare flip-flop is")
+            links = {"RESET_B": None}
+            if revised_values.get(pins.get("RESET_B")) != netlist_values.MASK:
+                for peer in peers:
+                    reset = start_cells[peer][1]["RESET_B"]
+                    if len(start_loads[reset]) < MAX_FANOUT:
+                        links["RESET_B"] = reset
+                        start_loads[reset].append((name, "RESET_B"))
+                        break
+                else:
+                    sys.exit(f"ECO: no reset leaf with a free load for {name}")
+            register_links[name] = links
+            continue
         links = {}
 
         # Take the clock leaf whose buffer is nearest, with a free load, and pull the register
@@ -676,7 +860,7 @@ def main():
     # eight registers a buffer, fed from the nearest tree net with a free load
     scan_enable_nets = sorted(net for net in start_loads if net == "scan_en" or net.startswith("scan_enable_net"))
     enable_groups = []
-    for name in sorted(new_registers, key=lambda register: position[register]):
+    for name in sorted(new_registers if not arguments.spares else [], key=lambda register: position[register]):
         if not enable_groups or len(enable_groups[-1]) == MAX_FANOUT:
             enable_groups.append([])
         enable_groups[-1].append(name)
@@ -710,7 +894,7 @@ def main():
         name, _pin = start_driver[net]
         cell_name, pins = start_cells[name]
         cell = cells.get(cell_name)
-        if name in seen or cell is None or cell["sequential"] or cell["clock_gate"]:
+        if name in seen or cell is None or cell["sequential"] or cell["clock_gate"] or name.startswith(SPARE_PREFIX):
             continue
         # A driven net's old driver feeds only the new logic, through the split net
         outputs = [split_name.get(pins[pin], pins[pin]) if substitutions else pins[pin]
@@ -724,6 +908,12 @@ def main():
                 load_count[pins[pin]] = load_count.get(pins[pin], 0) - 1
                 queue.append(pins[pin])
     say(f"ECO {arguments.prefix}: {len(dead)} start cells left without a load are removed")
+
+    if arguments.spares:
+        write_spare_patch(arguments, say, substitutions, split_name, internal, driven, net_names, names, cone,
+                          revised_cells, new_registers, position, chosen, cut, register_links, changed_left,
+                          revised_observed, dead, rectified, start_observed, places)
+        return
 
     # Write the patch as calls of the ECO stage's procedures
     lines = [f"# {arguments.prefix}: written by scripts/eco_patch.py"]
@@ -791,6 +981,122 @@ def main():
     lines.append(f"eco_summary {len(cone) + len(extra_cells)} {len(dead)}")
     open(arguments.tcl, "w").write("\n".join(lines) + "\n")
     say(f"ECO {arguments.prefix}: patch written to {arguments.tcl}")
+
+
+def write_spare_patch(arguments, say, substitutions, split_name, internal, driven, net_names, names, cone,
+                      revised_cells, new_registers, position, chosen, cut, register_links, changed_left,
+                      revised_observed, dead, rectified, start_observed, places):
+    """Patch of a metal-only change: each new cell is a spare of the same master"""
+    lines = [f"# {arguments.prefix}: written by scripts/eco_patch.py --spares"]
+    for start_net in sorted(substitutions):
+        lines.append(f"eco_split {tcl_name(start_net)} {tcl_name(split_name[start_net])}")
+    for net in sorted(internal):
+        if net not in driven:
+            lines.append(f"eco_net {tcl_name(net_names[net])}")
+    # Tie cells of the revised netlist become the spares' own ties
+    tie_level = {}
+    for name in cone:
+        cell_name, pins = revised_cells[name]
+        if cell_name in ("sg13g2_tiehi", "sg13g2_tielo"):
+            for net in pins.values():
+                tie_level[net] = "1'b1" if cell_name == "sg13g2_tiehi" else "1'b0"
+    used = 0
+    for name in cone:
+        cell_name, pins = revised_cells[name]
+        if cell_name in ("sg13g2_tiehi", "sg13g2_tielo"):
+            continue
+        x, y = position[name]
+        targets = {}
+        for pin, net in sorted(pins.items()):
+            if name in new_registers and pin in ("CLK", "RESET_B"):
+                continue
+            if net in tie_level:
+                targets[pin] = tie_level[net]
+            elif net in internal:
+                targets[pin] = net_names[net]
+            elif net in chosen:
+                targets[pin] = chosen[net]
+            elif net in cut:
+                targets[pin] = net
+            else:
+                sys.exit(f"ECO: pin {name}/{pin} on {net} has no source")
+        if name in new_registers:
+            pieces = [(SCAN_CELLS.get(cell_name, cell_name), {pin: pin for pin in targets if pin != "Q"}, "Q")]
+        else:
+            outputs = [pin for pin in targets if pin in ("X", "Y")]
+            pieces = SPARE_PIECES.get(cell_name, [(cell_name, {pin: pin for pin in targets if pin not in ("X", "Y")},
+                                                   outputs[0] if outputs else "Y")])
+        clock = f" {pins['CLK']}" if name in new_registers else ""
+        for number, (master, inputs, output) in enumerate(pieces):
+            piece = names[name] if len(pieces) == 1 else f"{names[name]}_{number}"
+            lines.append(f"eco_spare {master} {tcl_name(piece)} {x:.3f} {y:.3f}{clock}")
+            used += 1
+            connections = dict(inputs)
+            out_pin = "Q" if name in new_registers else ("X" if master in ("sg13g2_and2_1", "sg13g2_or2_1", "sg13g2_buf_4") else "Y")
+            connections[out_pin] = output
+            for pin, source in sorted(connections.items()):
+                if source in targets:
+                    target = targets[source]
+                else:
+                    target = f"{names[name]}_{source}_net"
+                    if pin == out_pin:
+                        lines.append(f"eco_net {tcl_name(target)}")
+                if target in ("1'b0", "1'b1"):
+                    level = "1" if target == "1'b1" else "0"
+                    lines.append(f"eco_tie {tcl_name(piece)} {pin} {level}")
+                elif target is not None:
+                    lines.append(f"eco_connect {tcl_name(piece)} {pin} {tcl_name(target)}")
+        if name in new_registers and register_links[name]["RESET_B"] is not None:
+            lines.append(f"eco_connect {tcl_name(names[name])} RESET_B {tcl_name(register_links[name]['RESET_B'])}")
+    for key in changed_left:
+        net = revised_observed[key]
+        target = net_names.get(net) or chosen.get(net)
+        if target is None:
+            sys.exit(f"ECO: changed input {key} has no new driver")
+        lines.append(f"eco_reconnect {tcl_name(key[0])} {key[1]} {tcl_name(target)}")
+    # Put the new term beside the old logic of each rectified input, next to its register
+    for index, (key, operation, terms) in enumerate(rectified):
+        gate = f"{arguments.prefix}_{operation}_{index}"
+        net = f"{arguments.prefix}_{operation}_net_{index}"
+        x, y = places[key[0]][:2]
+        sources = []
+        for number, (term, inverted) in enumerate(terms):
+            source = net_names.get(term) or chosen.get(term) or (term if term in cut else None)
+            if source is None:
+                sys.exit(f"ECO: term {term} of {key} has no source")
+            if inverted:
+                inverter = f"{gate}_inverter_{number}"
+                lines.append(f"eco_net {tcl_name(inverter + '_net')}")
+                lines.append(f"eco_spare sg13g2_inv_1 {tcl_name(inverter)} {x:.3f} {y:.3f}")
+                lines.append(f"eco_connect {tcl_name(inverter)} A {tcl_name(source)}")
+                lines.append(f"eco_connect {tcl_name(inverter)} Y {tcl_name(inverter + '_net')}")
+                source = inverter + "_net"
+                used += 1
+            sources.append(source)
+        while len(sources) > 1:
+            product = f"{gate}_product_{len(sources)}"
+            lines.append(f"eco_net {tcl_name(product + '_net')}")
+            lines.append(f"eco_spare sg13g2_and2_1 {tcl_name(product)} {x:.3f} {y:.3f}")
+            lines.append(f"eco_connect {tcl_name(product)} A {tcl_name(sources[0])}")
+            lines.append(f"eco_connect {tcl_name(product)} B {tcl_name(sources[1])}")
+            lines.append(f"eco_connect {tcl_name(product)} X {tcl_name(product + '_net')}")
+            sources = [product + "_net"] + sources[2:]
+            used += 1
+        source = sources[0]
+        used += 1
+        lines.append(f"eco_net {tcl_name(net)}")
+        lines.append(f"eco_spare sg13g2_{operation}2_1 {tcl_name(gate)} {x:.3f} {y:.3f}")
+        lines.append(f"eco_connect {tcl_name(gate)} A {tcl_name(start_observed[key])}")
+        lines.append(f"eco_connect {tcl_name(gate)} B {tcl_name(source)}")
+        lines.append(f"eco_connect {tcl_name(gate)} X {tcl_name(net)}")
+        lines.append(f"eco_reconnect {tcl_name(key[0])} {key[1]} {tcl_name(net)}")
+    # Cells left without a load stay, because no cell may be removed
+    for name in dead:
+        lines.append(f"# left in place without a load: {name}")
+    lines.append(f"eco_summary {used} 0")
+    open(arguments.tcl, "w").write("\n".join(lines) + "\n")
+    say(f"ECO {arguments.prefix}: {used} spares to use, {len(dead)} start cells left without a load, "
+        f"patch written to {arguments.tcl}")
 
 
 if __name__ == "__main__":
