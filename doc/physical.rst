@@ -719,7 +719,7 @@ bank pins.
      - 114
      - 24
 
-The base holds 1,278 spare cells, 2.2% of its 58,484 placed standard cells,
+The base holds 1,278 spare cells, 2.2% of its 58,419 placed standard cells,
 with 19,106 um2 or 1.7% of the standard-cell area (run 19). No point of the
 rows of a logic region is farther than 337 um from an island. The
 pass-through stages' fences hold no spares, because those stages are

@@ -278,6 +278,22 @@ standard cells, macros and fill excluded.
      -
      -
      -
+   * - 19 spare islands in the base (release 1.2's base)
+     - sign-off slack, electrical, power
+     - +0.419
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1,208,280
+   * - 20 eco3 on the spares, metal-only
+     - routed, equivalence
+     - +0.369 (router)
+     - 0
+     - +0.058 (router)
+     - 0
+     - 0
+     - 1,211,486
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09, 12,
 15 and 16 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
