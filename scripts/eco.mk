@@ -65,7 +65,7 @@ ECO_EQUIVALENCE_MODE_eco3 = reset
 # has no gate for them (eco1's 3-bit counter is below the 4-bit minimum and never gated)
 ECO_UNGATED_BEFORE_eco3 = build/eco1/new_registers.txt build/eco2/new_registers.txt
 export METAL_ECO_TOP_LAYER = Metal4
-ECO_FROZEN_FLAGS_eco3 = --spares used
+ECO_FROZEN_FLAGS_eco3 = --spares=used
 
 .PHONY: eco-synth eco-layout eco-prove $(addprefix eco-,$(ECO_REVISIONS)) $(addprefix eco-equivalence-,$(ECO_REVISIONS)) \
         $(addprefix eco-checks-,$(ECO_REVISIONS))
@@ -124,7 +124,7 @@ eco-equivalence-$(1):
 # RTL and the netlist, and equivalence
 eco-checks-$(1):
 	@failed=""; \
-	for step in "scan-shift SCAN_ORDER=" "check-frozen FROZEN_START=$(ECO_START_$(1))/route.def FROZEN_FINAL=build/$(1)/flow/route/route.def FROZEN_FLAGS='$$(ECO_FROZEN_FLAGS_$(1))'" \
+	for step in "scan-shift SCAN_ORDER=" "check-frozen FROZEN_START=$(ECO_START_$(1))/route.def FROZEN_FINAL=build/$(1)/flow/route/route.def FROZEN_FLAGS=$$(ECO_FROZEN_FLAGS_$(1))" \
 	        check-clocks four-state four-state-netlist; do \
 	    echo "=== $(1): $$$$step"; \
 	    if $$(MAKE) --no-print-directory ECO_INNER=1 BUILD=build/$(1)/flow DESIGN_ROOT=build/$(1)/src \
