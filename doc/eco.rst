@@ -215,7 +215,11 @@ Each patched bench keeps every base run and adds the new rules' checks to
 them: eco1 checks every fall of ``isp_*_tready`` against the row-residency
 rule in seven runs, with ``frames`` at the full input rate, and eco2 checks
 ``REJECTED_COUNT`` after every fit, after skipped frames and around each
-reset. For the same inputs at the same cycles the eco1 bench must give the same
+reset. eco3 adds the run ``fit_failed``, which checks ``FIT_FAILED`` after a
+valid fit and after each failing status, across skipped and abandoned
+frames, a clearing write at the sampling edge, each reset alone and a read
+in the first cycle after each release. It fails on eco2's RTL with 13
+errors. For the same inputs at the same cycles the eco1 bench must give the same
 records and results as the base. The cycle in which a frame completes can
 move, so the runs keep their events away from a frame's completion. An assertion in
 ``bank_arbiter`` checks both deferral limits. The final netlist

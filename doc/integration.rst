@@ -3,10 +3,11 @@ Integration notes
 
 The calibrator is delivered as a hard block with its GDS, LEF, Liberty
 views at the slow, typical and fast corners (each written in a session of
-its own), the netlist, SPEF and the constraints by mode, in three revisions: the base, eco1 (bank arbitration)
-and eco2 (the rejected-record count, on top of eco1). ``make signoff``
-builds all three, and each has the same ports, pins, outline, power grid
-and clock trees, so one floorplan serves all three. This page lists what the
+its own), the netlist, SPEF and the constraints by mode, in four revisions:
+the base, eco1 (bank arbitration), eco2 (the rejected-record count, on top
+of eco1) and eco3 (the ``FIT_FAILED`` status bit, on top of eco2).
+``make signoff`` builds all four, and each has the same ports, pins,
+outline, power grid and clock trees, so one floorplan serves all four. This page lists what the
 SoC must provide and what it can rely on, for every revision unless it says
 otherwise.
 
@@ -26,6 +27,18 @@ otherwise.
    * - eco2
      - ``eco2/flow/final/``
      - As eco1, and ``REJECTED_COUNT`` holds the count of excluded records of the last completed fit
+   * - eco3
+     - ``eco3/flow/final/``
+     - As eco2, and ``STATUS`` bit 6 (``FIT_FAILED``) is set by every fit that completes without a valid result
+
+eco3 is a metal-only change of eco2: it uses spare cells that the base
+already holds, so every cell, fill included, and every base layer is as in
+eco2. A layer-by-layer comparison of the two GDS files
+(``make eco-masks-eco3``) gives the masks that change: Metal2, Metal3,
+Metal4, Metal5, Via1, Via2, Via3 and Via4 (run 20). Metal1, TopVia1,
+TopMetal1 and every base layer are unchanged. Metal5 and Via4 change only
+on rerouted signal nets, not on the grid, so a stepping from eco2 to eco3
+needs those eight masks.
 
 Clocks
 ------
