@@ -17,13 +17,39 @@ for macro in $MACROS; do
 done
 library_list="[$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
 
-# Copy a netlist without the scan outputs, which only the layout drives
+# Copy a netlist without the scan outputs, which only the layout drives, and without the
+# unused spare cells, which have no partner in the RTL. An unused spare has every input on its
+# island's ties; the scan data that a removed spare flip-flop passed on is held at 0, which
+# functional mode ignores. A spare that a metal-only change uses stays.
 without_scan_outputs() {
     python3 - "$1" "$2" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r",\s*scan_out\b", "", text, count=1)
 text = re.sub(r"^\s*output\s*\[7:0\]\s*scan_out\s*;", "  wire [7:0] scan_out;", text, count=1, flags=re.M)
+outputs = {"Q", "Y", "X", "L_HI", "L_LO"}
+tree_pins = {"CLK", "SCE", "SCD", "RESET_B"}
+instance = re.compile(r"^\s*(sg13g2_\w+)\s+(spare_\w+)\s*\((.*?)\);\s*$", re.M | re.S)
+spares = []
+for match in instance.finditer(text):
+    pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+    spares.append((match, {pin: net.strip() for pin, net in pins.items()}))
+ties = {pins[pin] for match, pins in spares for pin in ("L_LO", "L_HI") if pin in pins}
+unused = [(match, pins) for match, pins in spares if match.group(1) not in ("sg13g2_tielo", "sg13g2_tiehi")
+          and all(net in ties or net == "" for pin, net in pins.items() if pin not in outputs | tree_pins)]
+unused_names = {match.group(2) for match, pins in unused}
+kept_loads = set()
+for match, pins in spares:
+    if match.group(2) not in unused_names and match.group(1) not in ("sg13g2_tielo", "sg13g2_tiehi"):
+        kept_loads.update(net for pin, net in pins.items() if pin not in outputs)
+removed = [(match, pins) for match, pins in spares if match.group(2) in unused_names
+           or match.group(1) in ("sg13g2_tielo", "sg13g2_tiehi") and not ({pins.get("L_LO"), pins.get("L_HI")} & kept_loads)]
+held = sorted({pins["Q"] for match, pins in removed if pins.get("Q")})
+for match, pins in sorted(removed, key=lambda item: item[0].start(), reverse=True):
+    text = text[:match.start()] + text[match.end():]
+if held:
+    text = re.sub(r"\n\s*endmodule\s*$", "\n" + "".join(f"  assign {net} = 1'b0;\n" for net in held) + "endmodule\n", text)
+print(f"Equivalence: {len(removed)} unused spare cells taken out of {sys.argv[1]}")
 open(sys.argv[2], "w").write(text)
 PY
 }
