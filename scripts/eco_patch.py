@@ -912,7 +912,7 @@ def main():
     if arguments.spares:
         write_spare_patch(arguments, say, substitutions, split_name, internal, driven, net_names, names, cone,
                           revised_cells, new_registers, position, chosen, cut, register_links, changed_left,
-                          revised_observed, dead, rectified, start_observed, places)
+                          revised_observed, dead, rectified, start_observed, places, net_place)
         return
 
     # Write the patch as calls of the ECO stage's procedures
@@ -985,9 +985,39 @@ def main():
 
 def write_spare_patch(arguments, say, substitutions, split_name, internal, driven, net_names, names, cone,
                       revised_cells, new_registers, position, chosen, cut, register_links, changed_left,
-                      revised_observed, dead, rectified, start_observed, places):
+                      revised_observed, dead, rectified, start_observed, places, net_place):
     """Patch of a metal-only change: each new cell is a spare of the same master"""
     lines = [f"# {arguments.prefix}: written by scripts/eco_patch.py --spares"]
+
+    # Place each new cell, for the choice of its spare, at the start nets that it is wired to
+    # and between its new neighbours. A long new net on a drive-1 spare breaks the slew limit.
+    anchors = collections.defaultdict(list)
+    members = collections.defaultdict(list)
+    sinks = collections.defaultdict(list)
+    for key in changed_left:
+        if key[0] in places:
+            sinks[revised_observed[key]].append(places[key[0]][:2])
+    for key, _operation, terms in rectified:
+        for net, _inverted in terms:
+            if key[0] in places:
+                sinks[net].append(places[key[0]][:2])
+    for name in cone:
+        for net in revised_cells[name][1].values():
+            start_net = chosen.get(net) or (driven.get(net) if net in driven else None) or (net if net in cut else None)
+            location = net_place(start_net) if start_net and start_net not in ("1'b0", "1'b1") else None
+            if location:
+                anchors[name].append(location)
+            anchors[name].extend(sinks.get(net, []))
+            if net in internal:
+                members[net].append(name)
+    position = dict(position)
+    for _ in range(50):
+        for name in cone:
+            points = list(anchors[name])
+            for net in revised_cells[name][1].values():
+                points += [position[other] for other in members.get(net, []) if other != name]
+            if points:
+                position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
     for start_net in sorted(substitutions):
         lines.append(f"eco_split {tcl_name(start_net)} {tcl_name(split_name[start_net])}")
     for net in sorted(internal):
