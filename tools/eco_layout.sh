@@ -20,9 +20,19 @@ for round in $(seq 1 "$rounds"); do
         --tcl "$out/patch.tcl" --report "$out/patch.txt" $ECO_PATCH_FLAGS | grep -v "^  \(changed\|kept\|reached\)"
 
     echo "ECO $revision: round $round, placement, routing and timing"
-    START_DB=$start/route.odb ECO_PATCH=$out/patch.tcl RESULTS_DIR=$out REPORTS_DIR=$out/reports \
-        laypnr -exit -no_splash -threads "$THREADS" -log "$out/eco.log" "$stage" > /dev/null \
-        || { tail -30 "$out/eco.log"; exit 1; }
+    # A stage is one layout script, or a list of layout scripts and Python steps on its folder
+    : > "$out/eco.log"
+    for step in $stage; do
+        log=$out/eco_$(basename "${step%.*}").log
+        if [ "${step##*.}" = py ]; then
+            python3 "$step" --folder "$out" > "$log" 2>&1 || { tail -30 "$log"; exit 1; }
+        else
+            START_DB=$start/route.odb ECO_PATCH=$out/patch.tcl RESULTS_DIR=$out REPORTS_DIR=$out/reports \
+                laypnr -exit -no_splash -threads "$THREADS" -log "$log" "$step" > /dev/null \
+                || { tail -30 "$log"; exit 1; }
+        fi
+        cat "$log" >> "$out/eco.log"
+    done
     grep -E "^ECO:" "$out/eco.log"
 
     # Compare the routed netlist with the revised one; points that differ join the patch
