@@ -1,27 +1,14 @@
 # Metal-only ECO on spare cells
 
-set timing_corners $::env(CORNERS)
 source flow/read_libraries.tcl
-source flow/clock_arrival.tcl
 read_db $::env(START_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
-# Changed nets route on Metal2 to Metal4 only, since Metal5 and above are held
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(METAL_ECO_TOP_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(METAL_ECO_TOP_LAYER)
-set_global_routing_layer_adjustment Metal2 $::env(METAL2_ADJUSTMENT)
-set_global_routing_layer_adjustment Metal3 $::env(METAL3_ADJUSTMENT)
-set_global_routing_layer_adjustment $::env(METAL_ECO_TOP_LAYER) $::env(UPPER_ADJUSTMENT)
-
-# Record every cell's master, place and orientation, to show at the end that none changed
+# Record every cell's master, place and orientation, for the check after routing
 set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -54,11 +41,84 @@ proc clock_port {net} {
     return ""
 }
 
+# Windows a micron around each spare's signal pins, in 20 um buckets
+set margin $dbu
+set bucket [expr {20 * $dbu}]
+set windows [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [string match *_tie_* $name]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        set own [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+        set window [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] $name $own]
+        for {set x [expr {[lindex $window 0] / $bucket}]} {$x <= [lindex $window 2] / $bucket} {incr x} {
+            for {set y [expr {[lindex $window 1] / $bucket}]} {$y <= [lindex $window 3] / $bucket} {incr y} {
+                dict lappend windows $x,$y $window
+            }
+        }
+    }
+}
+
+# A spare pin under Metal1 or Metal2 of a clock net, or of a net that also runs on Metal5 or
+# above, can't be reached without moving held wiring, so that spare is not taken
+set low_layers {Metal1 Metal2}
+set held_layers {Metal5 TopMetal1 TopMetal2}
+set blocked [dict create]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set low {}
+    set fixed [expr {[$net getSigType] eq "CLOCK"}]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+            set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+            if {$layer in $held_layers} {
+                set fixed 1
+            }
+        }
+        if {[lindex $layers 0] in $low_layers} {
+            lappend low [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    if {!$fixed} continue
+    set net_name [$net getName]
+    foreach box $low {
+        lassign $box x1 y1 x2 y2
+        for {set x [expr {$x1 / $bucket}]} {$x <= $x2 / $bucket} {incr x} {
+            for {set y [expr {$y1 / $bucket}]} {$y <= $y2 / $bucket} {incr y} {
+                if {![dict exists $windows $x,$y]} continue
+                foreach window [dict get $windows $x,$y] {
+                    lassign $window left bottom right top spare own
+                    if {$own ne $net_name && $x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+                        dict set blocked $spare $net_name
+                    }
+                }
+            }
+        }
+    }
+}
+puts "ECO: [dict size $blocked] spares not taken, their pins under held wiring"
+
 # Gather the free spares by master, and the flip-flops also by clock
 set free_spares [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name] || [string match *_tie_* $name]} continue
+    if {[dict exists $blocked $name]} continue
     set key [[$inst getMaster] getName]
     if {[[$inst getMaster] isSequential]} {
         append key /[clock_port [[$inst findITerm CLK] getNet]]
@@ -103,8 +163,16 @@ proc eco_find_inst {name} {
     return $inst
 }
 
+# Record a net's pins when it is first touched, before the change
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    return [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
 proc eco_touch {net} {
-    dict set ::eco_touched [$net getName] 1
+    if {![dict exists $::eco_touched [$net getName]]} {
+        dict set ::eco_touched [$net getName] [net_pins $net]
+    }
 }
 
 proc eco_net {name} {
@@ -152,12 +220,13 @@ proc eco_connect {inst_name pin net_name} {
 
     # A spare flip-flop's output keeps its scan chain net, which takes the new loads
     if {$old ne "NULL" && [$iterm isOutputSignal] && ![string match *_tie_* [$old getName]]} {
+        eco_touch $old
+        eco_touch $net
         foreach load [$net getITerms] {
             $load disconnect
             $load connect $old
         }
         dict set ::net_alias $net_name $old
-        eco_touch $old
         return
     }
     if {$old ne "NULL"} {
@@ -168,11 +237,11 @@ proc eco_connect {inst_name pin net_name} {
         $iterm disconnect
         $old setDoNotTouch $held
     }
+    eco_touch $net
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
     $iterm connect $net
     $net setDoNotTouch $held
-    eco_touch $net
 }
 
 proc eco_reconnect {inst_name pin net_name} {
@@ -196,7 +265,9 @@ proc eco_tie {inst_name pin value} {
 
 proc eco_split {net_name old_name} {
     set net [eco_find_net $net_name]
+    eco_touch $net
     set old [odb::dbNet_create $::block [eco_name $old_name]]
+    eco_touch $old
     set moved 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -208,8 +279,6 @@ proc eco_split {net_name old_name} {
     if {$moved != 1} {
         error "ECO: net $net_name has $moved drivers"
     }
-    eco_touch $net
-    eco_touch $old
 }
 
 proc eco_summary {used removed} {
@@ -218,7 +287,6 @@ proc eco_summary {used removed} {
 
 # Apply the patch
 set ::spares_used {}
-global_route -start_incremental
 source $::env(ECO_PATCH)
 dict for {name spare} $::spare_of {
     $spare setDoNotTouch 1
@@ -231,58 +299,45 @@ foreach item $::spares_used {
 }
 close $spare_report
 
-# Reroute every net whose pins changed, on the lower layers
-set rerouted 0
-dict for {name unused} $::eco_touched {
+# A net that kept all its pins keeps its wiring too, and only its new pins are joined to it.
+# Every other net whose pins changed loses its wiring.
+set rerouted {}
+set extended {}
+dict for {name pins_before} $::eco_touched {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    set pins_after [net_pins $net]
+    set kept [expr {$wire ne "NULL" && [llength $pins_after] > [llength $pins_before]}]
+    foreach pin $pins_before {
+        if {$pin ni $pins_after} {
+            set kept 0
+        }
+    }
+    if {$kept} {
+        lappend extended [list $name {*}[lmap pin $pins_after {expr {$pin in $pins_before ? [continue] : $pin}}]]
+    } elseif {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    incr rerouted
+    lappend rerouted $name
 }
-global_route -end_incremental
-puts "ECO: [llength $::spares_used] spares connected, $rerouted nets to reroute"
-# The router in detail keeps the full stack: at a top layer of Metal4 it counts the start's
-# own Metal5 wires as 19,355 violations (run 19)
-detailed_route -output_drc $reports/drc.rpt -verbose 1 \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-set violations [detailed_route_num_drvs]
-set antennas [check_antennas -report_file $reports/antenna.txt]
-puts "ECO: $violations router violations, $antennas antenna violations"
+puts "ECO: [llength $::spares_used] spares connected, [llength $rerouted] nets to reroute, [llength $extended] of them with their wiring kept"
 
-# Show that no cell was added, removed, moved, turned or resized
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        puts "ECO: cell $name added"
-        incr changed
-    } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        puts "ECO: cell $name changed"
-        incr changed
-    }
+# Hand the patched layout to the routing session, which holds every other wire
+write_def $::env(RESULTS_DIR)/patched.def
+set net_file [open $::env(RESULTS_DIR)/rerouted_nets.txt w]
+puts $net_file [join $rerouted \n]
+close $net_file
+set net_file [open $::env(RESULTS_DIR)/extended_nets.txt w]
+puts $net_file [join $extended \n]
+close $net_file
+set cell_file [open $::env(RESULTS_DIR)/start_cells.txt w]
+dict for {name cell} $cells_before {
+    puts $cell_file [list $name {*}$cell]
 }
-if {[llength [$block getInsts]] != [dict size $cells_before]} {
-    puts "ECO: [expr {[dict size $cells_before] - [llength [$block getInsts]]}] cells removed"
-    incr changed
-}
-if {$changed} {
-    error "ECO: $changed cells differ from the start in a metal-only change"
-}
-
-write_db $::env(RESULTS_DIR)/route.odb
-write_def $::env(RESULTS_DIR)/route.def
-write_verilog $::env(RESULTS_DIR)/route.v
-
-# Time the extracted layout as the other revisions do
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-source flow/report_timing.tcl
-set summary [open $reports/summary.txt a]
+close $cell_file
+set summary [open $reports/patch_summary.txt w]
 puts $summary "eco_cells_added 0"
 puts $summary "eco_spares_used [llength $::spares_used]"
-puts $summary "eco_nets_rerouted $rerouted"
-puts $summary "router_violations $violations"
-puts $summary "antenna_violations $antennas"
+puts $summary "eco_nets_rerouted [llength $rerouted]"
 close $summary

@@ -52,10 +52,12 @@ ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # The metal-only revision is synthesized with the base's settings. Its patch search maps the
 # changed cones onto spare cells, looks only at the units that its RTL change touches, and ORs
-# a new term into an input whose old logic stays, and its stage routes on Metal2 to Metal4.
+# a new term into an input whose old logic stays. Its stage patches the database, routes the
+# changed nets on Metal2 to Metal4 in a second session from the DEF in which every other net
+# is held as special wiring, and splices their wiring into the patched DEF.
 ECO_STAGE_eco1 = flow/eco.tcl
 ECO_STAGE_eco2 = flow/eco.tcl
-ECO_STAGE_eco3 = flow/eco_metal.tcl
+ECO_STAGE_eco3 = flow/eco_metal.tcl flow/eco_metal_route.tcl scripts/splice_def.py flow/eco_metal_finish.tcl
 ECO_DONT_USE_eco1 = $(DONT_USE_CELLS)
 ECO_DONT_USE_eco2 = $(DONT_USE_CELLS)
 ECO_DONT_USE_eco3 = $(DONT_USE_CELLS)
@@ -99,7 +101,7 @@ build/$(1)/flow/route/inputs.sha: build/$(1)/flow/synth/synth.v $(ECO_START_$(1)
 
 build/$(1)/flow/route/route.def: build/$(1)/flow/route/inputs.sha
 	START_PARASITICS=build/$(1)/start/start.spef SYNTH_DIR=build/$(1)/flow/synth ECO_LIBERTY=$$(ECO_LIBERTY) \
-	    ECO_STAGE=$$(ECO_STAGE_$(1)) ECO_PATCH_FLAGS="$$(ECO_PATCH_FLAGS_$(1))" \
+	    ECO_STAGE="$$(ECO_STAGE_$(1))" ECO_PATCH_FLAGS="$$(ECO_PATCH_FLAGS_$(1))" \
 	    EQUIVALENCE_LAYOUT_MODE=$$(or $$(ECO_EQUIVALENCE_MODE_$(1)),settled) \
 	    $$(ECO_LAYOUT) $(1) $(ECO_START_$(1)) build/$(1)/flow/route
 	@cat build/$(1)/flow/route/reports/summary.txt
