@@ -117,9 +117,11 @@ $(FINAL)/final.gds: $(FINAL)/gds.sha
 	GDS_DEF=$(ROUTE)/route.def GDS_FILE=$@ python3 flow/gds.py > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
 	@grep "^GDS:" $(FINAL)/gds.log
 
-$(FINAL)/routed.png: $(ROUTE)/route.def flow/picture.tcl
+# The picture follows the record of the GDS inputs, since a revision's make call marks its
+# routed DEF as old
+$(FINAL)/routed.png: $(FINAL)/gds.sha flow/picture.tcl
 	@mkdir -p $(FINAL)
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2 $(PICTURE) flow/picture.tcl > $(FINAL)/picture.log 2>&1
+	PICTURE_DEF=$(ROUTE)/route.def PICTURE_FILE=$@ PICTURE_RESOLUTION=2 $(PICTURE) flow/picture.tcl > $(FINAL)/picture.log 2>&1
 
 # Timing views at the kit's three corners, although the layout is repaired at slow and fast
 VIEW_CORNERS = slow typ fast
@@ -217,7 +219,7 @@ check-clocks: $(CLOCK_REPORTS)/done
 picture: $(PLACE)/placed.png
 
 $(PLACE)/placed.png: $(PLACE)/placed.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2 $(PICTURE) flow/picture.tcl > $(PLACE)/picture.log 2>&1
+	PICTURE_DEF=$(ROUTE)/route.def PICTURE_FILE=$@ PICTURE_RESOLUTION=2 $(PICTURE) flow/picture.tcl > $(PLACE)/picture.log 2>&1
 
 # Placed cells coloured by unit
 .PHONY: unit-picture
