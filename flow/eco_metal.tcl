@@ -288,6 +288,51 @@ proc eco_summary {used removed} {
 # Apply the patch
 set ::spares_used {}
 source $::env(ECO_PATCH)
+
+# A drive-1 source can't carry a new branch of several hundred microns within the slew
+# limit on Metal2 to Metal4 alone (4 pins over it at 1.1 mm). Such a load is driven through
+# a spare buf_4 next to the source instead, where one is at less than half the distance.
+set buffer_reach [expr {$::env(SPARE_BUFFER_REACH) * $dbu}]
+set buffers 0
+foreach {name spare} $::spare_of {
+    foreach iterm [$spare getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [string match *_tie_* [$net getName]] || [$net getSigType] eq "CLOCK"} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        lassign [$spare getLocation] load_x load_y
+        set distance [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]
+        if {$distance <= $buffer_reach} continue
+        set buffer_name eco3_buffer_$buffers
+        if {[catch {eco_spare sg13g2_buf_4 $buffer_name [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]}]} {
+            continue
+        }
+        set buffer [dict get $::spare_of $buffer_name]
+        lassign [$buffer getLocation] buffer_x buffer_y
+        if {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y) > $distance / 2} {
+            set ::spares_used [lrange $::spares_used 0 end-1]
+            dict unset ::spare_of $buffer_name
+            dict lappend ::free_spares sg13g2_buf_4 $buffer
+            $buffer setDoNotTouch 1
+            continue
+        }
+        eco_net ${buffer_name}_net
+        eco_connect [$spare getName] [[$iterm getMTerm] getName] ${buffer_name}_net
+        eco_connect $buffer_name A [$net getName]
+        eco_connect $buffer_name X ${buffer_name}_net
+        puts [format "ECO: %s/%s driven through %s, %.0f um from its source %s" [$spare getName] \
+            [[$iterm getMTerm] getName] [$buffer getName] [expr {$distance / double($dbu)}] [[$driver getInst] getName]]
+        incr buffers
+    }
+}
+
 dict for {name spare} $::spare_of {
     $spare setDoNotTouch 1
 }
@@ -299,8 +344,29 @@ foreach item $::spares_used {
 }
 close $spare_report
 
-# A net that kept all its pins keeps its wiring too, and only its new pins are joined to it.
-# Every other net whose pins changed loses its wiring.
+proc wire_on_held_layers {wire} {
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getName] in {Metal5 TopMetal1 TopMetal2}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A net with wiring on Metal5 that kept all its pins keeps its wiring too, and only its new
+# pins are joined to it. Every other net whose pins changed loses its wiring.
 set rerouted {}
 set extended {}
 dict for {name pins_before} $::eco_touched {
@@ -308,7 +374,7 @@ dict for {name pins_before} $::eco_touched {
     if {$net eq "NULL" || [$net isSpecial]} continue
     set wire [$net getWire]
     set pins_after [net_pins $net]
-    set kept [expr {$wire ne "NULL" && [llength $pins_after] > [llength $pins_before]}]
+    set kept [expr {$wire ne "NULL" && [llength $pins_after] > [llength $pins_before] && [wire_on_held_layers $wire]}]
     foreach pin $pins_before {
         if {$pin ni $pins_after} {
             set kept 0

@@ -142,7 +142,7 @@ foreach net [$block getNets] {
     incr held
 }
 
-# Shapes of a wire that join its driver on layers up to a routing level, by index
+# Shapes of a wire that join one of its pins on layers up to a routing level, by index
 proc metal_boxes {item} {
     set boxes {}
     if {[llength $item] == 5} {
@@ -166,10 +166,7 @@ proc boxes_meet {first second} {
     return [expr {$level1 == $level2 && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
 }
 
-proc driver_component {shapes driver_box top_level} {
-    if {$driver_box eq ""} {
-        return {}
-    }
+proc pin_component {shapes pin_boxes top_level} {
     set boxes {}
     foreach item $shapes {
         set item_boxes [metal_boxes $item]
@@ -182,7 +179,13 @@ proc driver_component {shapes driver_box top_level} {
     foreach item_boxes $boxes {
         incr index
         foreach box $item_boxes {
-            if {[lindex $box 0] <= 2 && [boxes_meet $box [list [lindex $box 0] {*}$driver_box]]} {
+            set at_pin 0
+            foreach pin_box $pin_boxes {
+                if {[lindex $box 0] <= 2 && [boxes_meet $box [list [lindex $box 0] {*}$pin_box]]} {
+                    set at_pin 1
+                }
+            }
+            if {$at_pin} {
                 lappend reached $index
                 lappend queue $index
                 break
@@ -217,15 +220,16 @@ proc driver_component {shapes driver_box top_level} {
 
 # A changed net that kept all its pins keeps its wiring too. In this session its old
 # wiring is held as its own special wiring, its old pins are taken off it, and a tap pin
-# on its nearest wire segment of Metal2 to Metal4 stands in for them, so that the router
-# draws only the branch from each new pin to the old wiring.
+# at a segment end of Metal2 to Metal4 stands in for them, so that the router draws only
+# the branch from each new pin to the old wiring.
 set taps 0
 set old_pins [dict create]
 set pin_blockages 0
 set pin_obstructions {}
 dict for {name new_pins} $extended {
     set net [$block findNet $name]
-    set driver_box ""
+    set pin_boxes {}
+    set driver_boxes {}
     set shapes [wire_shapes [$net getWire]]
     odb::dbWire_destroy [$net getWire]
     set new_boxes {}
@@ -235,12 +239,12 @@ dict for {name new_pins} $extended {
         if {$pin in $new_pins} {
             lappend new_boxes [$iterm getBBox]
         } else {
-            if {[$iterm isOutputSignal]} {
-                set bounds [$iterm getBBox]
-                set driver_box [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
-            }
             dict set old_pins $pin $name
             set box [$iterm getBBox]
+            lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$iterm isOutputSignal]} {
+                set driver_boxes [list [lindex $pin_boxes end]]
+            }
             lappend old_boxes [list [expr {[$box xMin] - $dbu / 2}] [expr {[$box yMin] - $dbu / 2}] \
                 [expr {[$box xMax] + $dbu / 2}] [expr {[$box yMax] + $dbu / 2}]]
             $iterm disconnect
@@ -291,30 +295,58 @@ dict for {name new_pins} $extended {
     foreach bterm [$net getBTerms] {
         error "ECO: kept net $name has a port"
     }
-    # Tap only a segment that lower layers already join to the driver, so that the new
-    # gate meets the driver's diffusion at the tap's layer and the old wiring adds nothing
-    # to its antenna ratio
+    # Tap the end of a segment that lower layers already join to an old pin, so that the
+    # new gate shares that pin's gate or diffusion area at the tap's layer, and the branch
+    # starts at a node of the old wiring. The nearest end joined to the driver is taken
+    # unless one joined to a load lies over 100 um nearer, because only the driver's
+    # diffusion keeps the old wiring out of the new gate's antenna ratio.
+    set choice [dict create]
+    foreach {kind boxes} [list driver $driver_boxes pin $pin_boxes] {
     set best ""
     set best_distance 0
     set index -1
+    set components [dict create]
     foreach item $shapes {
         incr index
         if {[llength $item] != 5} continue
         lassign $item layer x1 y1 x2 y2
         if {[$layer getName] ni {Metal2 Metal3 Metal4}} continue
-        if {min($x2 - $x1, $y2 - $y1) != [$layer getWidth]} continue
-        if {$index ni [driver_component $shapes $driver_box [$layer getRoutingLevel]]} continue
-        foreach box $new_boxes {
-            set dx [expr {max(0, max($x1 - [$box xMax], [$box xMin] - $x2))}]
-            set dy [expr {max(0, max($y1 - [$box yMax], [$box yMin] - $y2))}]
-            if {$best eq "" || $dx + $dy < $best_distance} {
-                set best $item
-                set best_distance [expr {$dx + $dy}]
+        set width [$layer getWidth]
+        if {min($x2 - $x1, $y2 - $y1) != $width} continue
+        set level [$layer getRoutingLevel]
+        if {![dict exists $components $level]} {
+            dict set components $level [pin_component $shapes $boxes $level]
+        }
+        if {$index ni [dict get $components $level]} continue
+        set half [expr {$width / 2}]
+        if {$x2 - $x1 > $y2 - $y1} {
+            set ends [list [list $x1 $y1 [expr {$x1 + $width}] $y2] [list [expr {$x2 - $width}] $y1 $x2 $y2]]
+        } else {
+            set ends [list [list $x1 $y1 $x2 [expr {$y1 + $width}]] [list $x1 [expr {$y2 - $width}] $x2 $y2]]
+        }
+        foreach end $ends {
+            lassign $end ex1 ey1 ex2 ey2
+            foreach box $new_boxes {
+                set dx [expr {max(0, max($ex1 - [$box xMax], [$box xMin] - $ex2))}]
+                set dy [expr {max(0, max($ey1 - [$box yMax], [$box yMin] - $ey2))}]
+                if {$best eq "" || $dx + $dy < $best_distance} {
+                    set best [list $layer {*}$end]
+                    set best_distance [expr {$dx + $dy}]
+                }
             }
         }
     }
+    dict set choice $kind [list $best $best_distance]
+    }
+    lassign [dict get $choice driver] best best_distance
+    lassign [dict get $choice pin] nearest nearest_distance
+    if {$best eq "" || ($nearest ne "" && $nearest_distance < $best_distance - 100 * $dbu)} {
+        set best $nearest
+        set best_distance $nearest_distance
+    }
+    puts [format "ECO: %s tapped on %s at %.0f um from its new pins" $name [[lindex $best 0] getName] [expr {$best_distance / double($dbu)}]]
     if {$best eq ""} {
-        error "ECO: kept net $name has no wire segment on Metal2 to Metal4 joined to its driver for a tap"
+        error "ECO: kept net $name has no wire segment on Metal2 to Metal4 joined to a pin for a tap"
     }
     set tap [odb::dbBTerm_create $net eco_tap_$taps]
     $tap setIoType INPUT
@@ -335,8 +367,13 @@ set_global_routing_layer_adjustment Metal2 $::env(METAL2_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal3 $::env(METAL3_ADJUSTMENT)
 set_global_routing_layer_adjustment $top_layer $::env(UPPER_ADJUSTMENT)
 global_route -verbose
-detailed_route -output_drc $reports/drc.rpt -verbose 1 \
+# Antennas are cured by metal bridges alone, since a metal-only change adds no diode
+set cell_count [llength [$block getInsts]]
+detailed_route -output_drc $reports/drc.rpt -verbose 1 -bridge_antennas \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $top_layer
+if {[llength [$block getInsts]] != $cell_count} {
+    error "ECO: the router added [expr {[llength [$block getInsts]] - $cell_count}] cells"
+}
 set violations [detailed_route_num_drvs]
 
 # A kept net's held wiring meets the old pins that this session took off it. The router

@@ -67,6 +67,9 @@ ECO_EQUIVALENCE_MODE_eco3 = reset
 # has no gate for them (eco1's 3-bit counter is below the 4-bit minimum and never gated)
 ECO_UNGATED_BEFORE_eco3 = build/eco1/new_registers.txt build/eco2/new_registers.txt
 export METAL_ECO_TOP_LAYER = Metal4
+# A new net longer than the planned reach of a drive-1 spare gets a spare buf_4 at its source
+# (doc/physical.rst, section Spare cells)
+export SPARE_BUFFER_REACH = 200
 ECO_FROZEN_FLAGS_eco3 = --spares=used
 
 .PHONY: eco-synth eco-layout eco-prove $(addprefix eco-,$(ECO_REVISIONS)) $(addprefix eco-equivalence-,$(ECO_REVISIONS)) \
@@ -97,7 +100,7 @@ build/$(1)/start/start.spef: build/$(1)/start/extract.sha
 	    || { tail -20 build/$(1)/start/extract.log; exit 1; }
 
 build/$(1)/flow/route/inputs.sha: build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def build/$(1)/start/start.spef FORCE
-	$$(call record_inputs,build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def build/$(1)/start/start.spef flow/cut_resistance.tcl scripts/eco_patch.py scripts/netlist_values.py $$(ECO_STAGE_$(1)) tools/eco_layout.sh tools/eqcheck.sh flow/read_libraries.tcl flow/report_timing.tcl $$(SDC_FILE),$$(LAYOUT_SETTINGS) $$(ECO_PATCH_FLAGS_$(1)) $$(ECO_EQUIVALENCE_MODE_$(1)))
+	$$(call record_inputs,build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def build/$(1)/start/start.spef flow/cut_resistance.tcl scripts/eco_patch.py scripts/netlist_values.py $$(ECO_STAGE_$(1)) tools/eco_layout.sh tools/eqcheck.sh flow/read_libraries.tcl flow/report_timing.tcl $$(SDC_FILE),$$(LAYOUT_SETTINGS) $$(ECO_PATCH_FLAGS_$(1)) $$(ECO_EQUIVALENCE_MODE_$(1)) $$(if $$(filter $(1),$$(METAL_ECO_REVISIONS)),$$(METAL_ECO_TOP_LAYER) $$(SPARE_BUFFER_REACH)))
 
 build/$(1)/flow/route/route.def: build/$(1)/flow/route/inputs.sha
 	START_PARASITICS=build/$(1)/start/start.spef SYNTH_DIR=build/$(1)/flow/synth ECO_LIBERTY=$$(ECO_LIBERTY) \
