@@ -159,8 +159,10 @@ Metal4 and Via1 to Via3, using the spare cells of the base
 (:doc:`physical`, section Spare cells). Its RTL adds two event registers to
 ``result_port`` on ``clk`` (synchronous reset, like the overrun event) and
 bit 6 of the status register in ``control_registers`` on ``cfg_clk``, with
-its set, clear and read terms. The stage, ``flow/eco_metal.tcl``, runs
-these steps:
+its set, clear and read terms. The stage runs in three sessions
+(``flow/eco_metal.tcl``, ``flow/eco_metal_route.tcl`` and
+``flow/eco_metal_finish.tcl``, with ``scripts/splice_def.py`` between the
+last two), in these steps:
 
 1. Synthesize the revised RTL with the base's settings. The registers that
    eco1, eco2 and eco3 add are kept out of gating, because the start's tree
@@ -186,22 +188,45 @@ these steps:
    loads. It takes the domain's reset from a reset tree leaf with fewer than
    8 loads only where the new register has an asynchronous reset, and
    eco3's registers have synchronous resets.
-5. Destroy the wires of every net whose pins changed, and route those nets
-   again. Nothing is placed, repaired or filled. The stage checks that every
-   cell keeps its master, place and orientation.
-6. Report setup and hold at both corners on the extracted layout, and
-   antennas. A hold miss would be repaired by the nearest spare
-   ``dlygate4sd3_1`` and an antenna miss by the island's spare diode, each
-   wired in by the same stage. eco3 had neither.
+   A spare whose pins lie under Metal1 or Metal2 of a clock net, or of a net
+   that also runs on Metal5, is not taken, since its pins can't be reached
+   without moving held wiring (171 of the 1,278 spares on eco2).
+5. Drive every new load that lies more than 200 um from a drive-1 source
+   through the island ``buf_4`` nearest that source, as the spare plan
+   provides (:doc:`physical`, section Spare cells). Without Metal5 a new
+   branch of 1.1 mm from a ``nor3_1`` put 4 pins over the slew limit.
+6. Take the wiring off every changed net, except a net that keeps all its
+   pins and already runs on Metal5, and write the patched layout as DEF.
+7. In a second session from that DEF, make every other net special, with
+   its shapes as special wires, so that the router keeps them as they are
+   and checks the new wires against them. Other nets without Metal5 that
+   run within a micron of a used spare pin are routed again, to give the pin
+   room. A kept net's old wiring is held in the same way, its old pins are
+   taken off it, and a tap pin at the end of its nearest segment that lower
+   layers join to an old pin stands in for them, so that the router draws
+   only the branch to each new pin. The router works on Metal2 to Metal4,
+   cures antennas with metal bridges only, and the session fails if a cell
+   appears. Its only reported violations may be those between a kept net's
+   held wiring and its own old pins, which vanish once the pins are joined
+   again.
+8. Splice the routed nets into the patched DEF: a rerouted net takes its new
+   wiring, and a kept net adds its branches to its old wiring.
+9. In a third session, check that every cell keeps its master, place and
+   orientation, check antennas, and report setup and hold at both corners on
+   the extracted layout. A hold miss would be repaired by the nearest spare
+   ``dlygate4sd3_1`` and an antenna miss by a bridge, each wired in by the
+   same stage. eco3 had neither.
 
-Equivalence rounds end as for the placement ECOs. The global route of the
-changed nets is held to Metal2 to Metal4, but the router in detail must keep
-the full stack: with its top layer at Metal4 it counts the start's own
-Metal5 wires as 19,355 violations. It then puts 25 Via4 cuts and Metal5
-segments on the rerouted nets, and closing Metal5 to the global router by
-its capacity changed none of them (run 20). Metal5 and Via4 are therefore
-not held, and eco3 stands in ``signoff/pending`` for them with its base
-layers held. The sign-off
+Equivalence rounds end as for the placement ECOs. On eco2's layout the stage
+uses 33 spares (21 for the logic and 12 ``buf_4``), routes 74 changed nets
+(8 of them kept with a branch) and 87 neighbouring nets again, with no router
+or antenna violation, and the comparison of the two GDS files changes Metal2
+to Metal4 and Via1 to Via3 only (run 22). The earlier stage, which routed in
+the patched database itself, changed Metal5 and Via4 in each of three
+attempts (run 20): the router in detail reroutes every net with wire above
+its top layer, so at Metal4 it counted the start's own Metal5 wires as
+19,355 violations, and with the full stack it drew 25 new Via4 cuts and
+Metal5 segments. The sign-off
 configuration ``signoff/stereo_calibrator_eco3.toml`` starts from eco2's
 routed layout and keeps the ports, pins, pin order, outline, clock tree and
 base layers, holds Metal5, Via4, TopVia1 and TopMetal1 as ``layers``, and

@@ -35,10 +35,9 @@ eco3 is a metal-only change of eco2: it uses spare cells that the base
 already holds, so every cell, fill included, and every base layer is as in
 eco2. A layer-by-layer comparison of the two GDS files
 (``make eco-masks-eco3``) gives the masks that change: Metal2, Metal3,
-Metal4, Metal5, Via1, Via2, Via3 and Via4 (run 20). Metal1, TopVia1,
-TopMetal1 and every base layer are unchanged. Metal5 and Via4 change only
-on rerouted signal nets, not on the grid, so a stepping from eco2 to eco3
-needs those eight masks.
+Metal4, Via1, Via2 and Via3 (run 22). Metal1, Via4, Metal5, TopVia1,
+TopMetal1 and every base layer are unchanged, so a stepping from eco2 to
+eco3 needs those six masks.
 
 Clocks
 ------

@@ -829,10 +829,10 @@ Within these masks the change may:
   the new wire, but not by a new delay cell.
 
 It may not add, remove, move or resize any cell, add fill, change the clock
-trees, or route a changed net on Metal5. The router could not keep the last
-rule in eco3 (:doc:`eco`, section Metal-only revision eco3), which is listed
-as open. A start cell whose output loses its
-loads stays in place. :doc:`eco` describes the stage.
+trees, or add or remove any Metal5 or Via4 shape, on a changed net or any
+other. A changed net that already runs on Metal5 therefore keeps that wiring
+and only gains branches (:doc:`eco`, section Metal-only revision eco3). A
+start cell whose output loses its loads stays in place. :doc:`eco` describes the stage.
 
 Placement ECOs
 ~~~~~~~~~~~~~~

@@ -50,12 +50,12 @@ stereo_calibrator_eco3,core_area_um2,6.82044e+06
 stereo_calibrator_eco3,die_area_um2,6.93643e+06
 stereo_calibrator_eco3,excepted_endpoints,2990
 stereo_calibrator_eco3,exceptions,10
-stereo_calibrator_eco3,hold_slack_ns,0.035067
+stereo_calibrator_eco3,hold_slack_ns,0.035272
 stereo_calibrator_eco3,max_delays_ns,24
 stereo_calibrator_eco3,multicycles,3
 stereo_calibrator_eco3,period_ns,8.333
-stereo_calibrator_eco3,power_mw,58.6034
-stereo_calibrator_eco3,setup_slack_ns,0.086422
+stereo_calibrator_eco3,power_mw,58.6098
+stereo_calibrator_eco3,setup_slack_ns,0.080055
 stereo_calibrator_eco3,synth_cells,50807
 stereo_calibrator_eco3,timed_endpoints,49903
-stereo_calibrator_eco3,wire_length_um,5.27961e+06
+stereo_calibrator_eco3,wire_length_um,5.28049e+06
