@@ -219,7 +219,7 @@ check-clocks: $(CLOCK_REPORTS)/done
 picture: $(PLACE)/placed.png
 
 $(PLACE)/placed.png: $(PLACE)/placed.def flow/picture.tcl
-	PICTURE_DEF=$(ROUTE)/route.def PICTURE_FILE=$@ PICTURE_RESOLUTION=2 $(PICTURE) flow/picture.tcl > $(PLACE)/picture.log 2>&1
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2 $(PICTURE) flow/picture.tcl > $(PLACE)/picture.log 2>&1
 
 # Placed cells coloured by unit
 .PHONY: unit-picture
