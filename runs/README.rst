@@ -318,9 +318,25 @@ standard cells, macros and fill excluded.
      - 0
      - 0
      - 1,211,486
+   * - 22 eco3 with held wiring
+     - sign-off, PASS
+     - +0.080
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1,211,486
+   * - 23 release 1.2, base / eco1 / eco2 / eco3
+     - sign-off, release, PASS
+     - +0.419 / +0.087 / +0.086 / +0.080
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1,208,280 / 1,208,668 / 1,211,486 / 1,211,486
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09, 12,
-15, 16 and 21 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
+15, 16, 21, 22 and 23 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
 in ``runs/signoff.csv``, which the sign-off command writes (``--record``).
 
 Hold before run 06 is not repaired, because placement does not repair hold.
