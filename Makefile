@@ -45,7 +45,7 @@ synth: $(SYNTH)/synth.v
 	@cat $(SYNTH)/unit_counts.txt
 
 $(SYNTH)/inputs.sha: FORCE
-	$(call record_inputs,$(DESIGN_FILES) tools/synth.tcl $(SDC_FILE),TOP=$(DESIGN_TOP) PE_COLUMNS=$(PE_COLUMNS) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES) UNGATED=$(SYNTH_UNGATED))
+	$(call record_inputs,$(DESIGN_FILES) tools/synth.tcl $(SDC_INPUTS),TOP=$(DESIGN_TOP) PE_COLUMNS=$(PE_COLUMNS) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES) UNGATED=$(SYNTH_UNGATED))
 
 $(SYNTH)/synth.v: $(SYNTH)/inputs.sha scripts/unit_counts.py
 	@echo "Synthesis: PE_COLUMNS=$(PE_COLUMNS), $(words $(DESIGN_FILES)) files"
@@ -58,7 +58,7 @@ $(SYNTH)/synth.v: $(SYNTH)/inputs.sha scripts/unit_counts.py
 floorplan: $(FLOORPLAN)/floorplan.odb
 
 $(FLOORPLAN)/inputs.sha: $(SYNTH)/synth.v FORCE
-	$(call record_inputs,$(SYNTH)/synth.v flow/floorplan.tcl flow/read_libraries.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
+	$(call record_inputs,$(SYNTH)/synth.v flow/floorplan.tcl flow/read_libraries.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC_INPUTS),$(LAYOUT_SETTINGS))
 
 $(FLOORPLAN)/floorplan.odb: $(FLOORPLAN)/inputs.sha
 	@echo "Floorplan"
@@ -70,7 +70,7 @@ $(FLOORPLAN)/floorplan.odb: $(FLOORPLAN)/inputs.sha
 place: $(PLACE)/placed.def
 
 $(PLACE)/inputs.sha: $(FLOORPLAN)/floorplan.odb FORCE
-	$(call record_inputs,$(FLOORPLAN)/floorplan.odb flow/place.tcl flow/spares.tcl flow/read_libraries.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/report_placement.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
+	$(call record_inputs,$(FLOORPLAN)/floorplan.odb flow/place.tcl flow/spares.tcl flow/read_libraries.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/report_placement.tcl $(SDC_INPUTS),$(LAYOUT_SETTINGS))
 
 $(PLACE)/placed.def: $(PLACE)/inputs.sha
 	@echo "Placement"
@@ -83,7 +83,7 @@ $(PLACE)/placed.def: $(PLACE)/inputs.sha
 cts: $(CTS)/cts.odb
 
 $(CTS)/inputs.sha: $(PLACE)/placed.def FORCE
-	$(call record_inputs,$(PLACE)/placed.odb flow/cts.tcl flow/read_libraries.tcl flow/clock_arrival.tcl flow/buffer_tree.tcl flow/report_timing.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
+	$(call record_inputs,$(PLACE)/placed.odb flow/cts.tcl flow/read_libraries.tcl flow/clock_arrival.tcl flow/buffer_tree.tcl flow/report_timing.tcl $(SDC_INPUTS),$(LAYOUT_SETTINGS))
 
 $(CTS)/cts.odb: $(CTS)/inputs.sha
 	@echo "Clock tree"
@@ -95,7 +95,7 @@ $(CTS)/cts.odb: $(CTS)/inputs.sha
 route: $(ROUTE)/route.def
 
 $(ROUTE)/inputs.sha: $(CTS)/cts.odb FORCE
-	$(call record_inputs,$(CTS)/cts.odb flow/route.tcl flow/read_libraries.tcl flow/clock_arrival.tcl flow/report_timing.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
+	$(call record_inputs,$(CTS)/cts.odb flow/route.tcl flow/read_libraries.tcl flow/clock_arrival.tcl flow/report_timing.tcl $(SDC_INPUTS),$(LAYOUT_SETTINGS))
 
 $(ROUTE)/route.def: $(ROUTE)/inputs.sha
 	@echo "Routing"
@@ -128,7 +128,8 @@ VIEW_CORNERS = slow typ fast
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/views/$(DESIGN_NAME)_$(corner).lib) $(FINAL)/views/$(DESIGN_NAME)_shift.sdc
+views: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/views/$(DESIGN_NAME)_$(corner).lib) $(FINAL)/views/$(DESIGN_NAME)_shift.sdc \
+       $(foreach grade,$(CLOCK_GRADES),$(FINAL)/views/$(DESIGN_NAME)_func_$(grade).sdc)
 
 # Parasitics as the sign-off command extracts them, for the views and for an ECO that starts here
 EXTRACT = openroad -exit -no_splash -threads $(THREADS)
@@ -142,15 +143,24 @@ $(FINAL)/extracted.spef: $(FINAL)/extract.sha
 	    || { tail -20 $(FINAL)/extract.log; exit 1; }
 
 $(FINAL)/views.sha: $(ROUTE)/route.def $(FINAL)/extracted.spef FORCE
-	$(call record_inputs,$(ROUTE)/route.odb $(FINAL)/extracted.spef flow/views.tcl flow/read_libraries.tcl $(SDC_FILE),$(LAYOUT_SETTINGS))
+	$(call record_inputs,$(ROUTE)/route.odb $(FINAL)/extracted.spef flow/views.tcl flow/read_libraries.tcl $(SDC_INPUTS),$(LAYOUT_SETTINGS))
 
+# The grade's constraints with a copy of the body that leaves out the drivers of the inputs
 $(FINAL)/views.sdc: $(FINAL)/views.sha
-	grep -v "^set_driving_cell" $(SDC_FILE) > $@
+	grep -v "^set_driving_cell" $(SDC_BODY) > $(FINAL)/views_body.sdc
+	sed "s|^source $(SDC_BODY)$$|source $(FINAL)/views_body.sdc|" $(SDC_FILE) > $@
+	grep -q "^source $(FINAL)/views_body.sdc$$" $@
 
 $(FINAL)/views/$(DESIGN_NAME)_shift.sdc: $(FINAL)/views.sdc flow/mode_sdc.tcl $(SHIFT_SDC_FILE)
 	@echo "Views: shift constraints"
 	MODE_SDC=$(SHIFT_SDC_FILE) MODE_SDC_OUT=$@ ROUTED_DB=$(ROUTE)/route.odb \
 	    $(LAYOUT) -log $(FINAL)/views_shift.log flow/mode_sdc.tcl > /dev/null || { tail -20 $(FINAL)/views_shift.log; exit 1; }
+
+# Functional constraints of each grade for the hand-off
+$(FINAL)/views/$(DESIGN_NAME)_func_%.sdc: $(FINAL)/views.sdc flow/mode_sdc.tcl flow/constraints/grade_%.sdc $(SDC_BODY)
+	@echo "Views: functional constraints at $* MHz"
+	MODE_SDC=flow/constraints/grade_$*.sdc MODE_SDC_OUT=$@ ROUTED_DB=$(ROUTE)/route.odb \
+	    $(LAYOUT) -log $(FINAL)/views_func_$*.log flow/mode_sdc.tcl > /dev/null || { tail -20 $(FINAL)/views_func_$*.log; exit 1; }
 
 $(FINAL)/views/$(DESIGN_NAME)_%.lib: $(FINAL)/views.sdc
 	@echo "Views: $*"
@@ -196,7 +206,7 @@ CLOCK_REPORTS := $(FINAL)/clocks
 CLOCK_RUNS = func_slow func_typ func_fast shift_slow shift_typ shift_fast
 
 $(CLOCK_REPORTS)/inputs.sha: $(ROUTE)/route.def $(FINAL)/extracted.spef FORCE
-	$(call record_inputs,$(ROUTE)/route.odb $(FINAL)/extracted.spef flow/clock_report.tcl flow/clock_arrival.tcl flow/read_libraries.tcl $(SDC_FILE) $(SHIFT_SDC_FILE),$(CLOCK_RUNS) $(LAYOUT_SETTINGS))
+	$(call record_inputs,$(ROUTE)/route.odb $(FINAL)/extracted.spef flow/clock_report.tcl flow/clock_arrival.tcl flow/read_libraries.tcl $(SDC_INPUTS) $(SHIFT_SDC_FILE),$(CLOCK_RUNS) $(LAYOUT_SETTINGS))
 
 $(CLOCK_REPORTS)/done: $(CLOCK_REPORTS)/inputs.sha
 	@echo "Clock reports: $(CLOCK_RUNS)"
@@ -238,9 +248,9 @@ check-floorplan: $(PLACE)/placed.def
 # Both modes' constraints on the placed design, stopping at a line that matches nothing
 check-constraints: $(CHECKS)/constraints.done
 
-$(CHECKS)/constraints.done: $(PLACE)/placed.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(CONSTRAINT_CHECK)
+$(CHECKS)/constraints.done: $(PLACE)/placed.def $(GRADE_SDC_FILES) $(SDC_BODY) $(SHIFT_SDC_FILE) $(CONSTRAINT_CHECK)
 	@mkdir -p $(CHECKS)
-	@for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
+	@for sdc in $(GRADE_SDC_FILES) $(SHIFT_SDC_FILE); do \
 	    echo "Constraints: $$sdc"; \
 	    CHECK_SDC=$$sdc PLACED_DB=$(PLACE)/placed.odb $(LAYOUT_STRICT) -log $(CHECKS)/$$(basename $$sdc .sdc).log \
 	        $(CONSTRAINT_CHECK) > /dev/null || { tail -20 $(CHECKS)/$$(basename $$sdc .sdc).log; exit 1; }; \

@@ -9,7 +9,14 @@ export THREADS ?= 8
 
 # Synthesis
 export PE_COLUMNS ?= 6
-export SDC_FILE = flow/constraints/func.sdc
+# The layout is built to one grade's functional constraints and signed off at both. Each
+# grade's file sets its periods and budgets and reads the one body.
+export CLOCK_GRADES = 120 133
+export CLOCK_GRADE ?= 120
+export SDC_FILE = flow/constraints/grade_$(CLOCK_GRADE).sdc
+export SDC_BODY = flow/constraints/func.sdc
+SDC_INPUTS = $(SDC_FILE) $(SDC_BODY)
+GRADE_SDC_FILES = $(foreach grade,$(CLOCK_GRADES),flow/constraints/grade_$(grade).sdc)
 export SHIFT_SDC_FILE = flow/constraints/shift.sdc
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
                         sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1

@@ -26,7 +26,5 @@ puts "Views: $corner timing model and parasitics written"
 if {$corner eq [lindex $::env(CORNERS) 0]} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
     write_verilog $views/$::env(DESIGN_NAME).v
-    read_sdc $::env(SDC_FILE)
-    write_sdc $views/$::env(DESIGN_NAME).sdc
-    puts "Views: abstract, netlist and constraints written"
+    puts "Views: abstract and netlist written"
 }

@@ -1,48 +1,14 @@
-# Entries shared by the base and both ECO revisions, which include this file beside the
-# specification's limits
+# Entries shared by every level at both grades, which include this file beside the
+# specification's limits and their grade's file
 
 # The two clocks are divided from one source with aligned rising edges
 related_clocks = [["clk", "cfg_clk"]]
 
 [[mode]]
-name = "func"
-sdc = ["flow/constraints/func.sdc"]
-
-[[mode]]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
-# Port budgets that the specification leaves to the implementation
-[[timing.port]]
-name = "result_ready"
-modes = ["func"]
-input_ns = [0.0, 3.8]
-
-[[timing.port]]
-name = "isp_*_tready"
-modes = ["func"]
-output_ns = [0.0, 4.2]
-
-[[timing.port]]
-name = "scan_in[7]"
-modes = ["func"]
-input_ns = [0.0, 8.3]
-
-[[timing.port]]
-name = "scan_out[7]"
-modes = ["func"]
-output_ns = [0.0, 8.3]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 4.2]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 4.2]
-
+# Port budgets of scan shift
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -1,4 +1,5 @@
-include = ["signoff/stereo_calibrator.limits.toml", "signoff/stereo_calibrator.common.toml"]
+include = ["signoff/stereo_calibrator.limits.toml", "signoff/stereo_calibrator.grade_120.toml",
+           "signoff/stereo_calibrator.common.toml"]
 design = "build/eco2/design.json"
 
 [files]

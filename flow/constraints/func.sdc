@@ -1,12 +1,14 @@
 # Functional mode
 
+# The grade's file (grade_120.sdc, grade_133.sdc) sets the periods and budgets, then reads this body.
+
 # Core clock
-create_clock -name clk -period 8.333 -waveform {0 4.1665} [get_ports clk]
+create_clock -name clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports clk]
 
 # Configuration clock. The SoC divides it from the core clock with its rising edges on rising
 # edges of clk, so it is created on its own port with an aligned waveform and timed as a
 # synchronous clock against clk.
-create_clock -name cfg_clk -period 16.666 -waveform {0 8.333} [get_ports cfg_clk]
+create_clock -name cfg_clk -period $config_period -waveform [list 0 [expr {$config_period / 2.0}]] [get_ports cfg_clk]
 
 # Clock margins
 set_clock_uncertainty -setup 0.25 [all_clocks]
@@ -41,62 +43,62 @@ set config_outside [at_mean_arrival cfg_clk]
 # ISP streams
 set isp_inputs [get_ports {isp_left_tdata[*] isp_left_tvalid isp_left_tuser isp_left_tlast
                            isp_right_tdata[*] isp_right_tvalid isp_right_tuser isp_right_tlast}]
-set_input_delay {*}$core_outside -max 3.3 $isp_inputs
+set_input_delay {*}$core_outside -max $isp_input_budget $isp_inputs
 set_input_delay {*}$core_outside -min 0.0 $isp_inputs
 
 # The ready outputs come straight from registers and the ISP needs most of the cycle to
-# decide its next beat, so the block keeps half the period and gives the ISP the other half.
+# decide its next beat, so the block keeps about half the period and gives the ISP the rest.
 set isp_ready [get_ports {isp_left_tready isp_right_tready}]
-set_output_delay {*}$core_outside -max 4.2 $isp_ready
+set_output_delay {*}$core_outside -max $isp_ready_budget $isp_ready
 set_output_delay {*}$core_outside -min 0.0 $isp_ready
 
 # Result port
 set result_outputs [get_ports {result_data[*] result_valid}]
-set_output_delay {*}$core_outside -max 3.8 $result_outputs
+set_output_delay {*}$core_outside -max $result_output_budget $result_outputs
 set_output_delay {*}$core_outside -min 0.0 $result_outputs
 
 # The rectification engine answers result_valid from its own logic, so result_ready is given
 # the same share of the cycle as the result outputs.
-set_input_delay {*}$core_outside -max 3.8 [get_ports result_ready]
+set_input_delay {*}$core_outside -max $result_ready_budget [get_ports result_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports result_ready]
 
 # Disparity pass-through
 set disparity_inputs [get_ports {disparity_in_data[*] disparity_in_valid disparity_in_frame_start disparity_in_frame_end}]
-set_input_delay {*}$core_outside -max 4.6 $disparity_inputs
+set_input_delay {*}$core_outside -max $disparity_input_budget $disparity_inputs
 set_input_delay {*}$core_outside -min 0.0 $disparity_inputs
 
 set disparity_outputs [get_ports {disparity_out_data[*] disparity_out_valid disparity_out_frame_start disparity_out_frame_end}]
-set_output_delay {*}$core_outside -max 4.2 $disparity_outputs
+set_output_delay {*}$core_outside -max $disparity_output_budget $disparity_outputs
 set_output_delay {*}$core_outside -min 0.0 $disparity_outputs
 
 # AXI4-Lite
 set axil_inputs [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid
                             axil_bready axil_araddr[*] axil_arvalid axil_rready}]
-set_input_delay {*}$config_outside -max 6.7 $axil_inputs
+set_input_delay {*}$config_outside -max $axil_budget $axil_inputs
 set_input_delay {*}$config_outside -min 0.0 $axil_inputs
 
 set axil_outputs [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
                              axil_rdata[*] axil_rresp[*] axil_rvalid}]
-set_output_delay {*}$config_outside -max 6.7 $axil_outputs
+set_output_delay {*}$config_outside -max $axil_budget $axil_outputs
 set_output_delay {*}$config_outside -min 0.0 $axil_outputs
 
 # Scan ports
 # The tester drives scan data only in shift mode, but the scan-data pins and the last flop of
-# each chain stay timed here, so they get half of their chain's clock period.
+# each chain stay timed here, so they get about half of their chain's clock period.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_outside -max 4.2 $core_scan_in
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
-set_output_delay {*}$core_outside -max 4.2 $core_scan_out
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-set_input_delay {*}$config_outside -max 8.3 [get_ports {scan_in[7]}]
+set_input_delay {*}$config_outside -max $config_scan_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$config_outside -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$config_outside -max 8.3 [get_ports {scan_out[7]}]
+set_output_delay {*}$config_outside -max $config_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$config_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # Static test inputs are set long before the first edge that uses them, so they get the
 # whole budget of an ISP input. Case analysis above holds them in this mode.
-set_input_delay {*}$core_outside -max 3.3 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max $isp_input_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
 
 # Resets
@@ -106,7 +108,7 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
 set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$config_outside 0.0 [get_ports cfg_rst_n]
-set_max_delay 4.0 -ignore_clock_latency -from $reset_inputs
+set_max_delay $reset_release_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Solver multiplier
