@@ -31,7 +31,7 @@ set_design_rules -same_polarity
 # Keep the units apart so that cells carry the name of their unit
 set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
 
-read_sdc -read_dir /opt/signoff -read_dir rtl $::env(SDC_FILE)
+read_sdc -read_dir /opt/signoff -read_dir rtl -read_dir flow/constraints $::env(SDC_FILE)
 
 # Leave the reset ports' bound to the layout. Synthesis follows that exception through the
 # clear pin of every register with an asynchronous reset, and would keep every enable that
