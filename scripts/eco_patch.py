@@ -18,6 +18,7 @@ SCAN_CELLS = {
 MAX_FANOUT = 8
 SPARSE_LIMIT = 16
 MAX_TRIALS = 40
+COPY_TRIALS = 4
 SPARE_PREFIX = "spare_"
 
 # Cells that the spare islands lack, written as spare cells: each piece is a master, its
@@ -435,6 +436,20 @@ def main():
                 return False
         return True
 
+    # A repair buffer splits a start net into copies of one function. Driving one copy leaves
+    # the others with the old function, so among equally near nets the root of the copies,
+    # whose driver's input carries another function, is tried first.
+    def copy_of_input(net):
+        driver = start_driver.get(net)
+        if driver is None:
+            return False
+        cell_name, pins = start_cells[driver[0]]
+        cell = cells.get(cell_name)
+        if cell is None or cell["sequential"] or len(cell["inputs"]) != 1:
+            return False
+        source = pins.get(cell["inputs"][0])
+        return start_values.get(source) in (start_values[net], ~start_values[net] & netlist_values.MASK)
+
     limit = netlist_values.SIGNATURE_BITS // 20
     substitutions = {}
     trials = 0
@@ -444,26 +459,32 @@ def main():
         value = revised_values.get(net)
         if not remaining or value in by_value or value in (0, netlist_values.MASK) or net not in revised_driver:
             continue
-        distance, candidate = min(((value ^ start_value).bit_count(), start_net) for start_net, start_value in start_nets
-                                  if start_net not in substitutions)
+        distance = min((value ^ start_value).bit_count() for start_net, start_value in start_nets
+                       if start_net not in substitutions)
         # A sparse function lies close to many unrelated ones, so it must lie closer still
         ones = value.bit_count()
-        if distance > min(limit, min(ones, netlist_values.SIGNATURE_BITS - ones) // 2) or trials >= MAX_TRIALS:
+        if distance > min(limit, min(ones, netlist_values.SIGNATURE_BITS - ones) // 2):
             continue
-        trials += 1
-        trial = dict(override)
-        trial[candidate] = value
-        trial_values, _ = netlist_values.simulate(start, cells, trial)
-        left = mismatched(trial_values)
-        if len(left) < len(remaining) and not exactly_mended(candidate, net, [key for key in remaining if key not in left]):
-            say(f"  start net {candidate} driven with revised net {net} breaks an input in a rare case")
-            continue
-        if len(left) < len(remaining):
-            say(f"  drive start net {candidate} with revised net {net} ({distance} patterns differ): "
-                f"{len(remaining) - len(left)} changed inputs mended")
-            substitutions[candidate] = net
-            override = trial
-            remaining = left
+        nearest_nets = sorted((copy_of_input(start_net), start_net) for start_net, start_value in start_nets
+                              if start_net not in substitutions and (value ^ start_value).bit_count() == distance)
+        for _copy, candidate in nearest_nets[:COPY_TRIALS]:
+            if trials >= MAX_TRIALS:
+                break
+            trials += 1
+            trial = dict(override)
+            trial[candidate] = value
+            trial_values, _ = netlist_values.simulate(start, cells, trial)
+            left = mismatched(trial_values)
+            if len(left) < len(remaining) and not exactly_mended(candidate, net, [key for key in remaining if key not in left]):
+                say(f"  start net {candidate} driven with revised net {net} breaks an input in a rare case")
+                continue
+            if len(left) < len(remaining):
+                say(f"  drive start net {candidate} with revised net {net} ({distance} patterns differ): "
+                    f"{len(remaining) - len(left)} changed inputs mended")
+                substitutions[candidate] = net
+                override = trial
+                remaining = left
+                break
     say(f"ECO {arguments.prefix}: {len(substitutions)} start nets driven anew, {len(remaining)} changed inputs left")
     say(f"ECO {arguments.prefix}: inputs behind driven nets compared in full: {driven_verdicts[True]} equal, "
         f"{driven_verdicts[False]} different, {driven_verdicts[None]} undecided")
