@@ -170,14 +170,15 @@ $(FINAL)/views/$(DESIGN_NAME)_%.lib: $(FINAL)/views.sdc
 # ECO revisions, ahead of the rules that name them
 include scripts/eco.mk
 
-# Rebuild the base and both ECO revisions to GDS and the views, run the project's own checks
-# of each, then the sign-off command on each level in turn. Two runs side by side took 45 of
-# the machine's 47 GB during the rule decks, so the levels run one after another. Every step
-# runs, and any failure fails the whole.
+# Rebuild the base and the ECO revisions to GDS and the views, run the project's own checks
+# of each, then the sign-off command on each level at both grades in turn. Two runs side by
+# side took 45 of the machine's 47 GB during the rule decks, so the runs go one after
+# another. Every step runs, and any failure fails the whole.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_THREADS ?= 8
 LEVELS = $(DESIGN_NAME) $(addprefix $(DESIGN_NAME)_,$(ECO_SOURCES))
+CONFIGURATIONS = $(foreach level,$(LEVELS),$(level) $(level)_133)
 
 signoff: gds views $(addprefix eco-,$(ECO_SOURCES))
 	@mkdir -p $(SIGNOFF_OUT)
@@ -190,12 +191,12 @@ signoff: gds views $(addprefix eco-,$(ECO_SOURCES))
 	for revision in $(ECO_SOURCES); do \
 	    $(MAKE) --no-print-directory eco-checks-$$revision || failed="$$failed $$revision-checks"; \
 	done; \
-	for level in $(LEVELS); do \
-	    echo "=== signoff: $$level"; \
-	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$level \
-	        > $(SIGNOFF_OUT).$$level.log 2>&1; \
-	    tail -3 $(SIGNOFF_OUT).$$level.log; \
-	    grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).$$level.log || failed="$$failed $$level"; \
+	for configuration in $(CONFIGURATIONS); do \
+	    echo "=== signoff: $$configuration"; \
+	    signoff run signoff/$$configuration.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$configuration \
+	        > $(SIGNOFF_OUT).$$configuration.log 2>&1; \
+	    tail -3 $(SIGNOFF_OUT).$$configuration.log; \
+	    grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).$$configuration.log || failed="$$failed $$configuration"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Signoff: failed:$$failed"; exit 1; fi; \
 	echo "Signoff: every level passed"
@@ -263,9 +264,10 @@ equivalence: $(EQUIV)/passed
 $(EQUIV)/passed: $(PLACE)/placed.def $(SYNTH)/synth.v $(PROVE) $(wildcard tools/*.yaml)
 	$(PROVE) $(PLACE)/placed.v $(EQUIV)
 
-# signoff's early checks on the placed DEF
+# signoff's early checks on the placed DEF, at both grades
 early: $(PLACE)/placed.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE)/placed.def --out build/signoff/early
+	signoff run signoff/$(DESIGN_NAME)_133.toml --early $(PLACE)/placed.def --out build/signoff/early_133
 
 signoff-sources:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \

@@ -9,10 +9,10 @@ export THREADS ?= 8
 
 # Synthesis
 export PE_COLUMNS ?= 6
-# The layout is built to one grade's functional constraints and signed off at both. Each
-# grade's file sets its periods and budgets and reads the one body.
+# The layout is built to the 133 MHz grade's functional constraints and signed off at both.
+# Each grade's file sets its periods and budgets and reads the one body.
 export CLOCK_GRADES = 120 133
-export CLOCK_GRADE ?= 120
+export CLOCK_GRADE ?= 133
 export SDC_FILE = flow/constraints/grade_$(CLOCK_GRADE).sdc
 export SDC_BODY = flow/constraints/func.sdc
 SDC_INPUTS = $(SDC_FILE) $(SDC_BODY)

@@ -3,7 +3,9 @@
 package solver_timing_pkg;
 
   // Clock and register overhead at the slow corner, in ps
-  localparam int CLOCK_PERIOD_PS = 8333;
+  // The period is the 133 MHz grade's, because a count that holds at 7.5 ns also holds at
+  // the 120 MHz grade's 8.333 ns.
+  localparam int CLOCK_PERIOD_PS = 7500;
   localparam int CLOCK_TO_OUTPUT_PS = 350;
   localparam int SETUP_PS = 150;
   localparam int UNCERTAINTY_PS = 250;
