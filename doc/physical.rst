@@ -842,6 +842,165 @@ the fill out, creates the patch, legalizes only the new cells with every
 other instance locked, repairs timing with the same restriction, and routes
 the changed nets again. :doc:`eco` describes the method.
 
+The 133 MHz grade
+-----------------
+
+From release 1.3 the same layouts are also signed off at a core period of
+7.5 ns (133.3 MHz), with ``cfg_clk`` at 15.0 ns and scan shift at 40 ns. The
+port budgets of that grade are 0.9 of the 120 MHz figures, and the budgets
+that the block sets itself (``result_ready``, ``isp_*_tready``, the scan
+ports and the reset bound) are scaled the same way. Each grade has a file
+in ``flow/constraints`` that sets its periods and budgets and then reads
+the one functional body, ``func.sdc``. The layout is built to the 133 MHz
+file (``CLOCK_GRADE`` in ``flow/config.mk``), and since every budget is
+tighter there, a layout that meets it also meets setup at 120 MHz. Hold
+budgets are the same at both grades.
+
+Failing paths and their fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's layouts were timed at 7.5 ns before any change (run 24). Only
+setup at the slow corner failed, on these classes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 30 30
+
+   * - Class
+     - Worst (ns), endpoints
+     - Cause
+     - Fix
+   * - SAD array and left-pixel broadcast
+     - -0.414, 69
+     - wire and fanout of the window select across the center channel,
+       then the PE adder, sized for 8.333 ns
+     - build the layout to 7.5 ns, so that repair buffers the select and
+       sizes the adders for that period
+   * - Fit and solver
+     - -0.172, 5
+     - logic depth of the 32 x 32 product in two cycles, sized for
+       16.666 ns
+     - the same, with the multiply kept at two cycles (below)
+   * - Input stage
+     - -0.219, 2
+     - logic depth from the frame control to the read pointer
+     - the same
+   * - eco1's grant path (bank arbiter, band read, input stage)
+     - -0.753, 55
+     - the new arbiter stands ahead of start cells that the base sized
+       for its own slack, among them two ``inv_1`` on 214 fF and 82 fF
+       (1.6 ns together), and the ECO stage sizes only new cells
+     - a base built to 7.5 ns, whose writer keeps +0.80 ns on the same
+       endpoints, and a patch that stays small on it (below)
+   * - eco3's paths through spares
+     - none fail, +2.243 at a spare flip-flop
+     - a spare gate is drive 1 and a metal-only change can resize nothing
+     - the spare plan's reach, derived again below
+   * - Ports
+     - none fail, +0.774 (``rst_n`` bound), AXI4-Lite +3.198
+     - none
+     - none
+   * - Register file (``cfg_clk``)
+     - none fail, +3.381
+     - none
+     - none
+   * - SRAM read data
+     - none fail, +0.827
+     - SRAM access time
+     - the advance window below
+
+No RTL change is planned, because no class needs more than the repair of
+a layout built to the faster period. Each cycle count that the
+specification states stays as it is. The base built to 7.5 ns with no other
+change kept +0.331 ns at 133 MHz and +1.076 ns at 120 MHz, hold +0.027 ns
+(run 25).
+
+A repair at 7.5 ns splits more nets into copies behind buffers and inverter
+pairs. On such a base eco1's patch search drove one copy of the writer's
+write request, the other copies kept the old function, and the patch grew
+from 21 to 381 cells with setup at -3.1 ns. Among start nets that lie
+equally near the revised net, the search now tries the copy nearest the
+root first (``scripts/eco_patch.py``). The patch is then 22 cells.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+A larger advance gives read data more time and takes the same amount from
+setup into the SRAM inputs. Release 1.2's base at 7.5 ns (run 24) gives
+the worst pin slack of each macro type at its own advance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 18 19 19
+
+   * - Macro
+     - Advance (ns)
+     - Read data, slow
+     - Inputs, slow
+     - Read data hold, fast
+   * - 512x64 banks
+     - 0.870 to 0.906
+     - +0.830
+     - +2.080
+     - +1.689
+   * - 512x64 left buffers
+     - 0.915, 1.040
+     - +0.889
+     - +1.394
+     - +1.693
+   * - 512x16 cost store
+     - 0.909
+     - +1.007
+     - +4.298
+     - +1.716
+   * - 512x32 record stores
+     - 0.989, 0.990
+     - +0.827
+     - +3.321
+     - +1.683
+
+At the lower edge of 0.6 ns the record stores keep +0.44 ns of read-data
+slack at 7.5 ns and the banks +0.56 ns, so the lower edge stays at 0.6 ns.
+At the upper edge of 1.1 ns the left buffers keep +1.33 ns of input setup
+slack, and hold at the read-data registers, whose advance at the fast
+corner is about half that at slow, keeps over +1.6 ns. The window is
+therefore 0.6 to 1.1 ns at both grades, and ``make check-clocks`` holds it.
+Input hold at the SRAMs grows with the advance and is repaired by the
+route step at the advance that the layout has.
+
+Solver multiply
+~~~~~~~~~~~~~~~
+
+The product register captures ``MULTIPLY_CYCLES`` cycles after the operand
+registers load. ``rtl/solver_timing_pkg.sv`` derives the count from the
+133 MHz period, because a count that holds at 7.5 ns also holds at
+8.333 ns. The product takes about 27 levels of 290 ps with 20% for wire,
+9.40 ns, against 7.5 ns less 0.75 ns of clock-to-output, setup and
+uncertainty in each cycle, so the count stays at two cycles (13.5 ns of the
+15.0 ns). The RTL's assertions and the multicycle constraint read the same
+package.
+
+Spare reach at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` leaves 7.25 ns after uncertainty, about 6.89 ns with the 5% late
+derate, against 7.68 ns at 120 MHz. A new path of a spare flip-flop and
+four spare gates with 200 um of new wire on each net takes 3.43 ns, so with
+about 0.3 ns of setup 3.16 ns is left for the start logic that it joins
+(3.95 ns at 120 MHz), and with 300 um only 2.13 ns. The reach of a new net
+from a drive-1 spare therefore stays at 200 um (``SPARE_BUFFER_REACH``),
+beyond which it goes through the island's ``buf_4``, and the islands'
+400 um pitch stays as it is.
+
+Power
+~~~~~
+
+Switching power scales with the clock, so at the same energy per cycle the
+workload power at 133 MHz may be 66.4 mW against 59.8 mW at 120 MHz. A
+layout built to 7.5 ns has a little more repair logic, which raises the
+120 MHz figure too. Both are measured on every level by the sign-off
+command at the typical corner, each against its grade's goal.
+
 Building the layout
 -------------------
 

@@ -6,9 +6,10 @@ import os
 import sys
 import tempfile
 
-# Window of each SRAM clock ahead of its registers at the slow corner (R8). The upper edge
-# trades setup into the SRAM inputs and hold at the read-data registers, which kept at least
-# 2.5 ns and 1.6 ns at 1.006 ns of advance (run 13), so 1.1 ns is taken as the edge.
+# Window of each SRAM clock ahead of its registers at the slow corner (R8), for both grades.
+# At 7.5 ns the lower edge leaves the read-data registers at least +0.44 ns, and the upper
+# edge leaves setup into the SRAM inputs at least +1.33 ns and read-data hold at fast over
+# +1.6 ns (run 24, doc/physical.rst).
 ADVANCE_MIN_NS = 0.6
 ADVANCE_MAX_NS = 1.1
 
