@@ -974,11 +974,20 @@ Solver multiply
 The product register captures ``MULTIPLY_CYCLES`` cycles after the operand
 registers load. ``rtl/solver_timing_pkg.sv`` derives the count from the
 133 MHz period, because a count that holds at 7.5 ns also holds at
-8.333 ns. The product takes about 27 levels of 290 ps with 20% for wire,
-9.40 ns, against 7.5 ns less 0.75 ns of clock-to-output, setup and
-uncertainty in each cycle, so the count stays at two cycles (13.5 ns of the
-15.0 ns). The RTL's assertions and the multicycle constraint read the same
+8.333 ns. The RTL's assertions and the multicycle constraint read the same
 package.
+
+The delay of the product is taken from the layout, not from a count of
+logic levels. Release 1.2's layout, repaired for two cycles of 8.333 ns,
+missed two cycles of 7.5 ns by 0.172 ns (run 24), so its product took
+about 14.4 ns with the 5% derate, far more than the 9.4 ns that 27 levels
+of 290 ps had promised. Repaired for two cycles of 7.5 ns, the product
+keeps +0.453 ns (run 25), which puts its path at about 13.4 ns without
+derate. The count is the number of periods that the path and 0.75 ns of
+clock-to-output, setup and uncertainty need, (13.4 + 0.75) / 7.5, rounded
+up to two. Note that the count is also bound by the testbench, which checks
+the cycle of each result exactly, so a third cycle would need a new
+testbench, and the layout must keep the product within two periods.
 
 Spare reach at 7.5 ns
 ~~~~~~~~~~~~~~~~~~~~~
@@ -990,7 +999,19 @@ about 0.3 ns of setup 3.16 ns is left for the start logic that it joins
 (3.95 ns at 120 MHz), and with 300 um only 2.13 ns. The reach of a new net
 from a drive-1 spare therefore stays at 200 um (``SPARE_BUFFER_REACH``),
 beyond which it goes through the island's ``buf_4``, and the islands'
-400 um pitch stays as it is.
+400 um pitch stays as it is. A path from ``clk`` to ``cfg_clk`` carries
+0.10 ns more uncertainty, so it has about 6.79 ns.
+
+That budget holds for a new path that starts at a spare flip-flop. A spare
+gate spliced into an existing path costs that path about 0.27 ns plus
+0.21 ns for each 100 um of new wire, about 0.7 ns at 200 um, and the old
+driver's extra branch adds about 0.2 ns. At 7.5 ns a metal-only change can
+therefore splice into an existing path only where the endpoint keeps about
+1 ns of setup slack. The writer's bank address, the band read and the input
+stage keep less on a base built to 7.5 ns, so a change of the size of eco1,
+whose logic lands on those endpoints, could not be taken in metal at this
+grade. eco3's change (a sticky status bit and its event) lands on the
+register file and the result port, which keep over 2 ns.
 
 Power
 ~~~~~

@@ -11,16 +11,12 @@ package solver_timing_pkg;
   localparam int UNCERTAINTY_PS = 250;
   localparam int REGISTER_OVERHEAD_PS = CLOCK_TO_OUTPUT_PS + SETUP_PS + UNCERTAINTY_PS;
 
-  // The 32 x 32 signed product passes about 2 log1.5(32) reduction levels and a 64-bit
-  // final adder, 27 levels in a probe synthesis. The level delay is that of minimum-size
-  // cells at the slow corner, because the path is given whole cycles to save area.
-  localparam int MULTIPLY_LEVELS = 27;
-  localparam int LEVEL_DELAY_PS = 290;
-  localparam int WIRE_ALLOWANCE_PERCENT = 20;
-  localparam int MULTIPLY_DELAY_PS = MULTIPLY_LEVELS * LEVEL_DELAY_PS * (100 + WIRE_ALLOWANCE_PERCENT) / 100;
+  // The 32 x 32 signed product as laid out and repaired for two periods of 7.5 ns, from
+  // its slack at the slow corner (run 25). A count of logic levels gave 9.4 ns, far short.
+  localparam int MULTIPLY_DELAY_PS = 13400;
 
-  // Cycles from operand load to product capture, rounded up
-  localparam int MULTIPLY_CYCLES = (MULTIPLY_DELAY_PS + CLOCK_PERIOD_PS - REGISTER_OVERHEAD_PS - 1) / (CLOCK_PERIOD_PS - REGISTER_OVERHEAD_PS);
+  // Periods from operand load to product capture, rounded up
+  localparam int MULTIPLY_CYCLES = (MULTIPLY_DELAY_PS + REGISTER_OVERHEAD_PS + CLOCK_PERIOD_PS - 1) / CLOCK_PERIOD_PS;
 
   // The fit's cycle estimate allows at most this many
   localparam int MULTIPLY_CYCLE_BUDGET = 4;
