@@ -328,3 +328,55 @@ layer change within Metal4 or the island's diode mends it. A spare
 raises its delay from 0.32 to 0.47 ns at slow, which fits the period. Not
 checked by the reviewer: whether the 7-load ``cfg_clk`` reset has a leaf
 with room after the reset trees are built.
+
+133 MHz grade review
+--------------------
+
+The plan of the 133 MHz grade (:doc:`physical`, section The 133 MHz grade)
+was reviewed by a reviewer with no part in it, given the requirements, the
+specification, :doc:`physical`, :doc:`eco` and both grades' limits, with run
+24 and the constraint files as data. The reviewer worked the SRAM read path
+at both edges of the advance window, the pipeline stages against the
+four-cycle bank bound and the testbench, eco1's grant path, eco3's paths
+through spares, the ``cfg_clk`` crossings and AXI4-Lite ports at 15.0 ns,
+and the workload power at 120 MHz on a layout built for 133 MHz. Three
+faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 9 24 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan gave eco1 no slack on the base built for 7.5 ns. The new arbiter had cost the writer's endpoints 0.95 ns on release 1.2, the ECO stage repairs no further than the start's worst slack (+0.331 ns), and the estimate read 0.55 ns optimistic on a changed path before, so sign-off could read about -0.2 ns on eco1, eco2 and eco3.
+     - serious
+     - None needed in the end: on the base built for 7.5 ns the writer's address path keeps +0.80 ns, and eco1's patch is 22 cells. Measured rather than estimated, the grant path keeps +0.381 ns at 133 MHz.
+     - Run 25: sign-off slack of eco1, eco2 and eco3 at both grades, by class with ``scripts/slack_classes.py``
+   * - F2
+     - The spare path budget of 6.89 ns covers a new path from a spare flip-flop only. A spare gate spliced into an existing path costs it about 0.7 ns at 200 um, so an endpoint below about 1 ns of slack takes none, and eco1's logic, which lands on the writer's endpoints, could not be taken in metal at 7.5 ns. A path from ``clk`` to ``cfg_clk`` has 6.79 ns, not 6.89 ns.
+     - moderate
+     - :doc:`physical` states the metal-only capacity at 7.5 ns as a condition on endpoint slack (about 1 ns), names the writer, band read and input stage as endpoints that can't take a spliced gate, and gives 6.79 ns for crossing paths.
+     - eco3's sign-off slack at 133 MHz in run 25, whose new logic lands on the register file and the result port
+   * - F3
+     - The multiply count was derived from 27 levels of 290 ps (9.4 ns), but release 1.2's product missed two periods of 7.5 ns by 0.172 ns, so it took about 14.4 ns with derate. Put into the package's own formula, that delay gives three cycles, which the testbench's exact result cycles would reject.
+     - minor
+     - ``rtl/solver_timing_pkg.sv`` takes the product's delay from the layout built to 7.5 ns (13.4 ns, from its +0.453 ns of slack), charges the overhead once over the two periods, and gets two cycles. :doc:`physical` says that the count is also bound by the testbench.
+     - The fit and solver class of run 25 at 133 MHz, and the locked testbench on RTL and netlist
+
+The cases that held: at the window's lower edge of 0.6 ns the read-data
+registers keep at least +0.44 ns at 7.5 ns (record stores), and at the upper
+edge of 1.1 ns setup into the SRAM inputs keeps at least +1.21 ns (the left
+buffer at 0.915 ns of advance, not +1.33 ns as the plan had it) and hold at
+the read-data registers at fast +1.57 ns. Input hold at slow goes to about
+-0.13 ns at the lower edge before repair, which the route step's hold
+repair covers. The plan adds no pipeline stage, so the four-cycle bound
+and the testbench's cycles are untouched. ``cfg_clk`` crossing paths keep
++3.381 ns and the AXI4-Lite ports +3.198 ns of their 8.72 ns. The power
+case was not decided by the reviewer, because the plan gave no 120 MHz
+figure for a layout built for 7.5 ns. The reviewer noted that the 66.4 mW
+goal is implied by the 59.8 mW goal, since leakage does not scale with the
+clock.

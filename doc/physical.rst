@@ -961,9 +961,10 @@ the worst pin slack of each macro type at its own advance:
 
 At the lower edge of 0.6 ns the record stores keep +0.44 ns of read-data
 slack at 7.5 ns and the banks +0.56 ns, so the lower edge stays at 0.6 ns.
-At the upper edge of 1.1 ns the left buffers keep +1.33 ns of input setup
-slack, and hold at the read-data registers, whose advance at the fast
-corner is about half that at slow, keeps over +1.6 ns. The window is
+At the upper edge of 1.1 ns the left buffers keep at least +1.21 ns of
+input setup slack (taking the worst pin on the buffer with the smaller
+advance), and hold at the read-data registers, whose advance at the fast
+corner is about half that at slow, keeps at least +1.57 ns. The window is
 therefore 0.6 to 1.1 ns at both grades, and ``make check-clocks`` holds it.
 Input hold at the SRAMs grows with the advance and is repaired by the
 route step at the advance that the layout has.

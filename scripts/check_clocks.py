@@ -8,8 +8,8 @@ import tempfile
 
 # Window of each SRAM clock ahead of its registers at the slow corner (R8), for both grades.
 # At 7.5 ns the lower edge leaves the read-data registers at least +0.44 ns, and the upper
-# edge leaves setup into the SRAM inputs at least +1.33 ns and read-data hold at fast over
-# +1.6 ns (run 24, doc/physical.rst).
+# edge leaves setup into the SRAM inputs at least +1.21 ns and read-data hold at fast at
+# least +1.57 ns (run 24, doc/physical.rst).
 ADVANCE_MIN_NS = 0.6
 ADVANCE_MAX_NS = 1.1
 
