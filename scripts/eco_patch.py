@@ -436,19 +436,27 @@ def main():
                 return False
         return True
 
-    # A repair buffer splits a start net into copies of one function. Driving one copy leaves
-    # the others with the old function, so among equally near nets the root of the copies,
-    # whose driver's input carries another function, is tried first.
-    def copy_of_input(net):
-        driver = start_driver.get(net)
-        if driver is None:
-            return False
-        cell_name, pins = start_cells[driver[0]]
-        cell = cells.get(cell_name)
-        if cell is None or cell["sequential"] or len(cell["inputs"]) != 1:
-            return False
-        source = pins.get(cell["inputs"][0])
-        return start_values.get(source) in (start_values[net], ~start_values[net] & netlist_values.MASK)
+    # Repair buffers and inverter pairs split a start net into copies of one function.
+    # Driving one copy leaves the others with the old function, so among equally near nets
+    # the one nearest the root of the copies is tried first.
+    def copy_depth(net):
+        depth = 0
+        seen = {net}
+        while depth < len(start_values):
+            driver = start_driver.get(net)
+            if driver is None:
+                break
+            cell_name, pins = start_cells[driver[0]]
+            cell = cells.get(cell_name)
+            if cell is None or cell["sequential"] or len(cell["inputs"]) != 1:
+                break
+            source = pins.get(cell["inputs"][0])
+            if source in seen or start_values.get(source) not in (start_values[net], ~start_values[net] & netlist_values.MASK):
+                break
+            seen.add(source)
+            net = source
+            depth += 1
+        return depth
 
     limit = netlist_values.SIGNATURE_BITS // 20
     substitutions = {}
@@ -465,9 +473,9 @@ def main():
         ones = value.bit_count()
         if distance > min(limit, min(ones, netlist_values.SIGNATURE_BITS - ones) // 2):
             continue
-        nearest_nets = sorted((copy_of_input(start_net), start_net) for start_net, start_value in start_nets
+        nearest_nets = sorted((copy_depth(start_net), start_net) for start_net, start_value in start_nets
                               if start_net not in substitutions and (value ^ start_value).bit_count() == distance)
-        for _copy, candidate in nearest_nets[:COPY_TRIALS]:
+        for _depth, candidate in nearest_nets[:COPY_TRIALS]:
             if trials >= MAX_TRIALS:
                 break
             trials += 1
