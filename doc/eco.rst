@@ -58,6 +58,9 @@ Each ECO is a script on the previous revision's routed database:
    nets that keep their names (such as ``write_grant``) are driven by the new
    logic in place of the old, so the logic behind them is reused, and every
    register input behind such a net is proved equal to the revised one.
+   Where repair has split such a net into copies behind buffers or inverter
+   pairs, the copy nearest the root is tried first, because driving a later
+   copy leaves the others on the old function.
    Inputs that the proof finds different, or cannot decide, are changed as
    well. A port's own net is never taken, because logic must not hang on a
    port ahead of its buffer.
@@ -195,6 +198,10 @@ last two), in these steps:
    through the island ``buf_4`` nearest that source, as the spare plan
    provides (:doc:`physical`, section Spare cells). Without Metal5 a new
    branch of 1.1 mm from a ``nor3_1`` put 4 pins over the slew limit.
+   A start net that the new loads take past the fanout limit of 8 hands
+   them, with its old loads nearest to them, to the nearest island
+   ``buf_4``, until it has 8 loads again. On the base built for 133 MHz a
+   status bit's net reached 9 loads without it.
 6. Take the wiring off every changed net, except a net that keeps all its
    pins and already runs on Metal5, and write the patched layout as DEF.
 7. In a second session from that DEF, make every other net special, with

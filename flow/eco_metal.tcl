@@ -333,6 +333,68 @@ foreach {name spare} $::spare_of {
     }
 }
 
+# A start net that takes new loads beyond the fanout limit hands them, and its old loads
+# nearest to them, to a spare buf_4 among them, until the net has 8 loads again
+set fanout_limit 8
+set spare_cells [dict values $::spare_of]
+set crowded {}
+foreach spare $spare_cells {
+    foreach iterm [$spare getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [string match *_tie_* [$net getName]] || [$net getSigType] eq "CLOCK"} continue
+        if {[lsearch -exact $crowded $net] < 0} {
+            lappend crowded $net
+        }
+    }
+}
+foreach net $crowded {
+    set new_loads {}
+    set old_loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[lsearch -exact $spare_cells [$iterm getInst]] >= 0} {
+            lappend new_loads $iterm
+        } else {
+            lappend old_loads $iterm
+        }
+    }
+    set count [expr {[llength $new_loads] + [llength $old_loads] + [llength [$net getBTerms]]}]
+    if {$count <= $fanout_limit || [llength $new_loads] == 0} continue
+
+    # Place the buffer at the new loads and give it the nearest old loads too
+    set x 0
+    set y 0
+    foreach iterm $new_loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x / double($dbu) / [llength $new_loads]}]
+        set y [expr {$y + $load_y / double($dbu) / [llength $new_loads]}]
+    }
+    set buffer_name eco3_buffer_$buffers
+    eco_spare sg13g2_buf_4 $buffer_name $x $y
+    set buffer [dict get $::spare_of $buffer_name]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set ranked {}
+    foreach iterm $old_loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        lappend ranked [list [expr {abs($load_x - $buffer_x) + abs($load_y - $buffer_y)}] $iterm]
+    }
+    set moved [expr {$count - $fanout_limit + 1}]
+    set handed $new_loads
+    foreach item [lsort -real -index 0 $ranked] {
+        if {[llength $handed] >= $moved} break
+        lappend handed [lindex $item 1]
+    }
+    eco_net ${buffer_name}_net
+    foreach iterm $handed {
+        eco_connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] ${buffer_name}_net
+    }
+    eco_connect $buffer_name A [$net getName]
+    eco_connect $buffer_name X ${buffer_name}_net
+    puts [format "ECO: %s had %d loads, %d of them now behind %s" [$net getName] $count [llength $handed] [$buffer getName]]
+    incr buffers
+}
+
 dict for {name spare} $::spare_of {
     $spare setDoNotTouch 1
 }
