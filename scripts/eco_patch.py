@@ -601,6 +601,21 @@ def main():
                     say(f"  changed by the equivalence check: {other[0]}/{other[1]}")
                     changed_left.append(other)
 
+    # A metal-only change can add no fanout buffer, and a net that runs on Metal5 can't give
+    # loads away without new Metal5 wiring, so a full gate output is not taken and the cone
+    # goes on behind it. Register outputs stay, because a cone can't pass a register.
+    if arguments.spares:
+        full = set()
+        for net in start_loads:
+            driver = start_driver.get(net)
+            if driver is None or len(start_loads[net]) < MAX_FANOUT:
+                continue
+            cell = cells.get(start_cells[driver[0]][0])
+            if cell is not None and not cell["sequential"]:
+                full.add(net)
+        say(f"ECO {arguments.prefix}: {len(full)} gate outputs with {MAX_FANOUT} loads or more are not taken")
+        no_cut |= full
+
     # Nets of the start keep their values only outside the driven nets' fan-out
     split_name = {}
     if no_cut:
