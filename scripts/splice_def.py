@@ -2,6 +2,7 @@
 """Splice routed nets into a DEF"""
 
 import argparse
+import re
 import sys
 
 
@@ -29,6 +30,136 @@ def net_entries(lines):
         entries[name] = (first, index)
         index += 1
     return start, end, entries
+
+
+# Longest piece of wire that joins a branch to its kept wiring, in DEF units (1 um)
+BRIDGE_LIMIT = 1000
+
+
+def via_layers(name):
+    """Lower and upper layer of a via of the kit's stack, or None"""
+    match = re.match(r"(Top)?Via(\d)", name)
+    if match is None:
+        return None
+    if match.group(1):
+        return ("Metal5", "TopMetal1") if match.group(2) == "1" else ("TopMetal1", "TopMetal2")
+    return (f"Metal{match.group(2)}", f"Metal{int(match.group(2)) + 1}")
+
+
+def parse_paths(routing):
+    """Paths of a ROUTED text: each a start layer and a list of items, a point (x, y) or a via name"""
+    paths = []
+    for chunk in routing.split("NEW"):
+        tokens = chunk.replace("(", " ( ").replace(")", " ) ").split()
+        if not tokens:
+            continue
+        layer, items, index, last = tokens[0], [], 1, None
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                if items and items[-1] == "RECT":
+                    items[-1] = ("RECT", " ".join(values))
+                else:
+                    x = last[0] if values[0] == "*" else int(values[0])
+                    y = last[1] if values[1] == "*" else int(values[1])
+                    last = (x, y)
+                    items.append(last)
+                index = close + 1
+            else:
+                items.append(token)
+                index += 1
+        paths.append([layer, items])
+    return paths
+
+
+def path_points(layer, items):
+    """(layer, x, y) of every point of a path, on each layer that a via joins there"""
+    points = []
+    current = layer
+    position = None
+    for item in items:
+        if isinstance(item, tuple) and item[0] != "RECT":
+            position = item
+            points.append((current, *position))
+        elif isinstance(item, str) and position is not None and via_layers(item) is not None:
+            lower, upper = via_layers(item)
+            current = upper if current == lower else lower
+            points.append((current, *position))
+    return points
+
+
+def path_text(layer, items):
+    words = [layer]
+    for item in items:
+        if isinstance(item, tuple) and item[0] == "RECT":
+            words.append(f"RECT ( {item[1]} )")
+        elif isinstance(item, tuple):
+            words.append(f"( {item[0]} {item[1]} )")
+        else:
+            words.append(item)
+    return " ".join(words)
+
+
+def reversed_path(layer, items):
+    """The path drawn from its other end, for a wire of two points or a single via"""
+    points = [item for item in items if isinstance(item, tuple)]
+    if len(items) == 2 and len(points) == 2 and points[0][0] != "RECT":
+        return [layer, [items[1], items[0]]]
+    if len(items) == 2 and isinstance(items[1], str) and via_layers(items[1]) is not None:
+        lower, upper = via_layers(items[1])
+        return [upper if layer == lower else lower, items]
+    return None
+
+
+def joined_branch(wiring, branch):
+    """Order a branch's paths so that each starts on a point already drawn, beginning at the
+    kept wiring. The extraction follows the wire's paths from their start points, so a
+    branch that starts at a new pin stays apart from the wiring that it touches."""
+    reached = set()
+    for layer, items in parse_paths(wiring):
+        reached.update(path_points(layer, items))
+    left = parse_paths(branch)
+    ordered = []
+    bridges = 0
+    while left:
+        progress = False
+        for path in list(left):
+            candidate = path
+            start = path_points(*path)[:1]
+            if not start or start[0] not in reached:
+                candidate = reversed_path(*path)
+                start = path_points(*candidate)[:1] if candidate else []
+                if not start or start[0] not in reached:
+                    continue
+            ordered.append(candidate)
+            reached.update(path_points(*candidate))
+            left.remove(path)
+            progress = True
+        if progress:
+            continue
+
+        # The router may land inside the tap's pin, off the vertex that the tap stood on: join
+        # the nearest such start to a vertex in line with it by a straight piece of wire
+        best = None
+        for path in left:
+            for candidate in (path, reversed_path(*path)):
+                start = path_points(*candidate)[:1] if candidate else []
+                if not start:
+                    continue
+                layer, x, y = start[0]
+                for vertex_layer, vertex_x, vertex_y in reached:
+                    distance = abs(vertex_x - x) + abs(vertex_y - y)
+                    if vertex_layer == layer and (vertex_x == x or vertex_y == y) and distance <= BRIDGE_LIMIT \
+                            and (best is None or distance < best[0]):
+                        best = (distance, [layer, [(vertex_x, vertex_y), (x, y)]], start[0])
+        if best is None:
+            break
+        ordered.append(best[1])
+        reached.add(best[2])
+        bridges += 1
+    return [path_text(*path) for path in ordered], len(left), bridges
 
 
 def connections(lines, bounds):
@@ -71,11 +202,18 @@ def main():
                 errors.append(f"{name}: a kept net without its wiring or its branches")
                 continue
             branch = branch.split("+ ROUTED", 1)[1].strip().rstrip(";").rstrip()
+            wiring = " ".join(entry).split("+ ROUTED", 1)[1].strip().rstrip(";")
+            paths, apart, bridges = joined_branch(wiring, branch)
+            if bridges:
+                print(f"ECO: {name}: branch joined to its kept wiring by {bridges} piece(s) of wire inside the tap")
+            if apart:
+                errors.append(f"{name}: {apart} paths of the branch do not join the kept wiring")
+                continue
             if entry[-1].strip() == ";":
                 entry = entry[:-1]
             else:
                 entry[-1] = entry[-1].rstrip().rstrip(";").rstrip()
-            entry += ["      NEW " + branch, "    ;"]
+            entry += ["      NEW " + path for path in paths] + ["    ;"]
             replacement[patched_entries[name][0]] = (patched_entries[name][1], entry)
             continue
         if connections(routed, bounds) != connections(patched, patched_entries[name]):

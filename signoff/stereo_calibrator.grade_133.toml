@@ -35,3 +35,8 @@ input_ns = [0.0, 3.78]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 3.78]
+
+# The workload runs at this grade's period, since the bench's own clock is the 120 MHz
+# grade's
+[power]
+workload = "test=workload +period_ns=7.5"
