@@ -3,13 +3,23 @@ Integration notes
 
 The calibrator is delivered as a hard block with its GDS, LEF, Liberty
 views at the slow, typical and fast corners (each written in a session of
-its own), the netlist, SPEF and the constraints by mode, in four revisions:
+its own), the netlist, SPEF and the constraints by mode and speed grade, in
+four revisions:
 the base, eco1 (bank arbitration), eco2 (the rejected-record count, on top
 of eco1) and eco3 (the ``FIT_FAILED`` status bit, on top of eco2).
 ``make signoff`` builds all four, and each has the same ports, pins,
 outline, power grid and clock trees, so one floorplan serves all four. This page lists what the
 SoC must provide and what it can rely on, for every revision unless it says
 otherwise.
+
+Each revision is one layout for two speed grades: 120 MHz (``clk`` at
+8.333 ns) and 133 MHz (``clk`` at 7.5 ns). The layouts are built to the
+133 MHz constraints and signed off at both. The hand-off constraints are
+``stereo_calibrator_func_120.sdc`` and ``stereo_calibrator_func_133.sdc``
+for functional mode and ``stereo_calibrator_shift.sdc`` for scan shift,
+which is the same at both grades. The Liberty views are written from the
+133 MHz constraints. Their arcs do not depend on the period, so they serve
+both grades.
 
 .. list-table::
    :header-rows: 1
@@ -124,39 +134,53 @@ Port budgets
 ------------
 
 The block meets the specification's budgets, which the SoC must keep on its
-side of each port:
+side of each port. The 133 MHz budgets are 0.9 of the 120 MHz ones, and
+minimum delays are 0 ns at both grades.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 16 25 25
 
    * - Ports
      - Clock
-     - Time outside the block
+     - 120 MHz, time outside the block
+     - 133 MHz, time outside the block
    * - ISP streams, inputs
      - ``clk``
      - 3.3 ns input delay
+     - 2.97 ns input delay
    * - ``isp_*_tready``
      - ``clk``
      - 4.2 ns output delay
+     - 3.78 ns output delay
    * - Result port, outputs
      - ``clk``
      - 3.8 ns output delay
+     - 3.42 ns output delay
    * - ``result_ready``
      - ``clk``
      - 3.8 ns input delay
+     - 3.42 ns input delay
    * - Pass-through
      - ``clk``
      - 4.6 ns input, 4.2 ns output delay
+     - 4.14 ns input, 3.78 ns output delay
    * - AXI4-Lite
      - ``cfg_clk``
      - 6.7 ns each way
+     - 6.03 ns each way
    * - Scan ports in functional mode
      - ``clk`` or ``cfg_clk``
      - 4.2 ns, and 8.3 ns for chain 7
+     - 3.78 ns, and 7.47 ns for chain 7
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 3.3 ns input delay
+     - 2.97 ns input delay
 
 Every input is timed as driven by ``sg13g2_buf_4`` and every output with a
-20 fF load. The minimum delays are 0 ns.
+20 fF load. The reset ports reach only their synchronizers, within 4.0 ns
+at 120 MHz and 3.6 ns at 133 MHz.
 
 Streams and result
 ------------------
