@@ -334,10 +334,35 @@ standard cells, macros and fill excluded.
      - 0
      - 0
      - 1,208,280 / 1,208,668 / 1,211,486 / 1,211,486
+   * - 24 release 1.2 at 133 MHz, base / eco1 / eco2 / eco3 (slack only)
+     - sign-off slack, FAIL
+     - -0.414 / -0.746 / -0.747 / -0.753
+     - -8.4 / -20.3 / -20.3 / -21.0
+     - +0.035
+     - 0
+     - not run
+     - 1,208,280 / 1,208,668 / 1,211,486 / 1,211,486
+   * - 25 built to 133 MHz, base / eco1 / eco2 / eco3, at 120 MHz
+     - record checks, passed
+     - +1.076 / +1.076 / +0.917 / +0.917
+     - 0
+     - +0.027
+     - 0
+     - 0 (router)
+     - 1,213,220 / 1,213,590 / 1,216,440 / 1,216,440
+   * - 25 the same layouts at 133 MHz
+     - record checks, passed
+     - +0.331 / +0.331 / +0.084 / +0.084
+     - 0
+     - +0.027
+     - 0
+     - 0 (router)
+     - 1,213,220 / 1,213,590 / 1,216,440 / 1,216,440
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09, 12,
 15, 16, 21, 22 and 23 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
-in ``runs/signoff.csv``, which the sign-off command writes (``--record``).
+in ``runs/signoff.csv``, which the sign-off command writes (``--record``). From run 24
+on, the same layouts are timed at both grades, 120 MHz and 133 MHz.
 
 Hold before run 06 is not repaired, because placement does not repair hold.
 The router's violations count its own checks after detailed routing; the
