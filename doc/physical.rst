@@ -1058,10 +1058,11 @@ again only when the content of its inputs or of ``flow/config.mk`` changes.
        extraction with the technology LEF's cut resistances
        (``flow/extract.tcl``, which matches the sign-off extraction where the
        router's own reads up to 0.3 ns less delay), netlist, and the
-       constraints of both modes
+       constraints of both modes, functional mode at both grades
    * - ``make check-constraints``
-     - reads both modes' constraints on the placed design and stops at any
-       line that matches nothing or any endpoint left untimed
+     - reads both modes' constraints, functional mode at both grades, on the
+       placed design and stops at any line that matches nothing or any
+       endpoint left untimed
    * - ``make check-floorplan``
      - checks the placed design against the floorplan and scan rules, after
        a self-test on a floorplan broken on purpose
@@ -1095,7 +1096,8 @@ again only when the content of its inputs or of ``flow/config.mk`` changes.
        its checks, as continuous integration does
    * - ``make signoff``
      - rebuilds to GDS and the views, runs the project's own checks of the
-       routed layout and then every sign-off check
+       routed layout and then every sign-off check of each level at both
+       grades
 
 To try another width, give it on the command line, for example
 ``make synth PE_COLUMNS=8``. The tools behind the targets are listed in
