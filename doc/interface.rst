@@ -1,8 +1,9 @@
 Interface
 =========
 
-The calibrator has two clock domains. The core runs on ``clk`` (8.333 ns) and
-the AXI4-Lite port on ``cfg_clk`` (16.666 ns), which the SoC divides from the
+The calibrator has two clock domains. The core runs on ``clk`` (8.333 ns, or
+7.5 ns in the 133 MHz grade) and the AXI4-Lite port on ``cfg_clk`` (16.666 ns,
+or 15.0 ns), which the SoC divides from the
 same source so that every rising edge of ``cfg_clk`` falls on a rising edge of
 ``clk``. Every port is sampled and driven on the rising edge of its clock.
 
@@ -20,7 +21,7 @@ Ports
    * - ``clk``
      - in
      -
-     - Core clock, 120 MHz
+     - Core clock, 120 MHz or 133 MHz
    * - ``rst_n``
      - in
      - async

@@ -7,7 +7,8 @@ each frame, and fits four rectification terms (roll, pitch, yaw and focal
 ratio) to those offsets once a frame. The rectification engine of the SoC
 takes the result and keeps the stereo pair aligned as the camera housing
 warms and ages. The block is one flat level in IHP SG13G2 at 120 MHz, with
-about 32,000 standard cells and 13 SRAM macros. The ports, registers and
+about 32,000 standard cells and 13 SRAM macros, and the same layout also runs
+at 133 MHz. Every cycle count below holds at both speeds. The ports, registers and
 their timing are given in :doc:`interface`, and the floorplan, clocks and
 power grid in :doc:`physical`.
 
