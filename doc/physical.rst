@@ -909,8 +909,10 @@ setup at the slow corner failed, on these classes:
      - SRAM access time
      - the advance window below
 
-No RTL change is planned, because no class needs more than the repair of
-a layout built to the faster period. Each cycle count that the
+No change to the RTL's logic is planned, because no class needs more than
+the repair of a layout built to the faster period. Only the constants of the
+solver's timing package change (below), and the multiply count that they
+give stays the same. Each cycle count that the
 specification states stays as it is. The base built to 7.5 ns with no other
 change kept +0.331 ns at 133 MHz and +1.076 ns at 120 MHz, hold +0.027 ns
 (run 25).
