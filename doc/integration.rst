@@ -211,10 +211,11 @@ Pins are on the edges that :doc:`physical` gives.
 
 The static IR-drop limit of 3% per rail is shared with the SoC's grid,
 since the two drops add. With ideal supplies on its TopMetal1 pins, the
-block's own drop at release 1.2's workload power (58.5 mW at the typical
-corner) is 0.154% on the worse rail (run 21). It was 0.077% on VDD and
-0.132% on VSS in release 1.1 (run 16). The block takes 0.3% of the 3% as
-its share, and the SoC's grid may drop up to 2.7% at the block's straps.
+block's own drop at release 1.3's workload power is 0.098% at 120 MHz
+(58.8 mW at the typical corner) and 0.109% at 133 MHz (65.3 mW) on the
+worse rail (run 26). It was 0.154% in release 1.2 (run 21). The block takes
+0.3% of the 3% as its share, and the SoC's grid may drop up to 2.7% at the
+block's straps.
 
 Test
 ----

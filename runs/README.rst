@@ -358,9 +358,17 @@ standard cells, macros and fill excluded.
      - 0
      - 0 (router)
      - 1,213,220 / 1,213,590 / 1,216,440 / 1,216,440
+   * - 26 release 1.3, base / eco1 / eco2 / eco3, 120 MHz and 133 MHz
+     - sign-off, release, PASS (8 configurations)
+     - +1.076 / +1.076 / +0.917 / +0.917 and +0.331 / +0.331 / +0.084 / +0.084
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 1,213,220 / 1,213,590 / 1,216,440 / 1,216,440
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09, 12,
-15, 16, 21, 22 and 23 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
+15, 16, 21, 22, 23 and 26 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
 in ``runs/signoff.csv``, which the sign-off command writes (``--record``). From run 24
 on, the same layouts are timed at both grades, 120 MHz and 133 MHz.
 
