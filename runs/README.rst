@@ -366,6 +366,14 @@ standard cells, macros and fill excluded.
      - 0
      - 0
      - 1,213,220 / 1,213,590 / 1,216,440 / 1,216,440
+   * - 27 release 1.3's base by power, both grades (no change)
+     - sign-off power runs of run 26's record, read again
+     - +1.076 and +0.331
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 1,213,220
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09, 12,
 15, 16, 21, 22, 23 and 26 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
