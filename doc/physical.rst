@@ -1025,6 +1025,106 @@ layout built to 7.5 ns has a little more repair logic, which raises the
 120 MHz figure too. Both are measured on every level by the sign-off
 command at the typical corner, each against its grade's goal.
 
+Power recovery
+--------------
+
+Release 1.4 lowers the workload power at the typical corner to at most
+53.0 mW at 120 MHz and 58.9 mW at 133 MHz on every level, the same energy
+per cycle at both grades. Release 1.3 spends 58.79 to 58.85 mW and 65.33 to
+65.39 mW (run 26), so at least 5.8 mW and 6.4 mW must go. The outline, the
+function, the ECO rules and the spare plan stay as they are.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run 27 broke release 1.3's base down by group, unit and clock structure with
+``scripts/power_breakdown.py``. Flip-flops take 27.2 mW, clock-tree cells
+and gates 15.7 mW, the SRAMs 11.2 mW and other logic 4.7 mW. The 2,861
+registers that no gate serves take 13.7 mW, of which 7.0 mW is their clock
+pins, and 511 tree buffers (4.6 mW) serve nothing else. Band read alone has
+1,476 of them, frame control 297 and the register file 291.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Measure
+     - Change and enable
+     - Expected saving at 120 MHz
+     - Timing, test and reset
+   * - Band read
+     - Read data, rotation registers and the tags after the bank pins load
+       only behind a read (RTL enables, gates inferred by synthesis). Read
+       data of bank b load when ``macro_valid[b]`` is set, the rotation
+       registers of shift row r when its valid for the next cycle is set,
+       and the tags on the OR of the previous stage's valids. The 41 tags
+       at the bank pins stay ungated, because their enable would be the
+       same cycle's grant.
+     - 5 to 6 mW: 1,394 registers switch in about 12% of the cycles in
+       place of every cycle, and the tree buffers above them serve 183
+       gates in place of 1,394 clock pins.
+     - Every enable comes from a register of the band read pipeline, so
+       the gating check has nearly a cycle. The SRAM clock advance is
+       measured to the registers' arrival behind their gate, and
+       ``make check-clocks`` holds it to 0.6 to 1.1 ns. The valids clear
+       asynchronously, so the gates are closed in reset, and the first
+       read after a reset opens its gate at the edge where its data land.
+       A pass that starts in the cycle after the previous one ends has its
+       own valids, so no edge is lost.
+   * - Settings copy in frame control
+     - A gate in the RTL (``clock_gate``), enabled by ``frame_start`` or
+       the core reset, in place of 252 registers on their hold multiplexer.
+     - about 1.2 mW
+     - The enable comes from the stream inputs' registered start flags.
+       The reset opens the gate so that the reset values also load on an
+       edge in simulation. The registers keep their asynchronous reset.
+   * - Register file
+     - A gate in the RTL, enabled by the write strobe or the synchronous
+       reset. The sticky status bits stay on ``cfg_clk``.
+     - about 0.3 mW
+     - The registers keep their synchronous reset, since the core samples
+       them, and the reset opens the gate for it. ``cfg_clk`` has 15 ns or
+       more for the gating check.
+   * - Gates in the pair channels
+     - The floorplan fences each gate whose registers all lie in one pair
+       channel into that channel.
+     - none
+     - keeps each read-data gate next to its registers
+
+Every new gate is an ``sg13g2_slgcp_1`` with its test enable on ``scan_en``,
+so in shift mode every register clocks and the chains are unchanged. In
+capture the gates follow their enables as in functional mode. The stated
+cycle counts do not change, because no stage is added: the pass-through
+stays at two cycles, the bank address reaches the PE operand register in
+four, and the grid row still takes 12,599 cycles in the workload. What is
+seen at the ports and registers of :doc:`interface` does not change.
+
+Measured sources that are not taken:
+
+- The spare flip-flops' clock pins take 0.33 mW and the 28 buffers that
+  serve only them 0.12 mW. A gate with a tied enable on each island would
+  save at most about 0.3 mW after its own clock pin, and eco3 would have to
+  be made again, so the spares stay on their leaves.
+- The SRAMs draw energy only at edges with their enable high, and their
+  enables follow the reads and writes that the function makes (12.5% of the
+  cycles on each bank).
+- The 2,372 buffers behind the gates (4.3 mW) mostly drive register clock
+  nets, whose switching stays whoever drives them. Run 17 removed some of
+  them and saved 0.5 mW while breaking the 150 ps clock slew limit.
+- The pass-through stages stay ungated, because the testbench compares
+  every output with the input of two cycles before on every cycle.
+
+The measures together are expected to save 6.5 to 7.5 mW at 120 MHz and
+7.2 to 8.3 mW at 133 MHz, which meets both goals with about 1 mW to spare.
+If the first base misses, the next measures are the write data and capture
+registers of the band writer and the record stores (about 1 mW), whose
+enables must again be registered.
+
+The revisions are made again on the new base by the same scripts and rules.
+
 Building the layout
 -------------------
 
