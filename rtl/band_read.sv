@@ -119,6 +119,16 @@ module band_read (
     end
   end
 
+  logic pin_any;
+  logic macro_any;
+  logic data_any;
+
+  assign pin_any = |pin_valid || pin_left;
+  assign macro_any = |macro_valid || macro_left;
+  assign data_any = |data_valid || data_left;
+
+  // Issue tags load on every edge
+  // Their enable would be the bank grant of the same cycle, which the gating check can't wait for.
   always_ff @(posedge clk) begin
     pin_second <= bank_issue_second;
     pin_index <= bank_issue_index;
@@ -127,26 +137,48 @@ module band_read (
     pin_phase <= issue_phase;
     pin_shift <= issue_shift;
     pin_window <= issue_window;
-    macro_second <= pin_second;
-    macro_index <= pin_index;
-    macro_half <= pin_half;
-    macro_buffer <= pin_buffer;
-    macro_phase <= pin_phase;
-    macro_shift <= pin_shift;
-    macro_window <= pin_window;
-    data_second <= macro_second;
-    data_index <= macro_index;
-    data_half <= macro_half;
-    data_buffer <= macro_buffer;
-    data_phase <= macro_phase;
-    data_shift <= macro_shift;
-    data_window <= macro_window;
   end
 
-  // Register every macro output at its pins
+  // Later tags load only behind a read
   always_ff @(posedge clk) begin
-    bank_word <= bank_data;
-    buffer_word <= left_data;
+    if (pin_any) begin
+      macro_second <= pin_second;
+      macro_index <= pin_index;
+      macro_half <= pin_half;
+      macro_buffer <= pin_buffer;
+      macro_phase <= pin_phase;
+      macro_shift <= pin_shift;
+      macro_window <= pin_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (macro_any) begin
+      data_second <= macro_second;
+      data_index <= macro_index;
+      data_half <= macro_half;
+      data_buffer <= macro_buffer;
+      data_phase <= macro_phase;
+      data_shift <= macro_shift;
+      data_window <= macro_window;
+    end
+  end
+
+  // Register each macro output at its pins, at the edge where its read lands
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank_word
+    always_ff @(posedge clk) begin
+      if (macro_valid[bank]) begin
+        bank_word[bank] <= bank_data[bank];
+      end
+    end
+  end
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer_word
+    always_ff @(posedge clk) begin
+      if (macro_left && macro_buffer == 1'(buffer)) begin
+        buffer_word[buffer] <= left_data[buffer];
+      end
+    end
   end
 
   // Rotate each bank word so that the window's first pixel is in lane 0
@@ -188,13 +220,25 @@ module band_read (
     end
   end
 
+  // Load each shift row's word only when it is valid
+  for (genvar row = 0; row < 9; row++) begin : g_row_word
+    always_ff @(posedge clk) begin
+      if (row_valid_next[row]) begin
+        row_word[row] <= row_word_next[row];
+        row_index[row] <= row_index_next[row];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    row_word <= row_word_next;
-    row_index <= row_index_next;
-    word_shift <= data_shift;
-    word_window <= data_window;
-    left_word <= data_buffer ? buffer_word[1] : buffer_word[0];
-    left_half <= data_half;
+    if (data_any) begin
+      word_shift <= data_shift;
+      word_window <= data_window;
+    end
+    if (data_left) begin
+      left_word <= data_buffer ? buffer_word[1] : buffer_word[0];
+      left_half <= data_half;
+    end
   end
 
 endmodule

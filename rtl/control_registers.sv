@@ -6,6 +6,7 @@ module control_registers
   input  logic        cfg_clk,
   input  logic        cfg_arst_n,
   input  logic        cfg_srst_n,
+  input  logic        scan_en,
 
   // AXI4-Lite
   input  logic [11:0] axil_awaddr,
@@ -160,15 +161,32 @@ module control_registers
                           event_hold_overwritten, event_framing_error};
   assign hbase_write = write_ready && write_word[9:4] == HBASE_BLOCK;
 
+  // Gate the settings clock to the writes and the reset
+  // The core samples these registers, so they keep their synchronous reset, and the
+  // reset opens the gate for it.
+  logic settings_clk;
+
+  clock_gate u_settings_gate (
+    .clk         (cfg_clk),
+    .enable      (!cfg_srst_n || write_ready),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
   always_ff @(posedge cfg_clk) begin
     if (!cfg_srst_n) begin
-      settings <= SETTINGS_RESET;
-      readback_hold <= 1'b0;
       status_sticky <= '0;
     end else begin
       // Set wins over clear
       status_sticky <= (status_sticky & ~status_clear) | status_events;
+    end
+  end
 
+  always_ff @(posedge settings_clk) begin
+    if (!cfg_srst_n) begin
+      settings <= SETTINGS_RESET;
+      readback_hold <= 1'b0;
+    end else begin
       if (hbase_write) begin
         settings.hbase[write_word[3:0]] <= 11'(merge_bytes(32'(settings.hbase[write_word[3:0]])));
       end

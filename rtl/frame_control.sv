@@ -6,6 +6,7 @@ module frame_control
   input  logic        clk,
   input  logic        rst_n,
   input  logic        srst_n,
+  input  logic        scan_en,
 
   // Configuration domain
   input  settings_t   register_settings,
@@ -111,11 +112,23 @@ module frame_control
   end
 
   // Number the frame and copy its settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the settings copy to the starts of frame
+  // Synthesis leaves these registers on their hold multiplexer, so the gate is placed here.
+  // The reset opens it as well, because a simulation that starts in reset sees no reset edge.
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (frame_start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_number <= '1;
       frame_settings <= DEFAULT_SETTINGS;
-    end else if (frame_start) begin
+    end else begin
       frame_number <= frame_number + 16'd1;
       frame_settings <= register_settings;
     end
