@@ -190,9 +190,29 @@ dict for {cell_name channels} $channel_of {
     [dict get $groups [lindex $channels 0]] addInst $cell
     incr moved
 }
+# Fence each clock gate whose registers all lie in one pair channel into that channel,
+# since the placer keeps every other cell out of the fence, away from its registers
+set fenced_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set channels {}
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst} continue
+        set group [$load getGroup]
+        lappend channels [expr {$group eq "NULL" ? "" : [$group getName]}]
+    }
+    set channels [lsort -unique $channels]
+    if {[llength $channels] != 1 || ![string match channel_* [lindex $channels 0]]} continue
+    [dict get $groups [lindex $channels 0]] addInst $inst
+    incr fenced_gates
+}
 dict for {name group} $groups {
     puts [format "Floorplan: fence %-16s %6d cells" $name [llength [$group getInsts]]]
 }
+puts "Floorplan: $fenced_gates clock gates fenced with their registers in pair channels"
 puts "Floorplan: $moved pin registers fenced in pair channels"
 
 # Swap the flip-flops for scan flip-flops, then read the constraints on the final cells
