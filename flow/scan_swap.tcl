@@ -63,13 +63,17 @@ foreach inst [$block getInsts] {
     set path {}
     set driver [$net getFirstOutput]
     set source $net
-    while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set inversions 0
+    while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind]} {
         lappend path [$driver getInst]
+        incr inversions [expr {$kind eq "inv"}]
         set source [[[$driver getInst] findITerm A] getNet]
         set driver [expr {$source eq "NULL" ? "NULL" : [$source getFirstOutput]}]
     }
-    if {$source eq $scan_enable} continue
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+
+    # Keep a gate of the RTL that synthesis reaches through buffers or an inverter pair
+    if {$source eq $scan_enable && $inversions % 2 == 0} continue
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo" || $inversions % 2} {
         error "Scan swap: test enable of [$inst getName] is on [$net getName], neither scan_en nor tied low"
     }
     lappend path [$driver getInst]
