@@ -380,3 +380,53 @@ case was not decided by the reviewer, because the plan gave no 120 MHz
 figure for a layout built for 7.5 ns. The reviewer noted that the 66.4 mW
 goal is implied by the 59.8 mW goal, since leakage does not scale with the
 clock.
+
+Power recovery
+--------------
+
+One reviewer, given the requirements, the specification, :doc:`interface`,
+:doc:`physical` and :doc:`eco`, worked the power-recovery plan (section
+Power recovery of :doc:`physical`) through the five cases that it names and
+recomputed its savings from run 27. Four faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 9 24 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Recomputed from run 27 (2.39 uW a clock pin, 1.62 uW of exclusive tree buffer a register, 1.62 uW a gate), band read saves about 4.3 mW and the settings copy at most 1.0 mW, 5.6 to 5.8 mW in all. That leaves 53.05 to 53.25 mW at 120 MHz and 58.97 to 59.17 mW at 133 MHz, both over their goals, unless gating also removes part of band read's 3.6 mW of data-side power, which run 27 does not split.
+     - serious
+     - The first base is measured by the sign-off power check at both grades before anything else is decided. If it misses, the write data and capture registers of the band writer and the record stores are gated next, and the spares' 0.45 mW is reconsidered, since every revision is made again on the new base in any case.
+     - Sign-off power of the new base at both grades (run 28)
+   * - P2
+     - Each revision's configuration carries its own power goal of 59.8 or 66.4 mW, so an eco3 at 54.0 mW would pass sign-off although it misses 53.0 mW.
+     - moderate
+     - When main moves to release 1.4, all eight configurations take 53.0 and 58.9 mW in place of their old goals.
+     - ``make signoff`` on every level and grade with the new goals
+   * - P3
+     - The floorplan fences only gates whose registers all lie in one pair channel. A set that spans channels (like ``u_right_input.clockgate$_39``, up to 718 um from a register) keeps its gate outside, and a register in a channel would take its clock across a strip.
+     - moderate
+     - On the new base every band-read gate serves one bank's word only (64 gates fenced, one channel each). Sets of other units that span channels are counted on the placed base before the revisions are made.
+     - The floorplan step's count of fenced gates, and ``make check-clocks`` on the new base
+   * - P4
+     - The settings-copy gate is enabled by ``frame_start`` or the core reset, so the reset tree becomes a data input of a clock gate about 2.4 mm from the synchronizer. With the gate's clock 0.8 to 1.0 ns ahead of its registers, the reviewer estimated about -0.2 ns against the reset bound at 133 MHz.
+     - moderate
+     - The reset term stays, because a simulation that starts in reset has no reset edge and the registers would keep unknown values. The bound is read at that gate in the sign-off slack check.
+     - Sign-off slack of the new base at 133 MHz (run 28)
+
+The cases that held: a read-data register gated on ``macro_valid`` opens at
+the edge where the first read after a reset lands, and a pass that starts in
+the cycle after another ends keeps its own valids. The SRAM window keeps at
+least +0.52 ns of read setup at 0.6 ns and about +1.5 ns of read-data hold at
+1.1 ns with the gate's delay in the registers' clock. eco3's new logic maps
+onto spares that stay on ungated leaves, so nothing in the frozen tree
+changes. Every new gate takes ``scan_en`` on its test enable, so every
+register clocks in shift. Not worked by the reviewer: the SAD array's use of
+held words (the array loads a word only with its valid), the patches of
+``eco/`` against the split register file, the ``cfg_clk`` skew with 237
+sinks behind one gate, and shift hold between gated and ungated neighbours.
