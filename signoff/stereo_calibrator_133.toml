@@ -8,7 +8,7 @@ def = "build/flow/route/route.def"
 gds = "build/flow/final/final.gds"
 
 # Workload power at the typical corner at 133 MHz, the energy per cycle of the 120 MHz
-# grade's 59.8 mW
+# grade's 53.0 mW
 [[goal]]
 figure = "power_mw"
-max = 66.4
+max = 58.9

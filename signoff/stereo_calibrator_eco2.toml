@@ -24,7 +24,7 @@ max = 300
 figure = "cells_moved"
 max = 1232
 
-# Workload power at the typical corner, 15% below release 1.0's 70.4 mW
+# Workload power at the typical corner, release 1.4: about a tenth below release 1.3's 58.8 mW
 [[goal]]
 figure = "power_mw"
-max = 59.8
+max = 53.0
