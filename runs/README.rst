@@ -374,6 +374,14 @@ standard cells, macros and fill excluded.
      - 0
      - 0
      - 1,213,220
+   * - 28 release 1.4's base, band read and settings gated, 120 MHz and 133 MHz
+     - sign-off slack, electrical and power
+     - +0.965 and +0.132
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - not read
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09, 12,
 15, 16, 21, 22, 23 and 26 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
