@@ -1,6 +1,6 @@
 diff -ruN a/rtl/band_writer.sv b/rtl/band_writer.sv
---- a/rtl/band_writer.sv	2026-12-22 20:17:55.374195418 +0000
-+++ b/rtl/band_writer.sv	2026-12-22 20:18:26.712095174 +0000
+--- a/rtl/band_writer.sv
++++ b/rtl/band_writer.sv
 @@ -101,6 +101,8 @@
    assign write_address = 9'(write_slot) * 9'd160 + 9'(right_word_index);
  
@@ -11,8 +11,8 @@ diff -ruN a/rtl/band_writer.sv b/rtl/band_writer.sv
      .write_bank    (write_bank),
      .buffer_level  (right_buffer_level),
 diff -ruN a/rtl/bank_arbiter.sv b/rtl/bank_arbiter.sv
---- a/rtl/bank_arbiter.sv	2026-12-22 20:17:55.374249530 +0000
-+++ b/rtl/bank_arbiter.sv	2026-12-22 20:24:54.751387648 +0000
+--- a/rtl/bank_arbiter.sv
++++ b/rtl/bank_arbiter.sv
 @@ -1,6 +1,8 @@
  // Band bank arbitration
  

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/control_registers.sv b/rtl/control_registers.sv
---- a/rtl/control_registers.sv	2026-12-22 20:24:57.073145932 +0000
-+++ b/rtl/control_registers.sv	2026-12-22 20:25:43.976455148 +0000
-@@ -42,6 +42,7 @@
+--- a/rtl/control_registers.sv
++++ b/rtl/control_registers.sv
+@@ -43,6 +43,7 @@
    input  logic        records_valid,
    input  logic [15:0] readback_frame,
    input  logic        fit_busy,
@@ -9,7 +9,7 @@ diff -ruN a/rtl/control_registers.sv b/rtl/control_registers.sv
    input  logic        frame_active,
    input  logic        event_framing_error,
    input  logic        event_hold_overwritten,
-@@ -221,6 +222,7 @@
+@@ -239,6 +240,7 @@
        WORD_TUKEY_CUTOFF:   register_value[7:0] = settings.tukey_cutoff;
        WORD_PIVOT_FRACTION: register_value[7:0] = settings.pivot_fraction;
        WORD_MIN_RECORDS:    register_value[8:0] = settings.min_records;
@@ -18,8 +18,8 @@ diff -ruN a/rtl/control_registers.sv b/rtl/control_registers.sv
          if (read_word[9:4] == HBASE_BLOCK) begin
            register_value[10:0] = settings.hbase[read_word[3:0]];
 diff -ruN a/rtl/fit_unit.sv b/rtl/fit_unit.sv
---- a/rtl/fit_unit.sv	2026-12-22 20:24:57.073363229 +0000
-+++ b/rtl/fit_unit.sv	2026-12-22 20:25:43.976073894 +0000
+--- a/rtl/fit_unit.sv
++++ b/rtl/fit_unit.sv
 @@ -6,6 +6,7 @@
  (
    input  logic         clk,
@@ -76,8 +76,8 @@ diff -ruN a/rtl/fit_unit.sv b/rtl/fit_unit.sv
    // A frame starts only at the turn of the ring, and keeps its record until the last
    // offset product is loaded
 diff -ruN a/rtl/stereo_calibrator.sv b/rtl/stereo_calibrator.sv
---- a/rtl/stereo_calibrator.sv	2026-12-22 20:24:57.074165814 +0000
-+++ b/rtl/stereo_calibrator.sv	2026-12-22 20:26:13.987299140 +0000
+--- a/rtl/stereo_calibrator.sv
++++ b/rtl/stereo_calibrator.sv
 @@ -102,6 +102,7 @@
    logic        records_valid;
    logic [15:0] readback_frame;
@@ -86,7 +86,7 @@ diff -ruN a/rtl/stereo_calibrator.sv b/rtl/stereo_calibrator.sv
    logic        frame_active;
    logic        event_framing_error;
    logic        event_hold_overwritten;
-@@ -141,6 +142,7 @@
+@@ -142,6 +143,7 @@
      .records_valid          (records_valid),
      .readback_frame         (readback_frame),
      .fit_busy               (fit_busy),
@@ -94,7 +94,7 @@ diff -ruN a/rtl/stereo_calibrator.sv b/rtl/stereo_calibrator.sv
      .frame_active           (frame_active),
      .event_framing_error    (event_framing_error),
      .event_hold_overwritten (event_hold_overwritten),
-@@ -394,6 +396,7 @@
+@@ -396,6 +398,7 @@
    fit_unit u_fit_unit (
      .clk              (clk),
      .rst_n            (core_arst_n),
@@ -102,7 +102,7 @@ diff -ruN a/rtl/stereo_calibrator.sv b/rtl/stereo_calibrator.sv
      .scan_en          (scan_en),
      .fit_start        (fit_start),
      .fit_frame_number (fit_frame_number),
-@@ -404,6 +407,7 @@
+@@ -406,6 +409,7 @@
      .fit_read_address (fit_read_address),
      .fit_read_valid   (fit_read_valid),
      .fit_read_data    (fit_read_data),

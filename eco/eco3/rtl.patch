@@ -1,7 +1,7 @@
 diff -ruN a/rtl/control_registers.sv b/rtl/control_registers.sv
 --- a/rtl/control_registers.sv
 +++ b/rtl/control_registers.sv
-@@ -48,7 +48,8 @@
+@@ -49,7 +49,8 @@
    input  logic        event_hold_overwritten,
    input  logic        event_result_overrun,
    input  logic        event_pairing_timeout,
@@ -11,7 +11,7 @@ diff -ruN a/rtl/control_registers.sv b/rtl/control_registers.sv
  );
  
    // Word addresses
-@@ -110,12 +111,12 @@
+@@ -111,12 +112,12 @@
    logic [9:0]  write_word;
    logic [31:0] write_mask;
    logic        status_write;
@@ -26,7 +26,7 @@ diff -ruN a/rtl/control_registers.sv b/rtl/control_registers.sv
  
    function automatic logic [31:0] merge_bytes(logic [31:0] current);
      return (current & ~write_mask) | (axil_wdata & write_mask);
-@@ -153,11 +154,11 @@
+@@ -154,11 +155,11 @@
    end
  
    // Register file
@@ -41,7 +41,7 @@ diff -ruN a/rtl/control_registers.sv b/rtl/control_registers.sv
                            event_hold_overwritten, event_framing_error};
    assign hbase_write = write_ready && write_word[9:4] == HBASE_BLOCK;
  
-@@ -212,7 +213,7 @@
+@@ -230,7 +231,7 @@
      case (read_word)
        WORD_ID:             register_value = BLOCK_ID;
        WORD_CONTROL:        register_value[0] = readback_hold;
@@ -101,7 +101,7 @@ diff -ruN a/rtl/stereo_calibrator.sv b/rtl/stereo_calibrator.sv
    logic        event_pairing_timeout;
    logic        event_fit_skipped;
  
-@@ -147,6 +148,7 @@
+@@ -148,6 +149,7 @@
      .event_framing_error    (event_framing_error),
      .event_hold_overwritten (event_hold_overwritten),
      .event_result_overrun   (event_result_overrun),
@@ -109,7 +109,7 @@ diff -ruN a/rtl/stereo_calibrator.sv b/rtl/stereo_calibrator.sv
      .event_pairing_timeout  (event_pairing_timeout),
      .event_fit_skipped      (event_fit_skipped)
    );
-@@ -421,7 +423,8 @@
+@@ -423,7 +425,8 @@
      .result_data          (result_data),
      .result_valid         (result_valid),
      .result_ready         (result_ready),
