@@ -240,6 +240,12 @@ $(PLACE)/placed_units.png: $(PLACE)/placed.def flow/unit_picture.py
 	python3 flow/unit_picture.py $< $@ > $(PLACE)/unit_picture.log 2>&1 || { tail -20 $(PLACE)/unit_picture.log; exit 1; }
 	@tail -1 $(PLACE)/unit_picture.log
 
+# Clock gates whose registers span a pair channel and another group, on the placed design
+.PHONY: report-gate-channels
+report-gate-channels: $(PLACE)/placed.def
+	PLACED_DB=$(PLACE)/placed.odb $(LAYOUT) -log $(PLACE)/gate_channels.log flow/gate_channels.tcl > /dev/null
+	@grep "^Gate channels" $(PLACE)/gate_channels.log
+
 # The project's own check of the floorplan and scan targets
 check-floorplan: $(PLACE)/placed.def
 	python3 scripts/check_floorplan.py --self-test --config flow/config.mk
