@@ -410,6 +410,20 @@ def main():
 
     driven_verdicts = collections.Counter()
 
+    # An input that already differs from the revised one before any net is driven is a
+    # change that the random values missed. Driving a net can't break it, and the
+    # equivalence round names it later.
+    baseline_verdicts = {}
+
+    def differs_before(key):
+        state = (key, tuple(sorted(substitutions.items())))
+        if state not in baseline_verdicts:
+            drives = {start_net: (revised_cones, revised_net) for start_net, revised_net in substitutions.items()}
+            baseline_cones = netlist_values.Cones(start, cells, held, overrides=drives)
+            baseline_verdicts[state] = netlist_values.same_function(
+                baseline_cones, start_observed[key], revised_cones, revised_observed[key]) is False
+        return baseline_verdicts[state]
+
     def exactly_mended(candidate, net, mended_keys):
         drives = {start_net: (revised_cones, revised_net) for start_net, revised_net in substitutions.items()}
         drives[candidate] = (revised_cones, net)
@@ -432,6 +446,9 @@ def main():
         for key in sorted(reached)[:64]:
             same = netlist_values.same_function(trial_cones, start_observed[key], revised_cones, revised_observed[key])
             driven_verdicts[same] += 1
+            if same is False and key not in mended_keys and differs_before(key):
+                say(f"  {key[0]}/{key[1]} differs before {candidate} is driven, left to the equivalence round")
+                continue
             if same is not True:
                 return False
         return True
@@ -458,6 +475,37 @@ def main():
             depth += 1
         return depth
 
+    # A net behind an inverter from the root of its copies leaves the root's other loads on
+    # the old function, so the root is tried first, driven through a new inverter
+    def inverted_root(net):
+        driver = start_driver.get(net)
+        if driver is None:
+            return None
+        cell_name, pins = start_cells[driver[0]]
+        if not cell_name.startswith("sg13g2_inv_"):
+            return None
+        source = pins.get("A")
+        if source is None or source in clock_like or source in no_cut or start_values.get(source) != ~start_values[net] & netlist_values.MASK:
+            return None
+        if copy_depth(source) != 0:
+            return None
+        return source
+
+    inverters = {}
+
+    def inverted_net(net):
+        if net not in inverters:
+            name = f"{arguments.prefix}_drive_inverter_{len(inverters)}"
+            output = f"{name}_net"
+            pins = {"A": net, "Y": output}
+            revised["instances"].append((name, "sg13g2_inv_1", pins))
+            revised_cells[name] = ("sg13g2_inv_1", pins)
+            revised_driver[output] = name
+            revised_values[output] = ~revised_values[net] & netlist_values.MASK
+            revised_cones.driver[output] = (name, cells["sg13g2_inv_1"], pins, "Y")
+            inverters[net] = output
+        return inverters[net]
+
     limit = netlist_values.SIGNATURE_BITS // 20
     substitutions = {}
     trials = 0
@@ -475,21 +523,27 @@ def main():
             continue
         nearest_nets = sorted((copy_depth(start_net), start_net) for start_net, start_value in start_nets
                               if start_net not in substitutions and (value ^ start_value).bit_count() == distance)
+        choices = []
         for _depth, candidate in nearest_nets[:COPY_TRIALS]:
+            root = inverted_root(candidate)
+            if root is not None and root not in substitutions:
+                choices.append((root, inverted_net(net)))
+            choices.append((candidate, net))
+        for candidate, driving in choices:
             if trials >= MAX_TRIALS:
                 break
             trials += 1
             trial = dict(override)
-            trial[candidate] = value
+            trial[candidate] = revised_values[driving]
             trial_values, _ = netlist_values.simulate(start, cells, trial)
             left = mismatched(trial_values)
-            if len(left) < len(remaining) and not exactly_mended(candidate, net, [key for key in remaining if key not in left]):
-                say(f"  start net {candidate} driven with revised net {net} breaks an input in a rare case")
+            if len(left) < len(remaining) and not exactly_mended(candidate, driving, [key for key in remaining if key not in left]):
+                say(f"  start net {candidate} driven with revised net {driving} breaks an input in a rare case")
                 continue
             if len(left) < len(remaining):
-                say(f"  drive start net {candidate} with revised net {net} ({distance} patterns differ): "
+                say(f"  drive start net {candidate} with revised net {driving} ({distance} patterns differ): "
                     f"{len(remaining) - len(left)} changed inputs mended")
-                substitutions[candidate] = net
+                substitutions[candidate] = driving
                 override = trial
                 remaining = left
                 break
@@ -842,6 +896,10 @@ def main():
             revised_registers_by_clock[(pins.get("CLK"), pins.get("RESET_B"))].append(name)
     register_links = {}
     scan_used = set()
+    reset_leaves = collections.defaultdict(list)
+    for net, loads in start_loads.items():
+        if net in start_driver and any(pin == "RESET_B" for _name, pin in loads):
+            reset_leaves[start_values.get(net)].append(net)
     for name in sorted(new_registers):
         cell_name, pins = revised_cells[name]
         point = position[name]
@@ -891,6 +949,15 @@ def main():
             if len(links) == 4:
                 break
         links.pop("SCE", None)
+
+        # Every leaf near the peers can be full, as where the tree packs its clusters to 8.
+        # Any leaf of the same reset function with room serves then, the nearest first.
+        if "RESET_B" not in links and peers:
+            reset_value = start_values.get(start_cells[peers[0]][1]["RESET_B"])
+            leaves = [net for net in reset_leaves.get(reset_value, []) if len(start_loads[net]) < MAX_FANOUT]
+            leaf = nearest(leaves, point, MAX_FANOUT)
+            if leaf is not None:
+                links["RESET_B"] = leaf
         if revised_values.get(pins.get("RESET_B")) == netlist_values.MASK:
             links["RESET_B"] = None
         if len(links) < 3:
