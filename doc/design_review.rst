@@ -384,6 +384,40 @@ clock.
 Power recovery
 --------------
 
+A review of the budgets of the power-recovery targets found four faults
+before the plan was written. Their fixes are rules of the plan (section
+Power recovery of :doc:`physical`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 9 24 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Moving the register file to the asynchronous ``cfg_arst_n`` to gain gating lets a reset clear settings near a ``clk`` edge on which frame control copies them. With ``GRID_Y0`` written to 100 (reset value 24) and ``cfg_rst_n`` falling 0.1 ns before a copy edge, y0 could read 0 or 124.
+     - serious
+     - The register file keeps its synchronous reset and is gated explicitly, with its write strobe or its reset as the enable.
+     - Bench ``reset_cfg``: ``cfg_rst_n`` at line 20 of a frame whose settings (``edges_compact``, ``GRID_Y0`` not 24) were written, that frame's records and the next frame's, on reset values, checked against the model, on RTL and each netlist. The sign-off crossing check reads the reset crossing.
+   * - W2
+     - A gate on the pass-through's valid holds ``disparity_out_data`` on the first cycle with valid low, and the bench, which compares every output with the input two cycles before on every cycle, fails. It would save about 0.07 mW.
+     - moderate
+     - The pass-through stays ungated.
+     - The bench's pass-through comparison on every level
+   * - W3
+     - An inferred gate for 8 read-data bits lands 390 to 760 um from its registers, outside the pair channel's fence, where ``sg13g2_slgcp_1`` already reaches 167 ps of slew at 39 fF.
+     - moderate
+     - A gate whose registers lie in one pair channel is fenced into it.
+     - Run 28: 64 gates fenced, and ``make report-gate-channels`` finds no gate whose registers span a channel and another group. Global route left 7 gcell edges one track over the adjusted capacity, all with free tracks, inside band read's logic at x 1051 to 1123 um, none at the channel mouths (x 814 and 1294 um). ``make check-clocks``: SRAM clock advance 0.875 to 1.007 ns at slow.
+   * - W4
+     - The tags loaded at the issue edge would take an enable through the same cycle's bank grant, and the gating check would put eco1's grant path, +0.381 ns at 133 MHz, at about -0.07 ns.
+     - moderate
+     - No gate takes an enable through the same cycle's grant. The 41 issue-edge tags stay ungated.
+     - Sign-off slack of eco1, eco2 and eco3 at 133 MHz, by class (run 29)
+
 One reviewer, given the requirements, the specification, :doc:`interface`,
 :doc:`physical` and :doc:`eco`, worked the power-recovery plan (section
 Power recovery of :doc:`physical`) through the five cases that it names and

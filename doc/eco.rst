@@ -60,7 +60,13 @@ Each ECO is a script on the previous revision's routed database:
    register input behind such a net is proved equal to the revised one.
    Where repair has split such a net into copies behind buffers or inverter
    pairs, the copy nearest the root is tried first, because driving a later
-   copy leaves the others on the old function.
+   copy leaves the others on the old function. Where the copy is the output
+   of a single inverter from the root, the root is driven instead, through a
+   new inverter, so that its other loads take the new function too (eco1 on
+   release 1.4's base, whose bank-address select hangs on the root of the
+   write request). An input that already differs from the revised one
+   before any net is driven, in a case that the random values missed, does
+   not count against a driven net, and the equivalence round names it.
    Inputs that the proof finds different, or cannot decide, are changed as
    well. A port's own net is never taken, because logic must not hang on a
    port ahead of its buffer.
@@ -71,8 +77,11 @@ Each ECO is a script on the previous revision's routed database:
    and the scan enable tree, and splice it into the nearest scan chain of its
    clock. The leaf is the nearest one with fewer than 8 loads among the leaves
    of the start registers that share the new flip-flop's clock net and reset
-   in the revised netlist (for eco2, the fit unit's gated clock). Where no
-   such leaf is within reach, the patch stops with an error.
+   in the revised netlist (for eco2, the fit unit's gated clock). The reset
+   leaf is taken from the same registers, and where all of their leaves hold
+   8 loads, as the reset tree of release 1.4's base packs them, from the
+   nearest leaf of the same reset tree with room. Where no such leaf is
+   within reach, the patch stops with an error.
 6. Route the changed nets incrementally, repair timing and antennas, fill,
    merge the GDS and write the views, as for the base.
 
