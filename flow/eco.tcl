@@ -268,6 +268,13 @@ repair_design
 # buffers on the start's long nets (runs/11_eco.rst)
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 
+# Buffer a few cells at a time where sizing leaves the new paths short, as where new
+# registers sit at a distant clock leaf and their logic spreads towards them
+if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -few_cells
+    puts [format "ECO: setup %.3f ns after buffering" [worst_slack -max]]
+}
+
 # The hold repair pads every endpoint of the start that meets hold narrowly unless its
 # margin lies just below zero. The start's hold paths stay as they are, so only misses of
 # the new paths are repaired.
