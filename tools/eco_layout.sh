@@ -28,6 +28,7 @@ for round in $(seq 1 "$rounds"); do
             python3 "$step" --folder "$out" > "$log" 2>&1 || { tail -30 "$log"; exit 1; }
         else
             START_DB=$start/route.odb ECO_PATCH=$out/patch.tcl RESULTS_DIR=$out REPORTS_DIR=$out/reports \
+                ECO_REPAIR_SETTINGS=tools/eco_repair.tcl \
                 laypnr -exit -no_splash -threads "$THREADS" -log "$log" "$step" > /dev/null \
                 || { tail -30 "$log"; exit 1; }
         fi
