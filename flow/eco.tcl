@@ -157,6 +157,41 @@ remove_fillers
 global_route -start_incremental
 source $::env(ECO_PATCH)
 
+# Give each new net that reaches farther than a drive-1 cell serves a buffer at its driver,
+# by the rule of the spare plan. The patch places a cell among all its neighbours, so a
+# term joined from units far apart leaves long nets on a gate of the smallest drive.
+set reach [expr {$::env(SPARE_BUFFER_REACH) * $dbu}]
+set far_nets {}
+foreach inst $::eco_cells {
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} continue
+        set farthest 0
+        foreach load [$net getITerms] {
+            if {[$load getIoType] eq "OUTPUT"} continue
+            lassign [[$load getInst] getLocation] load_x load_y
+            set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+        }
+        if {$farthest > $reach} {
+            lappend far_nets [list $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$farthest / double($dbu)}]]
+        }
+    }
+}
+foreach entry $far_nets {
+    lassign $entry net x y farthest
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] -location [list $x $y] \
+        -buffer_name eco_reach -net_name eco_reach_net]
+    set inst [$block findInst [$buffer getName]]
+    lappend ::eco_cells $inst
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            eco_touch [$iterm getNet]
+        }
+    }
+    puts [format "ECO: %s reaches %.0f um, buffered at its driver by %s" [$net getName] $farthest [$inst getName]]
+}
+
 # Legalize only the new cells: every other instance is locked meanwhile
 set held {}
 foreach inst [$block getInsts] {
@@ -264,16 +299,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 
+# Take the router's own settings for the repair of a few new cells
+if {[info exists ::env(ECO_REPAIR_SETTINGS)]} {
+    source $::env(ECO_REPAIR_SETTINGS)
+}
+
 # Size the new cells rather than buffer: with buffering, three endpoints took over a hundred
 # buffers on the start's long nets (runs/11_eco.rst)
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
-
-# Buffer a few cells at a time where sizing leaves the new paths short, as where new
-# registers sit at a distant clock leaf and their logic spreads towards them
-if {[worst_slack -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -few_cells
-    puts [format "ECO: setup %.3f ns after buffering" [worst_slack -max]]
-}
 
 # The hold repair pads every endpoint of the start that meets hold narrowly unless its
 # margin lies just below zero. The start's hold paths stay as they are, so only misses of

@@ -807,7 +807,10 @@ def main():
 
     # Place the new cells between their known neighbours. A new driver of a start net sits at
     # the old driver, which is where the net's loads were served from.
+    # An input taken from the start may have equal nets all over the die, so its anchor is
+    # the copy nearest the cell once the other anchors have placed it
     anchors = collections.defaultdict(list)
+    cut_places = collections.defaultdict(list)
     for name in cone:
         cell_name, pins = revised_cells[name]
         for pin, net in pins.items():
@@ -819,11 +822,10 @@ def main():
                 if sink[0] in places and net not in driven:
                     anchors[name].append(places[sink[0]][:2])
             if net in cut and cut[net] not in ("1'b0", "1'b1"):
-                for candidate in by_value[cut[net]][:20]:
-                    location = net_place(candidate)
-                    if location:
-                        anchors[name].append(location)
-                        break
+                locations = [net_place(candidate) for candidate in by_value[cut[net]][:20]]
+                locations = [location for location in locations if location]
+                if locations:
+                    cut_places[name].append(locations)
     neighbours = collections.defaultdict(set)
     net_members = collections.defaultdict(list)
     for name in cone:
@@ -835,16 +837,29 @@ def main():
             for second in members:
                 if first != second:
                     neighbours[first].add(second)
-    position = {}
-    for name in cone:
-        if anchors[name]:
-            points = anchors[name]
-            position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-    for _ in range(30):
+    def settle(anchor_points):
+        placed = {}
         for name in cone:
-            points = anchors[name] + [position[other] for other in neighbours[name] if other in position]
-            if points:
-                position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            if anchor_points[name]:
+                points = anchor_points[name]
+                placed[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        for _ in range(30):
+            for name in cone:
+                points = anchor_points[name] + [placed[other] for other in neighbours[name] if other in placed]
+                if points:
+                    placed[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        return placed
+
+    # Place by the fixed anchors first, taking the first copy only where a cell has no other
+    first_anchors = {name: anchors[name] or [locations[0] for locations in cut_places[name]] for name in cone}
+    position = settle(first_anchors)
+    final_anchors = {}
+    for name in cone:
+        here = position.get(name)
+        nearest_copies = [min(locations, key=lambda p: math.hypot(p[0] - here[0], p[1] - here[1])) if here else locations[0]
+                          for locations in cut_places[name]]
+        final_anchors[name] = anchors[name] + nearest_copies
+    position = settle(final_anchors)
     if any(name not in position for name in cone):
         sys.exit("ECO: some new cells have no neighbour to be placed by")
 
