@@ -308,6 +308,43 @@ if {[info exists ::env(ECO_REPAIR_SETTINGS)]} {
 # buffers on the start's long nets (runs/11_eco.rst)
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 
+# Free the start's gates on the paths through new cells that miss the full margin, so that a
+# second repair can size them too. The sign-off extraction read eco1's new paths on release
+# 1.4's base 0.2 ns later than this estimate, and only these paths take the full margin,
+# because the start's own gates stay locked. The freed gates keep their places.
+set new_cells [dict create]
+foreach inst $::eco_cells {
+    dict set new_cells [$inst getName] 1
+}
+set freed [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_SETUP_MARGIN)] {
+    set names {}
+    foreach point [get_property $path points] {
+        lappend names [get_full_name [[get_property $point pin] instance]]
+    }
+    if {![llength [lmap name $names {expr {[dict exists $new_cells $name] ? 1 : [continue]}}]]} continue
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isSequential]} {
+            $inst setPlacementStatus PLACED
+            dict set freed $name 1
+        }
+    }
+}
+if {[dict size $freed] > 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_cell_moves
+}
+
+# Lock the freed gates that kept their size again, since their wiring stays
+dict for {name unused} $freed {
+    set inst [$block findInst $name]
+    if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+puts [format "ECO: %d start gates on new paths freed for sizing, setup %.3f ns" [dict size $freed] [worst_slack -max]]
+
 # The hold repair pads every endpoint of the start that meets hold narrowly unless its
 # margin lies just below zero. The start's hold paths stay as they are, so only misses of
 # the new paths are repaired.
