@@ -71,8 +71,12 @@ Each ECO is a script on the previous revision's routed database:
    well. A port's own net is never taken, because logic must not hang on a
    port ahead of its buffer.
 4. Create the cone's cells in the database, placed in free sites next to the
-   cells that they connect to, and legalize only them. Old cells left without
-   a load are removed.
+   cells that they connect to, and legalize only them. A cell that takes a
+   start net with copies all over the die is placed by the copy nearest its
+   other neighbours. A new net that reaches farther than 200 um from its
+   driver (``SPARE_BUFFER_REACH``, the spare plan's reach of a drive-1 cell)
+   gets a ``sg13g2_buf_4`` at the driver. Old cells left without a load are
+   removed.
 5. Connect each new flip-flop to an existing clock leaf, to the reset tree
    and the scan enable tree, and splice it into the nearest scan chain of its
    clock. The leaf is the nearest one with fewer than 8 loads among the leaves
@@ -100,7 +104,13 @@ than the sign-off extraction, which is why the start is not taken from it.
 Setup is repaired by sizing the new cells alone, to a margin of
 ``ECO_SETUP_MARGIN`` (0.8 ns) but never above the start's own worst slack.
 The margin covers the estimate's error on the changed nets, which was
-0.33 ns on release 1.0's eco1 and 0.55 ns on the gated base's (run 14). Hold is
+0.33 ns on release 1.0's eco1 and 0.55 ns on the gated base's (run 14).
+A second sizing repair then frees the start's gates on the paths through new
+cells that keep less than the full margin, and sizes them too, with every
+other cell locked and no cell moved. On release 1.4's base eco1's new path
+read +0.088 ns at the route step and -0.107 ns at sign-off at 133 MHz
+before this step (run 29), because the first repair stops at the start's
+worst slack of +0.181 ns. Hold is
 repaired only where it fails, because the repair pads every narrow hold
 endpoint of the start at any margin of zero or more. A failing endpoint of
 the start, such as a flip-flop on a leaf that a new flip-flop joined, is
