@@ -1,94 +1,94 @@
 name,figure,value
 stereo_calibrator,bench_grid_row_cycles,12599
-stereo_calibrator,cell_area_um2,1.21322e+06
+stereo_calibrator,cell_area_um2,1.2193e+06
 stereo_calibrator,core_area_um2,6.82044e+06
 stereo_calibrator,die_area_um2,6.93643e+06
-stereo_calibrator,excepted_endpoints,2954
+stereo_calibrator,excepted_endpoints,2958
 stereo_calibrator,exceptions,10
-stereo_calibrator,hold_slack_ns,0.027347
+stereo_calibrator,hold_slack_ns,0.087788
 stereo_calibrator,max_delays_ns,24
 stereo_calibrator,multicycles,3
 stereo_calibrator,period_ns,8.333
-stereo_calibrator,power_mw,58.7935
-stereo_calibrator,setup_slack_ns,1.07627
-stereo_calibrator,synth_cells,50771
-stereo_calibrator,timed_endpoints,49798
-stereo_calibrator,wire_length_um,5.29404e+06
+stereo_calibrator,power_mw,49.7756
+stereo_calibrator,setup_slack_ns,0.964504
+stereo_calibrator,synth_cells,50603
+stereo_calibrator,timed_endpoints,50168
+stereo_calibrator,wire_length_um,5.31329e+06
 stereo_calibrator_133,bench_grid_row_cycles,12599
-stereo_calibrator_133,cell_area_um2,1.21322e+06
+stereo_calibrator_133,cell_area_um2,1.2193e+06
 stereo_calibrator_133,core_area_um2,6.82044e+06
 stereo_calibrator_133,die_area_um2,6.93643e+06
-stereo_calibrator_133,excepted_endpoints,2954
+stereo_calibrator_133,excepted_endpoints,2958
 stereo_calibrator_133,exceptions,10
-stereo_calibrator_133,hold_slack_ns,0.027347
+stereo_calibrator_133,hold_slack_ns,0.087788
 stereo_calibrator_133,max_delays_ns,23.6
 stereo_calibrator_133,multicycles,3
 stereo_calibrator_133,period_ns,7.5
-stereo_calibrator_133,power_mw,65.329
-stereo_calibrator_133,setup_slack_ns,0.330875
-stereo_calibrator_133,synth_cells,50771
-stereo_calibrator_133,timed_endpoints,49798
-stereo_calibrator_133,wire_length_um,5.29404e+06
+stereo_calibrator_133,power_mw,55.3083
+stereo_calibrator_133,setup_slack_ns,0.131505
+stereo_calibrator_133,synth_cells,50603
+stereo_calibrator_133,timed_endpoints,50168
+stereo_calibrator_133,wire_length_um,5.31329e+06
 stereo_calibrator_eco1,bench_grid_row_cycles,12599
-stereo_calibrator_eco1,cell_area_um2,1.21359e+06
+stereo_calibrator_eco1,cell_area_um2,1.2199e+06
 stereo_calibrator_eco1,core_area_um2,6.82044e+06
 stereo_calibrator_eco1,die_area_um2,6.93643e+06
-stereo_calibrator_eco1,excepted_endpoints,2962
+stereo_calibrator_eco1,excepted_endpoints,2964
 stereo_calibrator_eco1,exceptions,10
-stereo_calibrator_eco1,hold_slack_ns,0.027418
+stereo_calibrator_eco1,hold_slack_ns,0.087793
 stereo_calibrator_eco1,max_delays_ns,24
 stereo_calibrator_eco1,multicycles,3
 stereo_calibrator_eco1,period_ns,8.333
-stereo_calibrator_eco1,power_mw,58.7976
-stereo_calibrator_eco1,setup_slack_ns,1.07591
-stereo_calibrator_eco1,synth_cells,50797
-stereo_calibrator_eco1,timed_endpoints,49817
-stereo_calibrator_eco1,wire_length_um,5.30111e+06
+stereo_calibrator_eco1,power_mw,49.7872
+stereo_calibrator_eco1,setup_slack_ns,0.912213
+stereo_calibrator_eco1,synth_cells,50686
+stereo_calibrator_eco1,timed_endpoints,50186
+stereo_calibrator_eco1,wire_length_um,5.32787e+06
 stereo_calibrator_eco1_133,bench_grid_row_cycles,12599
-stereo_calibrator_eco1_133,cell_area_um2,1.21359e+06
+stereo_calibrator_eco1_133,cell_area_um2,1.2199e+06
 stereo_calibrator_eco1_133,core_area_um2,6.82044e+06
 stereo_calibrator_eco1_133,die_area_um2,6.93643e+06
-stereo_calibrator_eco1_133,excepted_endpoints,2962
+stereo_calibrator_eco1_133,excepted_endpoints,2964
 stereo_calibrator_eco1_133,exceptions,10
-stereo_calibrator_eco1_133,hold_slack_ns,0.027418
+stereo_calibrator_eco1_133,hold_slack_ns,0.087793
 stereo_calibrator_eco1_133,max_delays_ns,23.6
 stereo_calibrator_eco1_133,multicycles,3
 stereo_calibrator_eco1_133,period_ns,7.5
-stereo_calibrator_eco1_133,power_mw,65.3336
-stereo_calibrator_eco1_133,setup_slack_ns,0.330609
-stereo_calibrator_eco1_133,synth_cells,50797
-stereo_calibrator_eco1_133,timed_endpoints,49817
-stereo_calibrator_eco1_133,wire_length_um,5.30111e+06
+stereo_calibrator_eco1_133,power_mw,55.3212
+stereo_calibrator_eco1_133,setup_slack_ns,0.079213
+stereo_calibrator_eco1_133,synth_cells,50686
+stereo_calibrator_eco1_133,timed_endpoints,50186
+stereo_calibrator_eco1_133,wire_length_um,5.32787e+06
 stereo_calibrator_eco2,bench_grid_row_cycles,12599
-stereo_calibrator_eco2,cell_area_um2,1.21644e+06
+stereo_calibrator_eco2,cell_area_um2,1.22265e+06
 stereo_calibrator_eco2,core_area_um2,6.82044e+06
 stereo_calibrator_eco2,die_area_um2,6.93643e+06
-stereo_calibrator_eco2,excepted_endpoints,2982
+stereo_calibrator_eco2,excepted_endpoints,2984
 stereo_calibrator_eco2,exceptions,10
-stereo_calibrator_eco2,hold_slack_ns,0.027648
+stereo_calibrator_eco2,hold_slack_ns,0.087791
 stereo_calibrator_eco2,max_delays_ns,24
 stereo_calibrator_eco2,multicycles,3
 stereo_calibrator_eco2,period_ns,8.333
-stereo_calibrator_eco2,power_mw,58.8439
-stereo_calibrator_eco2,setup_slack_ns,0.916788
-stereo_calibrator_eco2,synth_cells,50885
-stereo_calibrator_eco2,timed_endpoints,49897
-stereo_calibrator_eco2,wire_length_um,5.34161e+06
+stereo_calibrator_eco2,power_mw,49.8266
+stereo_calibrator_eco2,setup_slack_ns,0.904048
+stereo_calibrator_eco2,synth_cells,50934
+stereo_calibrator_eco2,timed_endpoints,50266
+stereo_calibrator_eco2,wire_length_um,5.3567e+06
 stereo_calibrator_eco2_133,bench_grid_row_cycles,12599
-stereo_calibrator_eco2_133,cell_area_um2,1.21644e+06
+stereo_calibrator_eco2_133,cell_area_um2,1.22265e+06
 stereo_calibrator_eco2_133,core_area_um2,6.82044e+06
 stereo_calibrator_eco2_133,die_area_um2,6.93643e+06
-stereo_calibrator_eco2_133,excepted_endpoints,2982
+stereo_calibrator_eco2_133,excepted_endpoints,2984
 stereo_calibrator_eco2_133,exceptions,10
-stereo_calibrator_eco2_133,hold_slack_ns,0.027648
+stereo_calibrator_eco2_133,hold_slack_ns,0.087791
 stereo_calibrator_eco2_133,max_delays_ns,23.6
 stereo_calibrator_eco2_133,multicycles,3
 stereo_calibrator_eco2_133,period_ns,7.5
-stereo_calibrator_eco2_133,power_mw,65.385
-stereo_calibrator_eco2_133,setup_slack_ns,0.083788
-stereo_calibrator_eco2_133,synth_cells,50885
-stereo_calibrator_eco2_133,timed_endpoints,49897
-stereo_calibrator_eco2_133,wire_length_um,5.34161e+06
+stereo_calibrator_eco2_133,power_mw,55.365
+stereo_calibrator_eco2_133,setup_slack_ns,0.071048
+stereo_calibrator_eco2_133,synth_cells,50934
+stereo_calibrator_eco2_133,timed_endpoints,50266
+stereo_calibrator_eco2_133,wire_length_um,5.3567e+06
 stereo_calibrator_eco3,bench_grid_row_cycles,12599
 stereo_calibrator_eco3,cell_area_um2,1.21644e+06
 stereo_calibrator_eco3,core_area_um2,6.82044e+06
