@@ -382,6 +382,14 @@ standard cells, macros and fill excluded.
      - 0
      - 0
      - not read
+   * - 29 eco1 and eco2 made again on release 1.4's base (eco3's proof did not end), 120 MHz and 133 MHz
+     - record checks
+     - eco1 +0.912 and +0.079, eco2 +0.904 and +0.071
+     - 0
+     - +0.088
+     - 0
+     - not run
+     - 1,219,897 and 1,222,650
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09, 12,
 15, 16, 21, 22, 23 and 26 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
