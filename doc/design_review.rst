@@ -416,7 +416,7 @@ Power recovery of :doc:`physical`).
      - The tags loaded at the issue edge would take an enable through the same cycle's bank grant, and the gating check would put eco1's grant path, +0.381 ns at 133 MHz, at about -0.07 ns.
      - moderate
      - No gate takes an enable through the same cycle's grant. The 41 issue-edge tags stay ungated.
-     - Sign-off slack of eco1, eco2 and eco3 at 133 MHz, by class (run 29)
+     - Sign-off slack at 133 MHz by class (run 29): the bank-arbiter class keeps +0.079 ns on eco1 and +0.071 ns on eco2, band read and the scheduler +0.143 and +0.128 ns. eco3 is not built on release 1.4 yet, so its row is open.
 
 One reviewer, given the requirements, the specification, :doc:`interface`,
 :doc:`physical` and :doc:`eco`, worked the power-recovery plan (section
