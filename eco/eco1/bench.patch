@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst
-+++ b/tb/README.rst
+--- a/tb/README.rst	2026-12-23 03:24:50.335311947 +0000
++++ b/tb/README.rst	2026-12-23 03:24:50.337086645 +0000
 @@ -69,7 +69,7 @@
     * - ``workload``
       - Case ``basic_compact`` at the full line rate, with a line every 2,000 cycles, each line sent without gaps and the right stream 5 cycles behind. Lines 0 to 173 are sent. Records and result are checked, and ``isp_*_tready`` must stay high on every line (line 0 may be held for the pairing of the starts of frame). The run prints ``FIGURE grid_row_cycles N`` and fails above 16,000. It then waits for the result without reading a record and checks the cycle in which it is offered (see `Result cycle`_). Its activity is the power workload.
@@ -102,7 +102,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       -
  
  The sum stays under the 40 seconds that the sign-off bench allows. Note that
-@@ -289,7 +291,47 @@
+@@ -276,7 +278,47 @@
    read within 8 cycles, and a write response follows its handshake by one
    cycle.
  
@@ -151,7 +151,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Grid row figure
  ---------------
-@@ -321,3 +363,12 @@
+@@ -308,3 +350,12 @@
  arbitration or the fit moves the count, so a revision that makes one on
  purpose (such as eco1) must set its own value of the constant, taken from
  the run's error message once its records and results match.
@@ -165,8 +165,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +counter that never reaches four it comes 32 cycles earlier. The value was
 +measured on the eco1 RTL once its records and results matched.
 diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
---- a/tb/stereo_calibrator_tb.sv
-+++ b/tb/stereo_calibrator_tb.sv
+--- a/tb/stereo_calibrator_tb.sv	2026-12-23 03:24:50.335374204 +0000
++++ b/tb/stereo_calibrator_tb.sv	2026-12-23 03:24:50.337146737 +0000
 @@ -12,8 +12,13 @@
    localparam int PAIR_WINDOW = 4096;
    localparam int LATE_START_CYCLES = 4090;

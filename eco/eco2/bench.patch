@@ -1,6 +1,6 @@
 diff -ruN a/model/README.rst b/model/README.rst
---- a/model/README.rst
-+++ b/model/README.rst
+--- a/model/README.rst	2026-12-22 21:25:51.050645530 +0000
++++ b/model/README.rst	2026-12-22 21:25:51.320989992 +0000
 @@ -18,8 +18,9 @@
      python3 model/make_cases.py
  
@@ -33,8 +33,8 @@ diff -ruN a/model/README.rst b/model/README.rst
       - The 128-bit result, with the frame number set to 0
     * - ``compare_records``, ``compare_result``
 diff -ruN a/model/calibrator.py b/model/calibrator.py
---- a/model/calibrator.py
-+++ b/model/calibrator.py
+--- a/model/calibrator.py	2026-12-22 21:25:51.050689623 +0000
++++ b/model/calibrator.py	2026-12-22 21:25:51.317415209 +0000
 @@ -313,6 +313,15 @@
  
  
@@ -61,8 +61,8 @@ diff -ruN a/model/calibrator.py b/model/calibrator.py
              entries.append((g, p, patch_terms(settings, g, p), record.offset))
  
 diff -ruN a/model/make_cases.py b/model/make_cases.py
---- a/model/make_cases.py
-+++ b/model/make_cases.py
+--- a/model/make_cases.py	2026-12-22 21:25:51.050730209 +0000
++++ b/model/make_cases.py	2026-12-22 21:25:51.318304146 +0000
 @@ -9,8 +9,8 @@
  
  sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -85,8 +85,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          theta = " ".join(f"{value:7d}" for value in step.theta) if step.theta else "-"
          print(f"  solve {step.index}: status {step.status}  records {step.count:3d}  theta {theta}")
 diff -ruN a/model/test_calibrator.py b/model/test_calibrator.py
---- a/model/test_calibrator.py
-+++ b/model/test_calibrator.py
+--- a/model/test_calibrator.py	2026-12-22 21:25:51.050764614 +0000
++++ b/model/test_calibrator.py	2026-12-22 21:25:51.317689072 +0000
 @@ -188,6 +188,20 @@
      assert (result.status, result.solves, result.theta) == (model.FIT_COVERAGE, 0, (0, 0, 0, 0))
  
@@ -109,8 +109,8 @@ diff -ruN a/model/test_calibrator.py b/model/test_calibrator.py
      result = FitResult(status=model.FIT_OK, solves=5, count=300, theta=(1 << 24, -1, 5, -(1 << 30)))
      value = model.pack_result(result, frame_number=0x1234)
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst
-+++ b/tb/README.rst
+--- a/tb/README.rst	2026-12-22 21:25:51.046848180 +0000
++++ b/tb/README.rst	2026-12-22 21:25:51.326462403 +0000
 @@ -75,13 +75,13 @@
     * - ``skipped_store``
       - Frame 0 (``below_image``) completes. Frame 1 (``outliers_compact``) writes at least four grid rows and is discarded by a short left line at line 52. Frame 2 (``single_row_compact``, result status 3) then goes to the store of frame 1. While frame 2 is written up to right line 120, the records of frame 0 are read back repeatedly and must stay intact, with ``READBACK_FRAME`` at 0. The records and result of frame 2 are then checked, and frame 1 gives no result.
@@ -209,7 +209,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - 4,561,000
       -
  
-@@ -333,6 +333,57 @@
+@@ -320,6 +320,57 @@
  right for each of its two frames. At a line period of 2,000 cycles the
  matcher keeps up, and ``workload`` allows no hold at all.
  
@@ -268,9 +268,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ---------------
  
 diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
---- a/tb/stereo_calibrator_tb.sv
-+++ b/tb/stereo_calibrator_tb.sv
-@@ -944,7 +944,6 @@
+--- a/tb/stereo_calibrator_tb.sv	2026-12-22 21:25:51.046777077 +0000
++++ b/tb/stereo_calibrator_tb.sv	2026-12-22 21:25:51.316701460 +0000
+@@ -943,7 +943,6 @@
        report_error($sformatf("%s: %0d records differ in all", label, mismatches));
      note($sformatf("records of %s read back, %0d of 384 match, %0d invalid", label, RECORD_COUNT - mismatches,
                     invalid));
@@ -278,7 +278,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
    endtask
  
    function automatic void expect_result(int index, int number, int status = -1);
-@@ -956,6 +955,115 @@
+@@ -955,6 +954,115 @@
      expected_results.push_back(expected);
    endfunction
  
@@ -394,7 +394,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
    // Stream drivers
    image_t stream_image [2];
    int     line_period = 640;
-@@ -1287,6 +1395,7 @@
+@@ -1286,6 +1394,7 @@
      figure_row = grid_row_top(basic, 15) + 11;
      start_frame(basic, 5, figure_row + 8);
      expect_result(basic, 0);
@@ -402,7 +402,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
  
      // Measure the last grid row
      while (figure_cycle < 0)
-@@ -1324,6 +1433,7 @@
+@@ -1323,6 +1432,7 @@
      else
        note($sformatf("no back-pressure on either stream during lines 0 to %0d", figure_row + 8));
      wait_results();
@@ -410,7 +410,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      check_clean_status();
    endtask
  
-@@ -1360,8 +1470,11 @@
+@@ -1357,8 +1467,11 @@
      note(status[FIT_BUSY] ? "frame 1 accepted while the fit of frame 0 runs"
                            : "the fit of frame 0 ended before frame 1 was accepted");
      check_records(first, "frame 0 (outliers_compact)");
@@ -422,7 +422,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      check_start_wait(3);
      note($sformatf("row residency held the left stream %0d times and the right stream %0d times",
                     residency_holds[0], residency_holds[1]));
-@@ -1430,6 +1543,7 @@
+@@ -1420,6 +1533,7 @@
      check_status_bit(HOLD_OVERWRITTEN, 1'b0, "HOLD_OVERWRITTEN");
      wait_status_bit(FRAME_ACTIVE, 1'b0, "FRAME_ACTIVE", 400_000);
      note("frame 1 complete, read-back held on frame 0");
@@ -430,7 +430,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      check_register(ADDR_READBACK_FRAME, 32'd0, "READBACK_FRAME");
      check_status_bit(HOLD_OVERWRITTEN, 1'b0, "HOLD_OVERWRITTEN");
      check_records(first, "held frame 0 after frame 1 completed");
-@@ -1449,6 +1563,7 @@
+@@ -1439,6 +1553,7 @@
  
      // The result of frame 1 waits behind the first while frame 2 is matched
      wait_fit_idle();
@@ -438,7 +438,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      read_status(status);
      if (status[RESULT_OVERRUN] || !result_valid)
        report_error($sformatf("STATUS %08h, result_valid %0d with one result waiting behind the first", status,
-@@ -1472,6 +1587,7 @@
+@@ -1462,6 +1577,7 @@
  
      // The third result replaced the second, and the first is still offered
      wait_fit_idle();
@@ -446,7 +446,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      read_status(status);
      if (!status[RESULT_OVERRUN])
        report_error($sformatf("STATUS %08h after a third result, expected RESULT_OVERRUN", status));
-@@ -1508,6 +1624,8 @@
+@@ -1498,6 +1614,8 @@
      wait_frame_sent();
      check_status_bit(FRAMING_ERROR, 1'b1, "FRAMING_ERROR");
      clear_status_bit(FRAMING_ERROR, "FRAMING_ERROR");
@@ -455,7 +455,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      write_settings(third);
  
      // Frame 2 goes to the skipped frame's store while frame 0 is read back
-@@ -1527,6 +1645,7 @@
+@@ -1517,6 +1635,7 @@
      wait_readback_frame(2);
      check_records(third, "frame 2 (single_row_compact)");
      wait_results();
@@ -463,7 +463,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      check_clean_status();
    endtask
  
-@@ -1554,6 +1673,7 @@
+@@ -1544,6 +1663,7 @@
      check_records(first, "frame 0");
      while (results_offered != 1)
        wait_cycles(16);
@@ -471,7 +471,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
  
      // Core reset during a record read in mid-frame
      wait_line(40);
-@@ -1574,6 +1694,7 @@
+@@ -1564,6 +1684,7 @@
      else
        note("record read in flight answered with SLVERR");
      abort_streams();
@@ -479,7 +479,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      wait_cycles(20);
      result_ready_mode = 0;
  
-@@ -1584,6 +1705,7 @@
+@@ -1574,6 +1695,7 @@
      @(posedge clk);
      #1;
      rst_n = 1'b1;
@@ -487,7 +487,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      check_register(ADDR_GRID_Y0, case_params[second][7] & 32'h3FF, "GRID_Y0 after rst_n");
      wait_frame_sent();
      note("rst_n released, lines 41 and 42 taken without a start of frame");
-@@ -1603,13 +1725,15 @@
+@@ -1593,13 +1715,15 @@
      expect_result(clean, 0, 2);
      wait_line(60);
      read_register(ADDR_RECORD + 12'(4 * 7), data, RESP_SLVERR);
@@ -504,7 +504,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      logic [31:0] status;
      check_register(ADDR_ID, ID_VALUE, "ID");
      check_register(ADDR_CONTROL, 32'd0, "CONTROL");
-@@ -1621,7 +1745,7 @@
+@@ -1611,7 +1735,7 @@
      check_register(ADDR_TUKEY_CUTOFF, 32'd64, "TUKEY_CUTOFF");
      check_register(ADDR_PIVOT_FRACTION, 32'd4, "PIVOT_FRACTION");
      check_register(ADDR_MIN_RECORDS, 32'd32, "MIN_RECORDS");
@@ -513,7 +513,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      for (int g = 0; g < 16; g++)
        check_register(ADDR_HBASE + 12'(4 * g), 32'd0, $sformatf("HBASE[%0d]", g));
      read_status(status);
-@@ -1675,7 +1799,8 @@
+@@ -1665,7 +1789,8 @@
      #1;
      cfg_rst_n = 1'b1;
      check_register(ADDR_GRID_Y0, 32'd24, "GRID_Y0 in the first cycle after cfg_rst_n");
@@ -523,7 +523,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      check_status_bit(RECORDS_VALID, 1'b1, "RECORDS_VALID");
      check_register(ADDR_READBACK_FRAME, 32'd0, "READBACK_FRAME");
  
-@@ -1715,27 +1840,42 @@
+@@ -1705,27 +1830,42 @@
                               case_records[custom][first_record]));
      else
        note("first record read after cfg_rst_n returned its own record");
@@ -567,7 +567,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      check_clean_status();
    endtask
  
-@@ -1761,6 +1901,7 @@
+@@ -1751,6 +1891,7 @@
      if (!status[PAIRING_TIMEOUT] || status[FRAMING_ERROR])
        report_error($sformatf("STATUS %08h after a pairing time-out, expected PAIRING_TIMEOUT alone", status));
      clear_status_bit(PAIRING_TIMEOUT, "PAIRING_TIMEOUT");
@@ -575,7 +575,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      wait_cycles(2000);
  
      // Short line on the left, then a frame whose starts of frame are 3000 cycles apart
-@@ -1778,6 +1919,7 @@
+@@ -1768,6 +1909,7 @@
      wait_readback_frame(1);
      check_records(clean, "frame 1 after a short line");
      wait_fit_idle();
@@ -583,7 +583,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      check_clean_status();
      write_settings(basic);
  
-@@ -1788,6 +1930,7 @@
+@@ -1778,6 +1920,7 @@
      wait_cycles(100);
      check_status_bit(FRAMING_ERROR, 1'b1, "FRAMING_ERROR");
      clear_status_bit(FRAMING_ERROR, "FRAMING_ERROR");
@@ -591,7 +591,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      start_frame(basic, 3, 5);
      wait_line(0);
      write_settings(quick);
-@@ -1798,6 +1941,7 @@
+@@ -1788,6 +1931,7 @@
      check_status_bit(FRAMING_ERROR, 1'b1, "FRAMING_ERROR");
      clear_status_bit(FRAMING_ERROR, "FRAMING_ERROR");
      wait_readback_frame(4);
@@ -599,7 +599,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      check_records(quick, "frame 4 after a long line and a start of frame at line 6");
      check_clean_status();
      write_settings(basic);
-@@ -1811,16 +1955,18 @@
+@@ -1801,16 +1945,18 @@
      start_frame(basic, 3);
      expect_result(basic, 6, 2);
      wait_readback_frame(6);
@@ -620,7 +620,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      int          index;
      logic [31:0] status;
      logic [31:0] frame;
-@@ -1847,6 +1993,10 @@
+@@ -1837,6 +1983,10 @@
      end else
        report_error($sformatf("READBACK_FRAME %0d after frame 7 was cut short, expected 6 or 7", frame));
      wait_results();
@@ -631,7 +631,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      check_clean_status();
    endtask
  
-@@ -1855,11 +2005,13 @@
+@@ -1845,11 +1995,13 @@
      int          first;
      int          second;
      int          third;
@@ -645,7 +645,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
      watchdog_cycle = cycle + 1_000_000;
  
      // Add gaps of up to 16 cycles on both streams and delays on every AXI4-Lite channel
-@@ -1878,6 +2030,7 @@
+@@ -1868,6 +2020,7 @@
        wait_cycles(64);
      offered_cycle = cycle;
      note("result of frame 0 offered, result_ready held low");
@@ -653,7 +653,7 @@ diff -ruN a/tb/stereo_calibrator_tb.sv b/tb/stereo_calibrator_tb.sv
  
      // Check that the result of frame 1 waits behind it
      wait_readback_frame(1);
-@@ -1891,14 +2044,24 @@
+@@ -1881,14 +2034,24 @@
                               result_valid, results_offered));
      else
        note("fit of frame 1 done, its result waits behind the offered one");
