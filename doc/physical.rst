@@ -451,9 +451,14 @@ tree of ``clk`` from the port through the unit gates to the inferred gates,
 and the ``cfg_clk`` tree the same way. Because ``sg13g2_slgcp_1`` is the
 kit's only gate with a test enable and has a weak output, the tree builder
 puts a buffer behind most gates (1,371 buffers in run 14). Half the gates lie
-within 32 um of their farthest register and nine tenths within 78 um. A few sets span several pair channels or units, and their gate stands
+within 32 um of their farthest register and nine tenths within 78 um. A few sets span several units, and their gate stands
 up to 718 um from a register (``u_right_input.clockgate$_39``), which the
-buffers behind it serve.
+buffers behind it serve. On release 1.4's base the floorplan fences the 64
+gates whose registers all lie in one pair channel into that channel, and
+``make report-gate-channels`` finds no gate whose registers span a channel
+and another group. That base has 981 inferred gates and 3,094 clock-tree
+cells (4,096 in release 1.3), and its SRAM clocks lead their registers by
+0.875 to 1.007 ns at slow (runs 28 and 29).
 
 The SRAM tree is not gated, because each macro stops itself by its enables.
 The tree step's loop still delays the register tree until every macro's
