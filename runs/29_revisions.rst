@@ -71,12 +71,14 @@ not end in either round::
       no-proof no relation between the registers was found; the reset leaves registers unset ...
     diagnosis: no trace: no run was found that reaches a case in which the designs part; 8401 registers of the golden stayed unknown
 
-Release 1.4's band read and settings registers load only behind an enable
-and have no reset, so after the reset they hold unknown values until their
-first load, which the search must carry. The same job was tried on the
+The cause has not been traced. The change from release 1.3, whose eco3
+proof ended within 300 s, is that band read's read-data, rotation and later
+tag registers, which have no reset, now load only behind a read, so after
+the reset they hold unknown values until their first load. The same job was tried on the
 second round's netlists with a wall budget of 1,500 s (its search share ran
 out at 530 s) and of 3,300 s (at 1,993 s), with ``unset_registers`` set to ``chosen_after_reset`` and to
-``coupled``, and in mode ``settled``: none ended. With ``unseen`` the
+``coupled``, with ``test_mode`` held at 0 as well as ``scan_en``, and in the
+modes ``settled`` and ``replace``: none ended. With ``unseen`` the
 checker showed a trace in which the golden alone differs from itself, at
 the cost store's address, which unreset scheduler registers drive after the
 reset. eco3 is therefore not built on release 1.4, and its configurations
