@@ -211,9 +211,10 @@ Pins are on the edges that :doc:`physical` gives.
 
 The static IR-drop limit of 3% per rail is shared with the SoC's grid,
 since the two drops add. With ideal supplies on its TopMetal1 pins, the
-block's own drop at release 1.3's workload power is 0.098% at 120 MHz
-(58.8 mW at the typical corner) and 0.109% at 133 MHz (65.3 mW) on the
-worse rail (run 26). It was 0.154% in release 1.2 (run 21). The block takes
+block's own drop at release 1.4's workload power is 0.093% at 120 MHz
+(49.8 mW at the typical corner) and 0.104% at 133 MHz (55.3 mW) on the
+worse rail of the base (run 30). It was 0.098% and 0.109% in release 1.3
+(run 26) and 0.154% in release 1.2 (run 21). The block takes
 0.3% of the 3% as its share, and the SoC's grid may drop up to 2.7% at the
 block's straps.
 

@@ -390,9 +390,17 @@ standard cells, macros and fill excluded.
      - 0
      - not run
      - 1,219,897 and 1,222,650
+   * - 30 whole sign-off of release 1.4's base, 120 MHz and 133 MHz
+     - GDS, SIGNOFF PASS at both grades
+     - +0.965 and +0.132
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 1,219,297
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09, 12,
-15, 16, 21, 22, 23 and 26 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
+15, 16, 21, 22, 23, 26 and 30 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
 in ``runs/signoff.csv``, which the sign-off command writes (``--record``). From run 24
 on, the same layouts are timed at both grades, 120 MHz and 133 MHz.
 

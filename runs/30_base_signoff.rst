@@ -1,0 +1,73 @@
+Run 30: whole sign-off of release 1.4's base
+============================================
+
+The sign-off command ran every check on release 1.4's base (the layout of
+run 28, unchanged since) at both grades, one run after the other, with the
+record of run 29 (commit eeccaa9)::
+
+    signoff run signoff/stereo_calibrator.toml -j 8 --out build/signoff/...
+    signoff run signoff/stereo_calibrator_133.toml -j 8 --out build/signoff/...
+
+The first attempt failed its lock check, because two locked bench patches
+of the revisions (``eco/eco1/bench.patch``, ``eco/eco2/bench.patch``) had
+been written again against the new sources. They were put back as locked
+(commit c469a99), and the runs were started again::
+
+    FAIL  lock         2 of 3 items passed, 1 s
+            fail files: 2 of 66 locked files are missing or changed: eco/eco1/bench.patch, eco/eco2/bench.patch
+
+At 120 MHz::
+
+    PASS  drc          3 of 3 items passed, 3594 s
+    SIGNOFF PASS stereo_calibrator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The run took 1 h 0 min, most of it in the extra rule deck of the DRC.
+DRC found 0 violations, LVS passed, and the static IR drop was 0.093%
+(1.12 mV) on the worse rail, against 0.098% in release 1.3 at the lower
+power. Mutants were caught 29 of 30 and 15 of 20 control mutants (14 in
+release 1.3). The survivors are the ``sad_row`` sum bit and the control
+mutants ``row_before``, ``left_first``, ``unfit_seen``, ``shift < 24`` and
+``pin_left``, which the unit bench of band read catches
+(``tests/units/read/run.sh``).
+
+At 133 MHz::
+
+    PASS  drc          3 of 3 items passed, 3418 s
+    SIGNOFF PASS stereo_calibrator_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The run took 57 min. DRC found 0 violations, LVS passed, and the static IR
+drop was 0.104% (1.25 mV), against 0.109% in release 1.3. Setup was
++0.132 ns, hold +0.088 ns and the workload power 55.31 mW, as in run 29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Base
+     - Release 1.3, 120 MHz
+     - Release 1.4, 120 MHz
+     - Release 1.3, 133 MHz
+     - Release 1.4, 133 MHz
+   * - Verdict
+     - PASS (run 26)
+     - PASS
+     - PASS (run 26)
+     - PASS
+   * - DRC violations, LVS
+     - 0, pass
+     - 0, pass
+     - 0, pass
+     - 0, pass
+   * - Static IR drop, worse rail
+     - 0.098%
+     - 0.093%
+     - 0.109%
+     - 0.104%
+   * - Mutants, all and control
+     - 29 of 30, 14 of 20
+     - 29 of 30, 15 of 20
+     - 29 of 30, 14 of 20
+     - 29 of 30, 15 of 20
+
+Not run: the whole sign-off of eco1 and eco2 (their record checks passed in
+run 29), and anything on eco3, which is not built on release 1.4.
