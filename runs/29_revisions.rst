@@ -170,5 +170,9 @@ takes an enable through the same cycle's grant: the 41 issue-edge tags of
 band read stay ungated, and band read's and scheduler's classes keep
 +0.128 ns or more.
 
+The pictures ``runs/routed.png``, ``runs/routed_eco1.png`` and
+``runs/routed_eco2.png`` are drawn from these layouts at 4 um a pixel.
+``runs/routed_eco3.png`` is still release 1.3's eco3.
+
 Not run here: the whole sign-off of each configuration (DRC, LVS, IR drop,
 crossings, mutants and the rest), and eco3's layout and checks.
