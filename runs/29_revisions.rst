@@ -77,8 +77,9 @@ tag registers, which have no reset, now load only behind a read, so after
 the reset they hold unknown values until their first load. The same job was tried on the
 second round's netlists with a wall budget of 1,500 s (its search share ran
 out at 530 s) and of 3,300 s (at 1,993 s), with ``unset_registers`` set to ``chosen_after_reset`` and to
-``coupled``, with ``test_mode`` held at 0 as well as ``scan_en``, and in the
-modes ``settled`` and ``replace``: none ended. With ``unseen`` the
+``coupled``, with ``test_mode`` held at 0 as well as ``scan_en``, with the
+synthesis stages of eco3 as hints, and in the modes ``settled`` and
+``replace``: none ended. With ``unseen`` the
 checker showed a trace in which the golden alone differs from itself, at
 the cost store's address, which unreset scheduler registers drive after the
 reset. eco3 is therefore not built on release 1.4, and its configurations
