@@ -69,5 +69,39 @@ drop was 0.104% (1.25 mV), against 0.109% in release 1.3. Setup was
      - 29 of 30, 14 of 20
      - 29 of 30, 15 of 20
 
+Slack of the base in every mode and corner, release 1.3 (run 26) against
+release 1.4 (this run), slow / typical / fast, in ns. Shift mode is the
+same at both grades. Power by group is in run 28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Base
+     - 1.3 at 120 MHz
+     - 1.4 at 120 MHz
+     - 1.3 at 133 MHz
+     - 1.4 at 133 MHz
+   * - Setup, func
+     - +1.076 / +2.129 / +2.727
+     - +0.965 / +2.185 / +2.763
+     - +0.331 / +1.729 / +2.327
+     - +0.132 / +1.785 / +2.363
+   * - Hold, func
+     - +0.232 / +0.122 / +0.027
+     - +0.255 / +0.151 / +0.088
+     - +0.232 / +0.122 / +0.027
+     - +0.255 / +0.151 / +0.088
+   * - Setup, shift
+     - +12.831 / +15.352 / +16.821
+     - +12.199 / +15.313 / +17.014
+     - +12.831 / +15.352 / +16.821
+     - +12.199 / +15.313 / +17.014
+   * - Hold, shift
+     - +0.251 / +0.122 / +0.027
+     - +0.255 / +0.151 / +0.088
+     - +0.251 / +0.122 / +0.027
+     - +0.255 / +0.151 / +0.088
+
 Not run: the whole sign-off of eco1 and eco2 (their record checks passed in
 run 29), and anything on eco3, which is not built on release 1.4.
