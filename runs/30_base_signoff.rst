@@ -103,5 +103,14 @@ same at both grades. Power by group is in run 28.
      - +0.251 / +0.122 / +0.027
      - +0.255 / +0.151 / +0.088
 
-Not run: the whole sign-off of eco1 and eco2 (their record checks passed in
-run 29), and anything on eco3, which is not built on release 1.4.
+eco1 at 133 MHz was run the same way after the base (57 min)::
+
+    SIGNOFF PASS stereo_calibrator_eco1_133: 31 passed; not applicable: rebuilt, levels, faults
+
+DRC found 0 violations, LVS passed, the IR drop was 0.104%, setup +0.079 ns,
+38 cells added and 4 moved, and the mutants were caught 29 of 30 and 16 of
+20 control mutants.
+
+Not run: the whole sign-off of eco1 at 120 MHz and of eco2 (their record
+checks passed in run 29), and anything on eco3, which is not built on
+release 1.4.
