@@ -80,6 +80,7 @@ module band_scheduler
 
   logic        frame_begin;
   logic        grid_advance;
+  logic        last_grid_done;
   logic        scan_entry;
   settings_t   next_settings;
   logic [10:0] next_y0;
@@ -108,6 +109,7 @@ module band_scheduler
   // Start a frame once the previous one has written its records
   assign frame_begin = grid_state == IDLE && frame_waiting && !records_outstanding;
   assign grid_advance = grid_state == RUN && grid_done && grid != 4'(GRID_ROWS - 1);
+  assign last_grid_done = grid_state == RUN && grid_done && grid == 4'(GRID_ROWS - 1);
   assign scan_entry = frame_begin || grid_advance;
   assign next_settings = frame_begin ? frame_settings : match_settings;
   assign next_y0 = frame_begin ? 11'(frame_settings.grid_y0) : grid_y0 + 11'(match_settings.grid_y_step);
@@ -149,8 +151,11 @@ module band_scheduler
         frame_waiting <= 1'b0;
       end
 
+      // Clear on the last record even when it comes with grid row 15's end
       if (frame_records_done) begin
         records_outstanding <= 1'b0;
+      end else if (last_grid_done) begin
+        records_outstanding <= 1'b1;
       end
 
       if (frame_begin) begin
@@ -187,7 +192,6 @@ module band_scheduler
             release_buffer <= grid[0];
             if (grid == 4'(GRID_ROWS - 1)) begin
               grid_state <= IDLE;
-              records_outstanding <= 1'b1;
             end else begin
               grid_state <= SCAN;
             end
@@ -522,5 +526,9 @@ module band_scheduler
   assign issue_shift = fill_shift;
   assign issue_window = fill_window;
   assign issue_last = issue_busy && (&bank_finishing) && (!left_busy || left_half);
+
+  // The last record of a frame never comes before grid row 15 ends, so its pulse always
+  // meets or follows the flag that it clears
+  last_record_after_grid: assert property (@(posedge clk) disable iff (!rst_n) (grid_state == RUN && grid == 4'(GRID_ROWS - 1) && !grid_done) |-> !frame_records_done);
 
 endmodule

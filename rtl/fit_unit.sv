@@ -6,11 +6,13 @@ module fit_unit
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         srst_n,
   input  logic         scan_en,
   input  logic         fit_start,
   input  logic [15:0]  fit_frame_number,
   input  settings_t    match_settings,
   output logic         fit_busy,
+  output logic         status_busy,
   output logic         fit_read,
   input  logic         fit_read_grant,
   output logic [8:0]   fit_read_address,
@@ -341,6 +343,18 @@ module fit_unit
       end else if (state == FINISH) begin
         fit_busy <= 1'b0;
       end
+    end
+  end
+
+  // Copy busy for STATUS with the synchronous reset, because the configuration
+  // domain samples it and must not see it fall in mid-cycle
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      status_busy <= 1'b0;
+    end else if (fit_start) begin
+      status_busy <= 1'b1;
+    end else if (state == FINISH) begin
+      status_busy <= 1'b0;
     end
   end
 

@@ -102,6 +102,7 @@ module stereo_calibrator
   logic        records_valid;
   logic [15:0] readback_frame;
   logic        fit_busy;
+  logic        status_busy;
   logic        frame_active;
   logic        event_framing_error;
   logic        event_hold_overwritten;
@@ -141,7 +142,7 @@ module stereo_calibrator
     .core_ready             (core_ready),
     .records_valid          (records_valid),
     .readback_frame         (readback_frame),
-    .fit_busy               (fit_busy),
+    .fit_busy               (status_busy),
     .frame_active           (frame_active),
     .event_framing_error    (event_framing_error),
     .event_hold_overwritten (event_hold_overwritten),
@@ -396,11 +397,13 @@ module stereo_calibrator
   fit_unit u_fit_unit (
     .clk              (clk),
     .rst_n            (core_arst_n),
+    .srst_n           (core_srst_n),
     .scan_en          (scan_en),
     .fit_start        (fit_start),
     .fit_frame_number (fit_frame_number),
     .match_settings   (match_settings),
     .fit_busy         (fit_busy),
+    .status_busy      (status_busy),
     .fit_read         (fit_read),
     .fit_read_grant   (fit_read_grant),
     .fit_read_address (fit_read_address),

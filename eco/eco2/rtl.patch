@@ -20,15 +20,7 @@ diff -ruN a/rtl/control_registers.sv b/rtl/control_registers.sv
 diff -ruN a/rtl/fit_unit.sv b/rtl/fit_unit.sv
 --- a/rtl/fit_unit.sv
 +++ b/rtl/fit_unit.sv
-@@ -6,6 +6,7 @@
- (
-   input  logic         clk,
-   input  logic         rst_n,
-+  input  logic         srst_n,
-   input  logic         scan_en,
-   input  logic         fit_start,
-   input  logic [15:0]  fit_frame_number,
-@@ -16,6 +17,7 @@
+@@ -18,6 +18,7 @@
    output logic [8:0]   fit_read_address,
    input  logic         fit_read_valid,
    input  logic [31:0]  fit_read_data,
@@ -36,7 +28,7 @@ diff -ruN a/rtl/fit_unit.sv b/rtl/fit_unit.sv
    output logic         fit_done,
    output logic [127:0] fit_result
  );
-@@ -1103,6 +1105,30 @@
+@@ -1117,6 +1118,30 @@
      end
    end
  
@@ -67,7 +59,7 @@ diff -ruN a/rtl/fit_unit.sv b/rtl/fit_unit.sv
    // Pack the result
    logic [95:0] theta_fields;
  
-@@ -1166,6 +1192,7 @@
+@@ -1180,6 +1205,7 @@
    data_only_when_read: assert property (@(posedge clk) disable iff (!rst_n) fit_read_valid |-> record_pending);
    busy_after_start: assert property (@(posedge clk) disable iff (!rst_n) $past(fit_start) |-> fit_busy);
    done_ends_busy: assert property (@(posedge clk) disable iff (!rst_n) fit_done |-> !fit_busy);
@@ -78,31 +70,23 @@ diff -ruN a/rtl/fit_unit.sv b/rtl/fit_unit.sv
 diff -ruN a/rtl/stereo_calibrator.sv b/rtl/stereo_calibrator.sv
 --- a/rtl/stereo_calibrator.sv
 +++ b/rtl/stereo_calibrator.sv
-@@ -102,6 +102,7 @@
-   logic        records_valid;
+@@ -103,6 +103,7 @@
    logic [15:0] readback_frame;
    logic        fit_busy;
+   logic        status_busy;
 +  logic [9:0]  rejected_count;
    logic        frame_active;
    logic        event_framing_error;
    logic        event_hold_overwritten;
-@@ -142,6 +143,7 @@
+@@ -143,6 +144,7 @@
      .records_valid          (records_valid),
      .readback_frame         (readback_frame),
-     .fit_busy               (fit_busy),
+     .fit_busy               (status_busy),
 +    .rejected_count         (rejected_count),
      .frame_active           (frame_active),
      .event_framing_error    (event_framing_error),
      .event_hold_overwritten (event_hold_overwritten),
-@@ -396,6 +398,7 @@
-   fit_unit u_fit_unit (
-     .clk              (clk),
-     .rst_n            (core_arst_n),
-+    .srst_n           (core_srst_n),
-     .scan_en          (scan_en),
-     .fit_start        (fit_start),
-     .fit_frame_number (fit_frame_number),
-@@ -406,6 +409,7 @@
+@@ -409,6 +411,7 @@
      .fit_read_address (fit_read_address),
      .fit_read_valid   (fit_read_valid),
      .fit_read_data    (fit_read_data),

@@ -93,7 +93,7 @@ diff -ruN a/rtl/result_port.sv b/rtl/result_port.sv
 diff -ruN a/rtl/stereo_calibrator.sv b/rtl/stereo_calibrator.sv
 --- a/rtl/stereo_calibrator.sv
 +++ b/rtl/stereo_calibrator.sv
-@@ -107,6 +107,7 @@
+@@ -108,6 +108,7 @@
    logic        event_framing_error;
    logic        event_hold_overwritten;
    logic        event_result_overrun;
@@ -101,7 +101,7 @@ diff -ruN a/rtl/stereo_calibrator.sv b/rtl/stereo_calibrator.sv
    logic        event_pairing_timeout;
    logic        event_fit_skipped;
  
-@@ -148,6 +149,7 @@
+@@ -149,6 +150,7 @@
      .event_framing_error    (event_framing_error),
      .event_hold_overwritten (event_hold_overwritten),
      .event_result_overrun   (event_result_overrun),
@@ -109,7 +109,7 @@ diff -ruN a/rtl/stereo_calibrator.sv b/rtl/stereo_calibrator.sv
      .event_pairing_timeout  (event_pairing_timeout),
      .event_fit_skipped      (event_fit_skipped)
    );
-@@ -423,7 +425,8 @@
+@@ -425,7 +427,8 @@
      .result_data          (result_data),
      .result_valid         (result_valid),
      .result_ready         (result_ready),
