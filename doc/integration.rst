@@ -187,8 +187,8 @@ Streams and result
 
 The ISP must tolerate back-pressure on each stream for up to one line period
 (2,000 cycles), and while one stream's start of frame waits up to 4,096 cycles
-for the other's. At the full rate of 60 frames a second no back-pressure
-occurs in normal operation.
+for the other's. At the full rate of 60 frames a second, with a
+``GRID_Y_STEP`` of 10 or more, no back-pressure occurs.
 
 The rectification engine takes one result a frame. A result stays offered
 until it is taken, and at most one newer result waits behind it.

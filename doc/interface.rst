@@ -107,15 +107,22 @@ lines. The two streams have their own handshakes and are not required to be
 aligned. The input holds ``isp_*_tready`` low when its buffer is full, while
 a start of frame waits for the other stream, and while a band row that the
 matcher still reads would be overwritten. The ISP must therefore tolerate
-back-pressure of up to one line period.
+back-pressure of up to one line period. At 60 frames a second this holds for
+a ``GRID_Y_STEP`` of 10 or more. At 8 or 9, the left buffer of a grid row can
+be needed again before that grid row ends, and the left stream is then held
+for up to about 3,000 cycles plus the right stream's lag before a grid row's
+left rows.
 
 A frame is accepted when both streams present a start-of-frame beat. The
 stream that presents its start of frame first is held, with ``tready`` low,
-until the other one arrives. If the other start of frame does not arrive
-within 4,096 ``clk`` cycles, the held start of frame and the rest of that
-frame are discarded on both streams, and ``PAIRING_TIMEOUT`` is set. A start
-of frame that arrives on the late stream within 4,096 cycles after that
-time-out is taken as part of the discarded frame and is discarded too.
+until the other one arrives. It takes its start-of-frame beat and at most one
+beat after it before ``tready`` falls. A start of frame offered up to 4,095
+``clk`` cycles after the first one pairs with it. From 4,097 cycles on, the
+first one and the rest of that frame are discarded on both streams, and
+``PAIRING_TIMEOUT`` is set. At 4,096 cycles either can happen. A start of
+frame on the late stream offered up to 8,190 cycles after the first one is
+discarded with it, and one offered 8,193 cycles or more after it is held as a
+new start of frame. In between, either can happen.
 
 A framing error is a line whose ``tlast`` is missing on beat 639 or present on
 another beat, or a start of frame before the last line of the running frame.
@@ -154,7 +161,7 @@ for the port.
    * - 111:96
      - Frame number of the records that the fit used
    * - 120:112
-     - Records with a weight above zero in the last completed solve
+     - Records with a weight above zero in the last completed solve, or 0 when no solve completed
    * - 123:121
      - Solves completed, 5 for a valid result
    * - 124
@@ -204,7 +211,7 @@ with OKAY and has no effect.
      - ``READBACK_FRAME``
      - RO
      - 0
-     - Bits 15:0: frame number of the records that read-back returns
+     - Bits 15:0: frame number of the records that read-back returns. While ``READBACK_HOLD`` is 1, the number that it had when the bit was set, also after ``HOLD_OVERWRITTEN``
    * - 0x010
      - ``GRID_Y0``
      - RW
@@ -214,7 +221,7 @@ with OKAY and has no effect.
      - ``GRID_Y_STEP``
      - RW
      - 60
-     - Bits 5:0: rows from one grid row to the next; a value below 8 is stored as 8
+     - Bits 5:0: rows from one grid row to the next; a value below 8 is stored as 8. At 60 frames a second use 10 or more.
    * - 0x018
      - ``PATCH_X0``
      - RW
@@ -313,7 +320,7 @@ Status bits
    * - 9
      - ``FRAME_ACTIVE``
      - RO
-     - A frame has been accepted and its records are not complete
+     - A frame has been accepted and its records are neither complete nor abandoned by a framing error
 
 A W1C bit is cleared by writing 1 to it. An event in the same cycle as the
 clearing write sets the bit again.
@@ -349,10 +356,11 @@ completed frame stays intact while its successor is written.
 
 Record read-back returns the store of the last completed frame. While
 ``READBACK_HOLD`` is 1 it stays on the store that was selected when the bit
-was set, ``READBACK_FRAME`` keeps that store's frame number, and
-``HOLD_OVERWRITTEN`` is set as soon as a new frame writes its first record
-into that store. A record read is answered with SLVERR and data 0 while
-``RECORDS_VALID`` is 0.
+was set. ``HOLD_OVERWRITTEN`` is set by every record that a new frame writes
+into that store, from its first. A hold that is set before the first frame
+after a core reset completes keeps the store that this frame writes, and the
+frame's first record sets ``HOLD_OVERWRITTEN``. A record read is answered
+with SLVERR and data 0 while ``RECORDS_VALID`` is 0.
 
 AXI4-Lite transfers
 -------------------
@@ -384,9 +392,9 @@ can be applied alone.
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - The streams, matcher, minimum search, fit and result port are cleared. ``isp_*_tready`` and ``result_valid`` fall with the reset. ``RECORDS_VALID`` is cleared, so record reads are answered with SLVERR until a frame completes after the reset, and a record read in flight is answered with SLVERR. After the release, the inputs discard beats up to the first start of frame. The register file keeps its contents.
+     - The streams, matcher, minimum search, fit and result port are cleared. ``isp_*_tready`` and ``result_valid`` fall with the reset. ``RECORDS_VALID`` is cleared, so record reads are answered with SLVERR until a frame completes after the reset, and a record read in flight is answered with SLVERR. ``READBACK_FRAME`` reads 0 until a frame completes. After the release, the inputs discard beats up to the first start of frame. The register file keeps its contents.
    * - ``cfg_rst_n`` alone
-     - The register file returns to its reset values and the AXI4-Lite ready and valid outputs are low. A transfer in flight is dropped with no response. The core goes on with the copy of the settings that its frame took and takes the reset values at its next accepted frame.
+     - The register file returns to its reset values and the AXI4-Lite ready and valid outputs are low. ``READBACK_FRAME`` and ``STATUS`` bits 0, 8 and 9 keep the core's values. A transfer in flight is dropped with no response. The core goes on with the copy of the settings that its frame took and takes the reset values at its next accepted frame.
    * - either
      - The disparity pass-through has no reset and keeps its two-cycle delay.
 
@@ -467,8 +475,10 @@ Where requests meet
      - Writes and reads use separate ports. A read of the address being written returns the old or the new record, so use ``READBACK_HOLD`` to read a complete frame.
    * - Fit read and read-back read in one cycle
      - Read-back goes first and the fit waits one cycle, whichever stores the two reads address.
+   * - Record read and a write that changes ``READBACK_HOLD`` in one cycle
+     - The read can return the record of the store before or after the change.
    * - Register write in mid-frame
-     - Takes effect at the next accepted frame.
+     - Takes effect at the next accepted frame. A write taken at or before the ``clk`` edge at which the later of the two start-of-frame beats is taken applies to that frame, and a later one to the next frame.
    * - Register write and read of one register in one cycle
      - The read returns the old value.
    * - W1C write and a status event in one cycle

@@ -217,9 +217,9 @@ where c is ``TUKEY_CUTOFF``. The accumulators hold exact sums:
    A_{jk} = \sum_i w_i \phi_{ij} \phi_{ik}, \qquad b_j = \sum_i w_i \phi_{ij} d_i
 
 in 40 bits. Before a solve, n is the number of records with w > 0. The solve
-fails with status 2 if n < ``MIN_RECORDS``, and with status 3 if those records
-lie in fewer than two grid rows or fewer than three patch columns (values of
-p).
+fails with status 2 if n < ``MIN_RECORDS``, and otherwise with status 3 if
+those records lie in fewer than two grid rows or fewer than three patch
+columns (values of p).
 
 The solver works on 32-bit signed values:
 
