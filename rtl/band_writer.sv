@@ -166,6 +166,7 @@ module band_writer
   logic        patch_half;
   logic        patch_word;
   logic        buffer_busy;
+  logic        row_end;
   logic        left_take;
   logic        left_write;
   logic        grid_row_complete;
@@ -186,8 +187,11 @@ module band_writer
   assign patch_half = 9'(left_word_index) != patch_column;
   assign patch_word = patch < 5'(PATCHES_PER_ROW) && (9'(left_word_index) == patch_column || 9'(left_word_index) == patch_column + 9'd1);
   assign buffer_busy = held[fill_grid[0]];
+  assign row_end = row_offset[2:0] == 3'(PATCH_HEIGHT - 1) && left_word_index == 8'(WORDS_PER_LINE - 1);
 
-  // Hold or drop each left word
+  // Hold or drop each left word. The word that completes a grid row waits for the buffer
+  // too, because a row with no patch inside the image has no patch word to wait, and its
+  // hold would come before the release of the grid row that still reads the buffer.
   always_comb begin
     left_take = 1'b0;
     if (left_restart) begin
@@ -196,7 +200,7 @@ module band_writer
       left_take = 1'b1;
     end else if (!fill_y0_valid) begin
       left_take = 1'b0;
-    end else if (row_inside && patch_word && buffer_busy) begin
+    end else if (row_inside && (patch_word || row_end) && buffer_busy) begin
       left_take = 1'b0;
     end else begin
       left_take = 1'b1;
@@ -205,7 +209,7 @@ module band_writer
 
   assign left_word_ready = left_take;
   assign left_write = left_word_valid && left_take && !left_discard && !fill_done && row_inside && patch_word;
-  assign grid_row_complete = left_word_valid && left_take && !left_discard && !fill_done && row_inside && row_offset[2:0] == 3'(PATCH_HEIGHT - 1) && left_word_index == 8'(WORDS_PER_LINE - 1);
+  assign grid_row_complete = left_word_valid && left_take && !left_discard && !fill_done && row_inside && row_end;
   assign left_write_address = {patch, row_offset[2:0], patch_half};
 
   // Follow the grid rows of the frame
