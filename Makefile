@@ -83,7 +83,7 @@ $(PLACE)/placed.def: $(PLACE)/inputs.sha
 cts: $(CTS)/cts.odb
 
 $(CTS)/inputs.sha: $(PLACE)/placed.def FORCE
-	$(call record_inputs,$(PLACE)/placed.odb flow/cts.tcl flow/read_libraries.tcl flow/clock_arrival.tcl flow/buffer_tree.tcl flow/report_timing.tcl $(SDC_INPUTS),$(LAYOUT_SETTINGS))
+	$(call record_inputs,$(PLACE)/placed.odb flow/cts.tcl flow/via_estimates.tcl flow/read_libraries.tcl flow/clock_arrival.tcl flow/buffer_tree.tcl flow/report_timing.tcl $(SDC_INPUTS),$(LAYOUT_SETTINGS))
 
 $(CTS)/cts.odb: $(CTS)/inputs.sha
 	@echo "Clock tree"
@@ -131,19 +131,21 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 views: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/views/$(DESIGN_NAME)_$(corner).lib) $(FINAL)/views/$(DESIGN_NAME)_shift.sdc \
        $(foreach grade,$(CLOCK_GRADES),$(FINAL)/views/$(DESIGN_NAME)_func_$(grade).sdc)
 
-# Parasitics as the sign-off command extracts them, for the views and for an ECO that starts here
+# Parasitics of each corner as the sign-off command extracts them, for the views, the clock
+# check and an ECO that starts here
 EXTRACT = openroad -exit -no_splash -threads $(THREADS)
+EXTRACTED = $(foreach corner,$(VIEW_CORNERS),$(FINAL)/extracted_$(corner).spef)
 
 $(FINAL)/extract.sha: $(ROUTE)/route.def FORCE
 	$(call record_inputs,$(ROUTE)/route.def flow/extract.tcl flow/cut_resistance.tcl,$(LAYOUT_SETTINGS))
 
-$(FINAL)/extracted.spef: $(FINAL)/extract.sha
+$(FINAL)/extracted_typ.spef: $(FINAL)/extract.sha
 	@echo "Extraction"
-	EXTRACT_DEF=$(ROUTE)/route.def EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl > $(FINAL)/extract.log 2>&1 \
+	EXTRACT_DEF=$(ROUTE)/route.def EXTRACT_PREFIX=$(FINAL)/extracted $(EXTRACT) flow/extract.tcl > $(FINAL)/extract.log 2>&1 \
 	    || { tail -20 $(FINAL)/extract.log; exit 1; }
 
-$(FINAL)/views.sha: $(ROUTE)/route.def $(FINAL)/extracted.spef FORCE
-	$(call record_inputs,$(ROUTE)/route.odb $(FINAL)/extracted.spef flow/views.tcl flow/read_libraries.tcl $(SDC_INPUTS),$(LAYOUT_SETTINGS))
+$(FINAL)/views.sha: $(ROUTE)/route.def $(FINAL)/extracted_typ.spef FORCE
+	$(call record_inputs,$(ROUTE)/route.odb $(EXTRACTED) flow/views.tcl flow/read_libraries.tcl $(SDC_INPUTS),$(LAYOUT_SETTINGS))
 
 # The grade's constraints with a copy of the body that leaves out the drivers of the inputs
 $(FINAL)/views.sdc: $(FINAL)/views.sha
@@ -164,7 +166,7 @@ $(FINAL)/views/$(DESIGN_NAME)_func_%.sdc: $(FINAL)/views.sdc flow/mode_sdc.tcl f
 
 $(FINAL)/views/$(DESIGN_NAME)_%.lib: $(FINAL)/views.sdc
 	@echo "Views: $*"
-	VIEW_CORNER=$* VIEW_SDC=$< VIEW_SPEF=$(FINAL)/extracted.spef ROUTED_DB=$(ROUTE)/route.odb VIEWS_DIR=$(FINAL)/views \
+	VIEW_CORNER=$* VIEW_SDC=$< VIEW_SPEF=$(FINAL)/extracted_$*.spef ROUTED_DB=$(ROUTE)/route.odb VIEWS_DIR=$(FINAL)/views \
 	    $(LAYOUT) -log $(FINAL)/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(FINAL)/views_$*.log; exit 1; }
 
 # ECO revisions, ahead of the rules that name them
@@ -201,20 +203,20 @@ signoff: gds views $(addprefix eco-,$(ECO_SOURCES))
 	if [ -n "$$failed" ]; then echo "Signoff: failed:$$failed"; exit 1; fi; \
 	echo "Signoff: every level passed"
 
-# Clock arrivals and SRAM pin slack on the parasitics of flow/extract.tcl, which the
-# sign-off command and the hand-off views use, one session for each mode and corner
+# Clock arrivals and SRAM pin slack on each corner's parasitics of flow/extract.tcl, as the
+# sign-off command and the hand-off views have them, one session for each mode and corner
 CLOCK_REPORTS := $(FINAL)/clocks
 CLOCK_RUNS = func_slow func_typ func_fast shift_slow shift_typ shift_fast
 
-$(CLOCK_REPORTS)/inputs.sha: $(ROUTE)/route.def $(FINAL)/extracted.spef FORCE
-	$(call record_inputs,$(ROUTE)/route.odb $(FINAL)/extracted.spef flow/clock_report.tcl flow/clock_arrival.tcl flow/read_libraries.tcl $(SDC_INPUTS) $(SHIFT_SDC_FILE),$(CLOCK_RUNS) $(LAYOUT_SETTINGS))
+$(CLOCK_REPORTS)/inputs.sha: $(ROUTE)/route.def $(FINAL)/extracted_typ.spef FORCE
+	$(call record_inputs,$(ROUTE)/route.odb $(EXTRACTED) flow/clock_report.tcl flow/clock_arrival.tcl flow/read_libraries.tcl $(SDC_INPUTS) $(SHIFT_SDC_FILE),$(CLOCK_RUNS) $(LAYOUT_SETTINGS))
 
 $(CLOCK_REPORTS)/done: $(CLOCK_REPORTS)/inputs.sha
 	@echo "Clock reports: $(CLOCK_RUNS)"
 	@for run in $(CLOCK_RUNS); do \
 	    mode=$${run%_*}; corner=$${run#*_}; \
 	    sdc=$$([ $$mode = func ] && echo $(SDC_FILE) || echo $(SHIFT_SDC_FILE)); \
-	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=$$sdc CLOCK_SPEF=$(FINAL)/extracted.spef \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=$$sdc CLOCK_SPEF=$(FINAL)/extracted_$$corner.spef \
 	        ROUTED_DB=$(ROUTE)/route.odb REPORTS_DIR=$(CLOCK_REPORTS) \
 	        $(LAYOUT) -log $(CLOCK_REPORTS)/$$run.log flow/clock_report.tcl > /dev/null & \
 	done; \

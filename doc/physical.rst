@@ -254,14 +254,18 @@ judge arrivals on a global route, because the leaf wires route on Metal2 and
 Metal3 and the placement estimate left them 0.14 ns short.
 
 The project's own check (``make check-clocks``) reads the routed layout with
-the parasitics of ``flow/extract.tcl``, which the sign-off command and the
-hand-off views also use, one corner at a time (``flow/clock_report.tcl``). It
-holds every SRAM clock to an advance of 0.6 to 1.1 ns over the mean of its
+each corner's parasitics of ``flow/extract.tcl``, which the hand-off views also
+use, one corner at a time (``flow/clock_report.tcl``). The extraction rules of
+the kit are nominal, so, as in the sign-off extraction, the slow corner's file
+carries 1.12 times the extracted capacitance and the fast corner's 0.88 times
+(its capacitance unit is scaled). It holds every SRAM clock to an advance of 0.6 to 1.1 ns over the mean of its
 registers at the slow corner, and the mean insertion delays of the two trees
 to within 0.15 ns of each other at every corner. It also reports the worst
 slack of the paths that the advance trades against each other, at every
 corner and in both modes. In shift mode the SRAMs are disabled under
-``test_mode``, so no path into their pins is timed.
+``test_mode``, so no path into their pins is timed. The route step's own
+timing reports and the ECO stage's end reports read the router's nominal
+extraction and serve to judge a layout, not to sign it off.
 
 .. list-table::
    :header-rows: 1
@@ -1161,10 +1165,11 @@ again only when the content of its inputs or of ``flow/config.mk`` changes.
      - streams the routed layout and merges the macros' GDS
    * - ``make views``
      - writes the hand-off views: abstract LEF, Liberty at the slow, typical
-       and fast corners (one session a corner), SPEF from an OpenROAD
-       extraction with the technology LEF's cut resistances
-       (``flow/extract.tcl``, which matches the sign-off extraction where the
-       router's own reads up to 0.3 ns less delay), netlist, and the
+       and fast corners (one session a corner), SPEF of each corner from an
+       OpenROAD extraction with the technology LEF's cut resistances and the
+       corner's capacitance scale (``flow/extract.tcl``, which matches the
+       sign-off extraction where the router's own reads up to 0.3 ns less
+       delay), netlist, and the
        constraints of both modes, functional mode at both grades
    * - ``make check-constraints``
      - reads both modes' constraints, functional mode at both grades, on the

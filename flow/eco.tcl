@@ -268,7 +268,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 foreach corner $timing_corners {
     set kept $::env(RESULTS_DIR)/start_$corner.spef
-    set left_out [eco_kept_parasitics $::env(START_PARASITICS) $kept]
+    set left_out [eco_kept_parasitics $::env(START_PARASITICS)_$corner.spef $kept]
     read_spef -corner $corner $kept
     file delete $kept
     puts "ECO: start parasitics read for the $corner corner, $left_out changed nets estimated"

@@ -15,8 +15,8 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Take the parasitics of the sign-off style extraction (flow/extract.tcl), which the
-# router's own extraction underestimates on long nets, and write this corner's timing model
+# Take this corner's parasitics of the sign-off style extraction (flow/extract.tcl), which
+# the router's own extraction underestimates on long nets, and write its timing model
 read_spef $::env(VIEW_SPEF)
 file copy -force $::env(VIEW_SPEF) $views/$::env(DESIGN_NAME)_$corner.spef
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib

@@ -95,15 +95,15 @@ build/$(1)/flow/synth/synth.v: build/$(1)/src/patched $(ECO_START_$(1))/route.de
 build/$(1)/start/extract.sha: $(ECO_START_$(1))/route.def FORCE
 	$$(call record_inputs,$(ECO_START_$(1))/route.def flow/extract.tcl flow/cut_resistance.tcl,$(1))
 
-build/$(1)/start/start.spef: build/$(1)/start/extract.sha
-	EXTRACT_DEF=$(ECO_START_$(1))/route.def EXTRACT_SPEF=$$@ $$(EXTRACT) flow/extract.tcl > build/$(1)/start/extract.log 2>&1 \
+build/$(1)/start/start_typ.spef: build/$(1)/start/extract.sha
+	EXTRACT_DEF=$(ECO_START_$(1))/route.def EXTRACT_PREFIX=build/$(1)/start/start $$(EXTRACT) flow/extract.tcl > build/$(1)/start/extract.log 2>&1 \
 	    || { tail -20 build/$(1)/start/extract.log; exit 1; }
 
-build/$(1)/flow/route/inputs.sha: build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def build/$(1)/start/start.spef FORCE
-	$$(call record_inputs,build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def build/$(1)/start/start.spef flow/cut_resistance.tcl scripts/eco_patch.py scripts/netlist_values.py $$(ECO_STAGE_$(1)) tools/eco_layout.sh tools/eco_repair.tcl tools/eqcheck.sh flow/read_libraries.tcl flow/report_timing.tcl $$(SDC_INPUTS),$$(LAYOUT_SETTINGS) $$(ECO_PATCH_FLAGS_$(1)) $$(ECO_EQUIVALENCE_MODE_$(1)) $$(SPARE_BUFFER_REACH) $$(if $$(filter $(1),$$(METAL_ECO_REVISIONS)),$$(METAL_ECO_TOP_LAYER)))
+build/$(1)/flow/route/inputs.sha: build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def build/$(1)/start/start_typ.spef FORCE
+	$$(call record_inputs,build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def $$(foreach corner,slow typ fast,build/$(1)/start/start_$$(corner).spef) flow/cut_resistance.tcl scripts/eco_patch.py scripts/netlist_values.py $$(ECO_STAGE_$(1)) tools/eco_layout.sh tools/eco_repair.tcl tools/eqcheck.sh flow/read_libraries.tcl flow/report_timing.tcl $$(SDC_INPUTS),$$(LAYOUT_SETTINGS) $$(ECO_PATCH_FLAGS_$(1)) $$(ECO_EQUIVALENCE_MODE_$(1)) $$(SPARE_BUFFER_REACH) $$(if $$(filter $(1),$$(METAL_ECO_REVISIONS)),$$(METAL_ECO_TOP_LAYER)))
 
 build/$(1)/flow/route/route.def: build/$(1)/flow/route/inputs.sha
-	START_PARASITICS=build/$(1)/start/start.spef SYNTH_DIR=build/$(1)/flow/synth ECO_LIBERTY=$$(ECO_LIBERTY) \
+	START_PARASITICS=build/$(1)/start/start SYNTH_DIR=build/$(1)/flow/synth ECO_LIBERTY=$$(ECO_LIBERTY) \
 	    ECO_STAGE="$$(ECO_STAGE_$(1))" ECO_PATCH_FLAGS="$$(ECO_PATCH_FLAGS_$(1))" \
 	    EQUIVALENCE_LAYOUT_MODE=$$(or $$(ECO_EQUIVALENCE_MODE_$(1)),settled) \
 	    $$(ECO_LAYOUT) $(1) $(ECO_START_$(1)) build/$(1)/flow/route
