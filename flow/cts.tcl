@@ -6,6 +6,11 @@ source flow/clock_arrival.tcl
 read_db $::env(PLACED_DB)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate vias at their LEF resistance. With the platform's 2 ohms the trees balanced on
+# estimates came out 0.17 ns apart once extracted, because the clk tree's leaves pass more
+# via stacks than cfg_clk's.
+source flow/via_estimates.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
