@@ -185,7 +185,7 @@ CONFIGURATIONS = $(foreach level,$(LEVELS),$(level) $(level)_133)
 signoff: gds views $(addprefix eco-,$(ECO_SOURCES))
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
-	for step in scan-shift four-state four-state-netlist check-floorplan check-clocks; do \
+	for step in bench-extra scan-shift four-state four-state-netlist check-floorplan check-clocks; do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then echo "Signoff: $$step passed"; \
 	    else echo "Signoff: $$step failed"; failed="$$failed $$step"; fi; \
@@ -285,7 +285,7 @@ signoff-sources:
 ci:
 	@mkdir -p $(BUILD)
 	@failed=""; \
-	for step in signoff-sources eco-bench synth floorplan place check-constraints check-floorplan equivalence early picture; do \
+	for step in signoff-sources bench-extra eco-bench synth floorplan place check-constraints check-floorplan equivalence early picture; do \
 	    start=$$(date +%s); \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; failed="$$failed $$step"; fi; \
@@ -293,6 +293,12 @@ ci:
 	done; \
 	if [ -n "$$failed" ]; then echo "CI: failed:$$failed"; exit 1; fi; \
 	echo "CI: every step passed"
+
+# Runs of the second testbench: frame sequences and stream timing that the main bench
+# does not reach, and a status read at a core reset
+.PHONY: bench-extra
+bench-extra:
+	BUILD=$(BUILD)/extra tests/extra/run.sh
 
 # Scan shift and four-state simulations
 include scripts/checks.mk

@@ -113,3 +113,70 @@ together run in under 40 seconds in Verilator. Each run prints its progress,
 ends with ``BENCH PASS`` or ``BENCH FAIL``, and has a watchdog. The runs and
 the design-review findings that they cover are listed in
 :doc:`design_review`.
+
+Second bench
+~~~~~~~~~~~~
+
+A second testbench of the same top, ``stereo_calibrator_extra_tb`` in
+``tb/stereo_calibrator_extra_tb.sv``, covers frame sequences and stream
+timing that the runs above never reach. It generates the test images in the
+same way and checks records and results against the same case files. You
+build it and start its runs from the project root with::
+
+    tests/extra/run.sh
+
+The script builds the bench with Verilator, runs each test with its own log
+in the build folder, and exits with 1 when any run fails. Arguments such as
+``+period_ns=7.5`` are passed to every run. These environment variables
+change what it does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Variable
+     - Default
+     - Use
+   * - ``RTL_DIR``
+     - ``rtl``
+     - Folder of the RTL that the bench is built against
+   * - ``BUILD``
+     - ``build/extra``
+     - Folder of the build and the logs
+   * - ``TESTS``
+     - all four runs
+     - Runs to start, separated by spaces
+   * - ``TIMEOUT``
+     - 300
+     - Seconds after which a run is stopped
+
+Unless a run says otherwise, lines follow each other back to back, the right
+stream starts 3 cycles after the left one, ``result_ready`` is high and the
+AXI4-Lite master adds no delays. A held beat waits for at most one grid row
+whose band rows are all written, and such a grid row must finish within
+16,000 cycles, so a beat that waits 16,000 cycles for ``isp_*_tready`` ends
+the run with ``BENCH FAIL``. A hold is only timed while the other stream has
+sent at least as many lines, because a stream that runs ahead can wait for
+band rows that only the other stream completes. A right stream that is paced
+at 60 frames a second (one line every 2,083 cycles) may be held for one line
+period at most, the back-pressure that such a source must tolerate
+(Interface, section ISP streams). A start of frame may be held for the skew
+and 16 cycles more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it covers
+   * - ``outside_last_row``
+     - Frame A (all 960 lines) runs on the reset values with ``PATCH_X0`` at 200, which puts every patch beyond column 1279. All its records must read ``0x04000000`` (reason 1), and its result must have status 2 and no solve. The reset values are written back while frame A is sent, and frame B (``basic``) starts right after the last line of frame A. Frame B stops after row 935, the last row that its grid row 15 reads, and its records and result must match the case.
+   * - ``below_last_row``
+     - The same with ``GRID_Y0`` at 949 in frame A, which puts every grid row below row 948.
+   * - ``left_ahead``
+     - The same as ``outside_last_row``, but both streams of frame A start together and the right stream is paced at 60 frames a second (640 beats back to back, then idle until the next line period). The left stream runs ahead at the full rate and is held for band residency, for up to about 87,000 cycles at a time. No left word has a patch to write, because no patch lies inside the image, but the left buffer of grid row g + 2 must still not be marked full before grid row g releases it. Otherwise the scheduler waits at grid row 6 and the right stream is held at line 404 for good.
+   * - ``busy_at_reset``
+     - Frame 0 (``basic_compact``, lines 0 to 165) completes and its fit starts. Once ``STATUS`` shows ``FIT_BUSY``, ``rst_n`` falls 1 ns before the ``cfg_clk`` edge that takes the address of a ``STATUS`` read, and the read must return ``FIT_BUSY`` and ``RECORDS_VALID`` at 1 (Interface, section Resets). A read while ``rst_n`` is still low and reads after the release must return both at 0, a record read after the release gets SLVERR, and the fit gives no result.
+
+The four runs take about 35 seconds together, after a build of about 15
+seconds.
