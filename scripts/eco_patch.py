@@ -905,10 +905,12 @@ def main():
     # Clock, reset, scan enable and scan chain of each new register, from the start register
     # nearest to it that shares its clock and reset in the revised netlist
     revised_registers_by_clock = collections.defaultdict(list)
+    revised_registers_by_clock_net = collections.defaultdict(list)
     for name, (cell_name, pins) in revised_cells.items():
         cell = cells.get(cell_name)
         if cell and cell["sequential"] and name in start_cells and "CLK" in pins:
             revised_registers_by_clock[(pins.get("CLK"), pins.get("RESET_B"))].append(name)
+            revised_registers_by_clock_net[pins.get("CLK")].append(name)
     register_links = {}
     scan_used = set()
     reset_leaves = collections.defaultdict(list)
@@ -947,6 +949,14 @@ def main():
         # towards that buffer, so that the leaf's slew stays within its limit
         leaves = {start_cells[peer][1]["CLK"] for peer in peers[:300]}
         leaf = nearest(sorted(leaves), point, MAX_FANOUT)
+
+        # The nearest peers' leaves can all be full where the tree packs its clusters to 8.
+        # Any leaf of the same clock with room serves then, whatever the reset of its
+        # registers, the nearest first.
+        if leaf is None:
+            leaves = {start_cells[peer][1]["CLK"] for peer in revised_registers_by_clock_net.get(pins.get("CLK"), [])
+                      if peer in start_cells and "CLK" in start_cells[peer][1]}
+            leaf = nearest(sorted(leaves), point, MAX_FANOUT)
         if leaf is not None:
             links["CLK"] = leaf
             buffer = net_place(leaf)

@@ -9,14 +9,18 @@ diff -ruN a/rtl/control_registers.sv b/rtl/control_registers.sv
    input  logic        frame_active,
    input  logic        event_framing_error,
    input  logic        event_hold_overwritten,
-@@ -239,6 +240,7 @@
-       WORD_TUKEY_CUTOFF:   register_value[7:0] = settings.tukey_cutoff;
-       WORD_PIVOT_FRACTION: register_value[7:0] = settings.pivot_fraction;
-       WORD_MIN_RECORDS:    register_value[8:0] = settings.min_records;
-+      WORD_REJECTED_COUNT: register_value[9:0] = rejected_count;
-       default: begin
-         if (read_word[9:4] == HBASE_BLOCK) begin
-           register_value[10:0] = settings.hbase[read_word[3:0]];
+@@ -245,6 +246,11 @@
+         end
+       end
+     endcase
++
++    // Read the rejected-patch count beside the case, which then keeps the base's read mux
++    if (read_word == WORD_REJECTED_COUNT) begin
++      register_value[9:0] = rejected_count;
++    end
+   end
+ 
+   // Read handshake
 diff -ruN a/rtl/fit_unit.sv b/rtl/fit_unit.sv
 --- a/rtl/fit_unit.sv
 +++ b/rtl/fit_unit.sv
