@@ -2,9 +2,9 @@ Integration notes
 =================
 
 The calibrator is delivered as a hard block with its GDS, LEF, Liberty
-views at the slow, typical and fast corners (each written in a session of
-its own), the netlist, SPEF and the constraints by mode and speed grade, in
-four revisions:
+views and SPEF at the slow, typical and fast corners (each written in a
+session of its own), the netlist and the constraints by mode and speed
+grade, in four revisions:
 the base, eco1 (bank arbitration), eco2 (the rejected-record count, on top
 of eco1) and eco3 (the ``FIT_FAILED`` status bit, on top of eco2).
 ``make signoff`` builds all four, and each has the same ports, pins,
@@ -19,7 +19,11 @@ Each revision is one layout for two speed grades: 120 MHz (``clk`` at
 for functional mode and ``stereo_calibrator_shift.sdc`` for scan shift,
 which is the same at both grades. The Liberty views are written from the
 133 MHz constraints. Their arcs do not depend on the period, so they serve
-both grades.
+both grades. The extraction rules of the kit are nominal, so each corner's
+SPEF carries the extracted capacitance times 1.12 at slow, 1.0 at typical
+and 0.88 at fast, as its capacitance unit (``*C_UNIT``), and the corner's
+Liberty view is written from it. These are the parasitics that the
+sign-off command times at each corner.
 
 .. list-table::
    :header-rows: 1

@@ -251,7 +251,11 @@ its root, one buffer at a time, until every macro's clock arrives at least
 0.95 ns ahead gets a delay buffer at its clock pin. The ``cfg_clk`` tree is
 delayed at its root until its mean arrival matches that of ``clk``. Both loops
 judge arrivals on a global route, because the leaf wires route on Metal2 and
-Metal3 and the placement estimate left them 0.14 ns short.
+Metal3 and the placement estimate left them 0.14 ns short. The estimates take
+each via's resistance from the technology LEF (20 ohms a cut on Via1 to
+Via4, ``flow/via_estimates.tcl``), because with the platform's 2 ohms the
+trees balanced on estimates came out 0.17 ns apart at the typical corner
+once extracted, over the clock check's 0.15 ns.
 
 The project's own check (``make check-clocks``) reads the routed layout with
 each corner's parasitics of ``flow/extract.tcl``, which the hand-off views also
