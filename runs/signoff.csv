@@ -1,34 +1,34 @@
 name,figure,value
 stereo_calibrator,bench_grid_row_cycles,12599
-stereo_calibrator,cell_area_um2,1.2193e+06
+stereo_calibrator,cell_area_um2,1.21098e+06
 stereo_calibrator,core_area_um2,6.82044e+06
 stereo_calibrator,die_area_um2,6.93643e+06
-stereo_calibrator,excepted_endpoints,2958
+stereo_calibrator,excepted_endpoints,2960
 stereo_calibrator,exceptions,10
-stereo_calibrator,hold_slack_ns,0.087788
+stereo_calibrator,hold_slack_ns,0.056852
 stereo_calibrator,max_delays_ns,24
 stereo_calibrator,multicycles,3
 stereo_calibrator,period_ns,8.333
-stereo_calibrator,power_mw,49.7756
-stereo_calibrator,setup_slack_ns,0.964504
-stereo_calibrator,synth_cells,50603
-stereo_calibrator,timed_endpoints,50168
-stereo_calibrator,wire_length_um,5.31329e+06
+stereo_calibrator,power_mw,49.2907
+stereo_calibrator,setup_slack_ns,1.24178
+stereo_calibrator,synth_cells,50811
+stereo_calibrator,timed_endpoints,50172
+stereo_calibrator,wire_length_um,5.34365e+06
 stereo_calibrator_133,bench_grid_row_cycles,12599
-stereo_calibrator_133,cell_area_um2,1.2193e+06
+stereo_calibrator_133,cell_area_um2,1.21098e+06
 stereo_calibrator_133,core_area_um2,6.82044e+06
 stereo_calibrator_133,die_area_um2,6.93643e+06
-stereo_calibrator_133,excepted_endpoints,2958
+stereo_calibrator_133,excepted_endpoints,2960
 stereo_calibrator_133,exceptions,10
-stereo_calibrator_133,hold_slack_ns,0.087788
+stereo_calibrator_133,hold_slack_ns,0.056852
 stereo_calibrator_133,max_delays_ns,23.6
 stereo_calibrator_133,multicycles,3
 stereo_calibrator_133,period_ns,7.5
-stereo_calibrator_133,power_mw,55.3083
-stereo_calibrator_133,setup_slack_ns,0.131505
-stereo_calibrator_133,synth_cells,50603
-stereo_calibrator_133,timed_endpoints,50168
-stereo_calibrator_133,wire_length_um,5.31329e+06
+stereo_calibrator_133,power_mw,54.7696
+stereo_calibrator_133,setup_slack_ns,0.408781
+stereo_calibrator_133,synth_cells,50811
+stereo_calibrator_133,timed_endpoints,50172
+stereo_calibrator_133,wire_length_um,5.34365e+06
 stereo_calibrator_eco1,bench_grid_row_cycles,12599
 stereo_calibrator_eco1,cell_area_um2,1.2199e+06
 stereo_calibrator_eco1,core_area_um2,6.82044e+06
