@@ -8,6 +8,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate the changed nets at each corner as the extraction reads them. With the platform's
+# nominal settings the first revision's new paths kept 0.19 ns less at sign-off than the
+# stage's own repair had left them at 133 MHz.
+source flow/corner_estimates.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

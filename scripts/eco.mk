@@ -100,7 +100,7 @@ build/$(1)/start/start_typ.spef: build/$(1)/start/extract.sha
 	    || { tail -20 build/$(1)/start/extract.log; exit 1; }
 
 build/$(1)/flow/route/inputs.sha: build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def build/$(1)/start/start_typ.spef FORCE
-	$$(call record_inputs,build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def $$(foreach corner,slow typ fast,build/$(1)/start/start_$$(corner).spef) flow/cut_resistance.tcl scripts/eco_patch.py scripts/netlist_values.py $$(ECO_STAGE_$(1)) tools/eco_layout.sh tools/eco_repair.tcl tools/eqcheck.sh flow/read_libraries.tcl flow/report_timing.tcl $$(SDC_INPUTS),$$(LAYOUT_SETTINGS) $$(ECO_PATCH_FLAGS_$(1)) $$(ECO_EQUIVALENCE_MODE_$(1)) $$(SPARE_BUFFER_REACH) $$(if $$(filter $(1),$$(METAL_ECO_REVISIONS)),$$(METAL_ECO_TOP_LAYER)))
+	$$(call record_inputs,build/$(1)/flow/synth/synth.v $(ECO_START_$(1))/route.def $$(foreach corner,slow typ fast,build/$(1)/start/start_$$(corner).spef) flow/cut_resistance.tcl scripts/eco_patch.py scripts/netlist_values.py flow/corner_estimates.tcl flow/via_estimates.tcl $$(ECO_STAGE_$(1)) tools/eco_layout.sh tools/eco_repair.tcl tools/eqcheck.sh flow/read_libraries.tcl flow/report_timing.tcl $$(SDC_INPUTS),$$(LAYOUT_SETTINGS) $$(ECO_PATCH_FLAGS_$(1)) $$(ECO_EQUIVALENCE_MODE_$(1)) $$(SPARE_BUFFER_REACH) $$(if $$(filter $(1),$$(METAL_ECO_REVISIONS)),$$(METAL_ECO_TOP_LAYER)))
 
 build/$(1)/flow/route/route.def: build/$(1)/flow/route/inputs.sha
 	START_PARASITICS=build/$(1)/start/start SYNTH_DIR=build/$(1)/flow/synth ECO_LIBERTY=$$(ECO_LIBERTY) \
