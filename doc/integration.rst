@@ -49,7 +49,7 @@ eco3 is a metal-only change of eco2: it uses spare cells that the base
 already holds, so every cell, fill included, and every base layer is as in
 eco2. A layer-by-layer comparison of the two GDS files
 (``make eco-masks-eco3``) gives the masks that change: Metal2, Metal3,
-Metal4, Via1, Via2 and Via3 (run 22). Metal1, Via4, Metal5, TopVia1,
+Metal4, Via1, Via2 and Via3 (run 31). Metal1, Via4, Metal5, TopVia1,
 TopMetal1 and every base layer are unchanged, so a stepping from eco2 to
 eco3 needs those six masks.
 
@@ -65,64 +65,47 @@ uncertainty of every path between the clocks, so the SoC's clock controller
 and tree must keep the rising edges of ``cfg_clk`` within 0.10 ns of the
 matching edges of ``clk`` at the block's pins.
 Both trees inside the block are built to the same insertion delay. The
-SoC's tree can balance against these arrivals at the registers, measured on
-the routed base (route step's extraction):
+SoC's tree can balance against these arrivals at the registers, measured by
+``make check-clocks`` on each corner's parasitics, which the sign-off
+command also reads (run 31):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 28 18 18 18 18
 
-   * - Clock
+   * - Level and clock
      - Slow mean (ns)
      - Slow spread (ns)
      - Fast mean (ns)
      - Fast spread (ns)
-   * - ``clk``
-     - 1.961
-     - 0.244
-     - 0.880
-     - 0.120
-   * - ``cfg_clk``
-     - 2.071
-     - 0.016
-     - 0.881
-     - 0.013
+   * - Base and eco1, ``clk``
+     - 1.828
+     - 0.201
+     - 0.829
+     - 0.117
+   * - Base and eco1, ``cfg_clk``
+     - 1.908
+     - 0.042
+     - 0.832
+     - 0.021
+   * - eco2 and eco3, ``clk``
+     - 1.830
+     - 0.580
+     - 0.830
+     - 0.247
+   * - eco2 and eco3, ``cfg_clk``
+     - 1.910
+     - 0.042
+     - 0.832
+     - 0.021
 
-The ECOs add sinks to existing leaves only, so the revisions' arrivals stay
-within 2 ps of these (route step's extraction, ``runs/11_eco.rst``):
+The ECOs add sinks to existing leaves only. eco2's new registers sit on
+leaves of the fit unit's gated tree that arrive at 1.376 ns at slow and
+0.647 ns at fast, which widens the spread of ``clk`` on eco2 and eco3. The
+means move by at most 2 ps.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20 20
-
-   * - Revision and clock
-     - Slow mean (ns)
-     - Slow spread (ns)
-     - Fast mean (ns)
-     - Fast spread (ns)
-   * - eco1 ``clk``
-     - 1.961
-     - 0.245
-     - 0.880
-     - 0.120
-   * - eco1 ``cfg_clk``
-     - 2.071
-     - 0.016
-     - 0.880
-     - 0.013
-   * - eco2 ``clk``
-     - 1.961
-     - 0.245
-     - 0.881
-     - 0.120
-   * - eco2 ``cfg_clk``
-     - 2.072
-     - 0.017
-     - 0.881
-     - 0.013
-
-The SRAM macros are clocked 0.89 to 0.97 ns ahead of their registers by
-design, which is internal to the block.
+The SRAM macros are clocked 0.80 to 0.89 ns ahead of their registers at the
+slow corner by design, which is internal to the block.
 
 In scan shift both clock pins are driven with the same 25 MHz test clock.
 
@@ -215,10 +198,9 @@ Pins are on the edges that :doc:`physical` gives.
 
 The static IR-drop limit of 3% per rail is shared with the SoC's grid,
 since the two drops add. With ideal supplies on its TopMetal1 pins, the
-block's own drop at release 1.4's workload power is 0.093% at 120 MHz
-(49.8 mW at the typical corner) and 0.104% at 133 MHz (55.3 mW) on the
-worse rail of the base (run 30). It was 0.098% and 0.109% in release 1.3
-(run 26) and 0.154% in release 1.2 (run 21). The block takes
+block's own drop at the workload power is 0.093% at 120 MHz (49.3 mW at
+the typical corner) and 0.104% at 133 MHz (54.8 mW) on the worse rail of
+the base (run 31). The block takes
 0.3% of the 3% as its share, and the SoC's grid may drop up to 2.7% at the
 block's straps.
 
