@@ -27,7 +27,7 @@ stay as they are and make still rebuilds the base.
      - ``bank_arbiter`` gets ``clk`` and ``rst_n`` and defers a row write while the array reads its bank, for at most four cycles and only while the right input buffer holds two words or fewer. ``write_grant`` keeps its name and place at the module's boundary.
      - New: ``defer_count`` (3 bits). Every other register of the design keeps its next-state function in terms of ``write_grant``.
    * - eco2
-     - ``fit_unit`` counts the records excluded in the first pass of solve 0 and publishes the count when the fit completes. ``control_registers`` returns it at ``REJECTED_COUNT``.
+     - ``fit_unit`` counts the records excluded in the first pass of solve 0 and publishes the count when the fit completes. ``control_registers`` returns it at ``REJECTED_COUNT``, selected after the read case, where the base reads 0, so that synthesis keeps the base's read multiplexer.
      - New: working and published counts (10 bits each). Changed: bits 9:0 of the read data register ``axil_rdata``.
 
 The estimate was below 40 cells for eco1 and about 150 for eco2, against the
@@ -81,9 +81,11 @@ Each ECO is a script on the previous revision's routed database:
    and the scan enable tree, and splice it into the nearest scan chain of its
    clock. The leaf is the nearest one with fewer than 8 loads among the leaves
    of the start registers that share the new flip-flop's clock net and reset
-   in the revised netlist (for eco2, the fit unit's gated clock). The reset
-   leaf is taken from the same registers, and where all of their leaves hold
-   8 loads, as the reset tree of release 1.4's base packs them, from the
+   in the revised netlist (for eco2, the fit unit's gated clock). Where all
+   of those leaves hold 8 loads, the nearest leaf of the same clock net with
+   room is taken, whatever the reset of its registers. The reset leaf is
+   taken from the same registers, and where all of their leaves hold 8
+   loads, as the reset tree of release 1.4's base packs them, from the
    nearest leaf of the same reset tree with room. Where no such leaf is
    within reach, the patch stops with an error.
 6. Route the changed nets incrementally, repair timing and antennas, fill,
@@ -97,9 +99,13 @@ undecided, which shows the cost (run 13).
 
 The timing repair of step 6 reads the start's parasitics for every net
 that the patch leaves alone, from an OpenROAD extraction of the start's DEF
-with the technology LEF's cut resistances (``flow/extract.tcl``), and
-global-route estimates for the changed nets, so that only the new paths can
-fall short. The router's own extraction read eco1's grant path 0.3 ns faster
+with the technology LEF's cut resistances and each corner's capacitance
+scale (``flow/extract.tcl``), and global-route estimates for the changed
+nets, so that only the new paths can fall short. The estimates take each
+corner's capacitance scale and the LEF's via resistance as well
+(``flow/corner_estimates.tcl``). With the platform's nominal settings eco1
+of release 1.5 kept +0.015 ns at 133 MHz at sign-off where the repair had
+left +0.194 ns, and with them +0.091 ns where it left +0.075 ns (run 31). The router's own extraction read eco1's grant path 0.3 ns faster
 than the sign-off extraction, which is why the start is not taken from it.
 Setup is repaired by sizing the new cells alone, to a margin of
 ``ECO_SETUP_MARGIN`` (0.8 ns) but never above the start's own worst slack.
