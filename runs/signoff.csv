@@ -30,35 +30,35 @@ stereo_calibrator_133,synth_cells,50811
 stereo_calibrator_133,timed_endpoints,50172
 stereo_calibrator_133,wire_length_um,5.34365e+06
 stereo_calibrator_eco1,bench_grid_row_cycles,12599
-stereo_calibrator_eco1,cell_area_um2,1.2199e+06
+stereo_calibrator_eco1,cell_area_um2,1.21216e+06
 stereo_calibrator_eco1,core_area_um2,6.82044e+06
 stereo_calibrator_eco1,die_area_um2,6.93643e+06
-stereo_calibrator_eco1,excepted_endpoints,2964
+stereo_calibrator_eco1,excepted_endpoints,2968
 stereo_calibrator_eco1,exceptions,10
-stereo_calibrator_eco1,hold_slack_ns,0.087793
+stereo_calibrator_eco1,hold_slack_ns,0.057071
 stereo_calibrator_eco1,max_delays_ns,24
 stereo_calibrator_eco1,multicycles,3
 stereo_calibrator_eco1,period_ns,8.333
-stereo_calibrator_eco1,power_mw,49.7872
-stereo_calibrator_eco1,setup_slack_ns,0.912213
-stereo_calibrator_eco1,synth_cells,50686
-stereo_calibrator_eco1,timed_endpoints,50186
-stereo_calibrator_eco1,wire_length_um,5.32787e+06
+stereo_calibrator_eco1,power_mw,49.3108
+stereo_calibrator_eco1,setup_slack_ns,0.923785
+stereo_calibrator_eco1,synth_cells,50772
+stereo_calibrator_eco1,timed_endpoints,50191
+stereo_calibrator_eco1,wire_length_um,5.359e+06
 stereo_calibrator_eco1_133,bench_grid_row_cycles,12599
-stereo_calibrator_eco1_133,cell_area_um2,1.2199e+06
+stereo_calibrator_eco1_133,cell_area_um2,1.21216e+06
 stereo_calibrator_eco1_133,core_area_um2,6.82044e+06
 stereo_calibrator_eco1_133,die_area_um2,6.93643e+06
-stereo_calibrator_eco1_133,excepted_endpoints,2964
+stereo_calibrator_eco1_133,excepted_endpoints,2968
 stereo_calibrator_eco1_133,exceptions,10
-stereo_calibrator_eco1_133,hold_slack_ns,0.087793
+stereo_calibrator_eco1_133,hold_slack_ns,0.057071
 stereo_calibrator_eco1_133,max_delays_ns,23.6
 stereo_calibrator_eco1_133,multicycles,3
 stereo_calibrator_eco1_133,period_ns,7.5
-stereo_calibrator_eco1_133,power_mw,55.3212
-stereo_calibrator_eco1_133,setup_slack_ns,0.079213
-stereo_calibrator_eco1_133,synth_cells,50686
-stereo_calibrator_eco1_133,timed_endpoints,50186
-stereo_calibrator_eco1_133,wire_length_um,5.32787e+06
+stereo_calibrator_eco1_133,power_mw,54.7919
+stereo_calibrator_eco1_133,setup_slack_ns,0.090784
+stereo_calibrator_eco1_133,synth_cells,50772
+stereo_calibrator_eco1_133,timed_endpoints,50191
+stereo_calibrator_eco1_133,wire_length_um,5.359e+06
 stereo_calibrator_eco2,bench_grid_row_cycles,12599
 stereo_calibrator_eco2,cell_area_um2,1.22265e+06
 stereo_calibrator_eco2,core_area_um2,6.82044e+06
