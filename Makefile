@@ -173,12 +173,14 @@ $(FINAL)/views/$(DESIGN_NAME)_%.lib: $(FINAL)/views.sdc
 include scripts/eco.mk
 
 # Rebuild the base and the ECO revisions to GDS and the views, run the project's own checks
-# of each, then the sign-off command on each level at both grades in turn. Two runs side by
-# side took 45 of the machine's 47 GB during the rule decks, so the runs go one after
-# another. Every step runs, and any failure fails the whole.
+# of each, then the sign-off command on each level at both grades. The runs go one after
+# another unless SIGNOFF_PARALLEL is 2. Two runs side by side with 4 threads each stayed
+# within the machine's 47 GB in run 31 (45 GB with 8 threads each earlier). Every step runs,
+# and any failure fails the whole.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_THREADS ?= 8
+SIGNOFF_PARALLEL ?= 1
 LEVELS = $(DESIGN_NAME) $(addprefix $(DESIGN_NAME)_,$(ECO_SOURCES))
 CONFIGURATIONS = $(foreach level,$(LEVELS),$(level) $(level)_133)
 
@@ -193,12 +195,20 @@ signoff: gds views $(addprefix eco-,$(ECO_SOURCES))
 	for revision in $(ECO_SOURCES); do \
 	    $(MAKE) --no-print-directory eco-checks-$$revision || failed="$$failed $$revision-checks"; \
 	done; \
-	for configuration in $(CONFIGURATIONS); do \
-	    echo "=== signoff: $$configuration"; \
-	    signoff run signoff/$$configuration.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$configuration \
-	        > $(SIGNOFF_OUT).$$configuration.log 2>&1; \
-	    tail -3 $(SIGNOFF_OUT).$$configuration.log; \
-	    grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).$$configuration.log || failed="$$failed $$configuration"; \
+	set -- $(CONFIGURATIONS); \
+	while [ $$# -gt 0 ]; do \
+	    batch=""; \
+	    for slot in $$(seq $(SIGNOFF_PARALLEL)); do [ $$# -gt 0 ] && { batch="$$batch $$1"; shift; }; done; \
+	    for configuration in $$batch; do \
+	        echo "=== signoff: $$configuration"; \
+	        signoff run signoff/$$configuration.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$configuration \
+	            > $(SIGNOFF_OUT).$$configuration.log 2>&1 & \
+	    done; \
+	    wait; \
+	    for configuration in $$batch; do \
+	        tail -3 $(SIGNOFF_OUT).$$configuration.log; \
+	        grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).$$configuration.log || failed="$$failed $$configuration"; \
+	    done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Signoff: failed:$$failed"; exit 1; fi; \
 	echo "Signoff: every level passed"
