@@ -60,20 +60,20 @@ stereo_calibrator_eco1_133,synth_cells,50772
 stereo_calibrator_eco1_133,timed_endpoints,50191
 stereo_calibrator_eco1_133,wire_length_um,5.359e+06
 stereo_calibrator_eco2,bench_grid_row_cycles,12599
-stereo_calibrator_eco2,cell_area_um2,1.22265e+06
+stereo_calibrator_eco2,cell_area_um2,1.21583e+06
 stereo_calibrator_eco2,core_area_um2,6.82044e+06
 stereo_calibrator_eco2,die_area_um2,6.93643e+06
-stereo_calibrator_eco2,excepted_endpoints,2984
+stereo_calibrator_eco2,excepted_endpoints,2988
 stereo_calibrator_eco2,exceptions,10
-stereo_calibrator_eco2,hold_slack_ns,0.087791
+stereo_calibrator_eco2,hold_slack_ns,0.02925
 stereo_calibrator_eco2,max_delays_ns,24
 stereo_calibrator_eco2,multicycles,3
 stereo_calibrator_eco2,period_ns,8.333
-stereo_calibrator_eco2,power_mw,49.8266
-stereo_calibrator_eco2,setup_slack_ns,0.904048
-stereo_calibrator_eco2,synth_cells,50934
-stereo_calibrator_eco2,timed_endpoints,50266
-stereo_calibrator_eco2,wire_length_um,5.3567e+06
+stereo_calibrator_eco2,power_mw,49.3597
+stereo_calibrator_eco2,setup_slack_ns,0.921962
+stereo_calibrator_eco2,synth_cells,50621
+stereo_calibrator_eco2,timed_endpoints,50271
+stereo_calibrator_eco2,wire_length_um,5.39655e+06
 stereo_calibrator_eco2_133,bench_grid_row_cycles,12599
 stereo_calibrator_eco2_133,cell_area_um2,1.22265e+06
 stereo_calibrator_eco2_133,core_area_um2,6.82044e+06
@@ -90,20 +90,20 @@ stereo_calibrator_eco2_133,synth_cells,50934
 stereo_calibrator_eco2_133,timed_endpoints,50266
 stereo_calibrator_eco2_133,wire_length_um,5.3567e+06
 stereo_calibrator_eco3,bench_grid_row_cycles,12599
-stereo_calibrator_eco3,cell_area_um2,1.21644e+06
+stereo_calibrator_eco3,cell_area_um2,1.21583e+06
 stereo_calibrator_eco3,core_area_um2,6.82044e+06
 stereo_calibrator_eco3,die_area_um2,6.93643e+06
-stereo_calibrator_eco3,excepted_endpoints,2988
+stereo_calibrator_eco3,excepted_endpoints,2994
 stereo_calibrator_eco3,exceptions,10
-stereo_calibrator_eco3,hold_slack_ns,0.027916
+stereo_calibrator_eco3,hold_slack_ns,0.029048
 stereo_calibrator_eco3,max_delays_ns,24
 stereo_calibrator_eco3,multicycles,3
 stereo_calibrator_eco3,period_ns,8.333
-stereo_calibrator_eco3,power_mw,58.8497
-stereo_calibrator_eco3,setup_slack_ns,0.916599
-stereo_calibrator_eco3,synth_cells,51034
-stereo_calibrator_eco3,timed_endpoints,49903
-stereo_calibrator_eco3,wire_length_um,5.35535e+06
+stereo_calibrator_eco3,power_mw,49.366
+stereo_calibrator_eco3,setup_slack_ns,0.9216
+stereo_calibrator_eco3,synth_cells,50681
+stereo_calibrator_eco3,timed_endpoints,50277
+stereo_calibrator_eco3,wire_length_um,5.40415e+06
 stereo_calibrator_eco3_133,bench_grid_row_cycles,12599
 stereo_calibrator_eco3_133,cell_area_um2,1.21644e+06
 stereo_calibrator_eco3_133,core_area_um2,6.82044e+06
