@@ -75,20 +75,20 @@ stereo_calibrator_eco2,synth_cells,50621
 stereo_calibrator_eco2,timed_endpoints,50271
 stereo_calibrator_eco2,wire_length_um,5.39655e+06
 stereo_calibrator_eco2_133,bench_grid_row_cycles,12599
-stereo_calibrator_eco2_133,cell_area_um2,1.22265e+06
+stereo_calibrator_eco2_133,cell_area_um2,1.21583e+06
 stereo_calibrator_eco2_133,core_area_um2,6.82044e+06
 stereo_calibrator_eco2_133,die_area_um2,6.93643e+06
-stereo_calibrator_eco2_133,excepted_endpoints,2984
+stereo_calibrator_eco2_133,excepted_endpoints,2988
 stereo_calibrator_eco2_133,exceptions,10
-stereo_calibrator_eco2_133,hold_slack_ns,0.087791
+stereo_calibrator_eco2_133,hold_slack_ns,0.02925
 stereo_calibrator_eco2_133,max_delays_ns,23.6
 stereo_calibrator_eco2_133,multicycles,3
 stereo_calibrator_eco2_133,period_ns,7.5
-stereo_calibrator_eco2_133,power_mw,55.365
-stereo_calibrator_eco2_133,setup_slack_ns,0.071048
-stereo_calibrator_eco2_133,synth_cells,50934
-stereo_calibrator_eco2_133,timed_endpoints,50266
-stereo_calibrator_eco2_133,wire_length_um,5.3567e+06
+stereo_calibrator_eco2_133,power_mw,54.8462
+stereo_calibrator_eco2_133,setup_slack_ns,0.088962
+stereo_calibrator_eco2_133,synth_cells,50621
+stereo_calibrator_eco2_133,timed_endpoints,50271
+stereo_calibrator_eco2_133,wire_length_um,5.39655e+06
 stereo_calibrator_eco3,bench_grid_row_cycles,12599
 stereo_calibrator_eco3,cell_area_um2,1.21583e+06
 stereo_calibrator_eco3,core_area_um2,6.82044e+06
@@ -105,17 +105,17 @@ stereo_calibrator_eco3,synth_cells,50681
 stereo_calibrator_eco3,timed_endpoints,50277
 stereo_calibrator_eco3,wire_length_um,5.40415e+06
 stereo_calibrator_eco3_133,bench_grid_row_cycles,12599
-stereo_calibrator_eco3_133,cell_area_um2,1.21644e+06
+stereo_calibrator_eco3_133,cell_area_um2,1.21583e+06
 stereo_calibrator_eco3_133,core_area_um2,6.82044e+06
 stereo_calibrator_eco3_133,die_area_um2,6.93643e+06
-stereo_calibrator_eco3_133,excepted_endpoints,2988
+stereo_calibrator_eco3_133,excepted_endpoints,2994
 stereo_calibrator_eco3_133,exceptions,10
-stereo_calibrator_eco3_133,hold_slack_ns,0.027916
+stereo_calibrator_eco3_133,hold_slack_ns,0.029048
 stereo_calibrator_eco3_133,max_delays_ns,23.6
 stereo_calibrator_eco3_133,multicycles,3
 stereo_calibrator_eco3_133,period_ns,7.5
-stereo_calibrator_eco3_133,power_mw,65.3915
-stereo_calibrator_eco3_133,setup_slack_ns,0.083598
-stereo_calibrator_eco3_133,synth_cells,51034
-stereo_calibrator_eco3_133,timed_endpoints,49903
-stereo_calibrator_eco3_133,wire_length_um,5.35535e+06
+stereo_calibrator_eco3_133,power_mw,54.8532
+stereo_calibrator_eco3_133,setup_slack_ns,0.088599
+stereo_calibrator_eco3_133,synth_cells,50681
+stereo_calibrator_eco3_133,timed_endpoints,50277
+stereo_calibrator_eco3_133,wire_length_um,5.40415e+06
