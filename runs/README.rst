@@ -398,9 +398,17 @@ standard cells, macros and fill excluded.
      - 0
      - 0
      - 1,219,297
+   * - 31 release 1.5: mended RTL, every level laid out again, whole sign-off of the base and eco1 at both grades and of eco2 and eco3 at 133 MHz
+     - GDS, SIGNOFF PASS at every run (eco2 and eco3 at 120 MHz: record checks)
+     - base +1.242 and +0.409, eco1 +0.924 and +0.091, eco2 and eco3 +0.922 and +0.089
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 1,210,985
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09, 12,
-15, 16, 21, 22, 23, 26 and 30 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
+15, 16, 21, 22, 23, 26, 30 and 31 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
 in ``runs/signoff.csv``, which the sign-off command writes (``--record``). From run 24
 on, the same layouts are timed at both grades, 120 MHz and 133 MHz.
 
