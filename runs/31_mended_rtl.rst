@@ -110,6 +110,7 @@ masks, equivalence)::
     Frozen: clock tree: 3086 cells driving 3088 clock nets, 0 differences: PASS
     ECO eco3: equivalent to the revised netlist after round 1      (24 spares)
     GDS layers: masks that change: Metal2, Metal3, Metal4, Via1, Via2, Via3
+    Gate channels: 0 gates drive registers of a pair channel and of another group
 
 The sign-off command ran with ``--record`` and 4 threads, two runs side by
 side. The whole command ran on the base and eco1 at both grades and on eco2
