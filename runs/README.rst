@@ -406,9 +406,17 @@ standard cells, macros and fill excluded.
      - 0
      - 0
      - 1,210,985
+   * - 32 release 1.5, base / eco1 / eco2 / eco3, 120 MHz and 133 MHz
+     - sign-off, release, PASS (8 configurations)
+     - +1.242 / +0.924 / +0.922 / +0.922 and +0.409 / +0.091 / +0.089 / +0.089
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 1,210,985 / 1,212,164 / 1,215,831 / 1,215,831
 
 Run 05 records the equivalence jobs on the run-04 netlist. Runs 08, 09, 12,
-15, 16, 21, 22, 23, 26, 30 and 31 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
+15, 16, 21, 22, 23, 26, 30, 31 and 32 record the full sign-off runs, whose own figures are in ``runs/08_signoff.rst`` and
 in ``runs/signoff.csv``, which the sign-off command writes (``--record``). From run 24
 on, the same layouts are timed at both grades, 120 MHz and 133 MHz.
 
